@@ -1,0 +1,477 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst : SEXTANS-DPU functional specification
+.. ---------------------------------------------------------------------------
+
+=================================
+SEXTANS-DPU functional specification
+=================================
+
+1. Design
+=========
+
+SEXTANS-DPU is the depth processing unit of a SPAD line-scan lidar sensor. The
+sensor lights one of its 64 macropixel rows at a time. Every cycle of the
+108 MHz clock ``clk`` the front end delivers, for each macropixel of nine
+SPADs, the number of SPADs that fired in each of four 2.3 ns sub-bins. A shot
+is 256 cycles, so 1,024 sub-bins. The design flags coincident sub-bins, tracks
+the ambient rate and the target position, accumulates moments inside a ranging
+gate and, once per result, subtracts the background and divides to give depth
+with a 6-bit fraction and a confidence.
+
+The design has two levels. The partition ``dpu_part`` serves 8 macropixels
+(parameter ``MACROPIXELS``) and is placed four times (``u_part0`` to
+``u_part3``) in the top ``dpu_top``. The top holds eight SRAMs, the row context
+unit, the rangers, the depth output, the APB registers and the waveform
+pipeline. Every cycle the design makes 128 sub-bin decisions (4 partitions x
+8 macropixels x 4 sub-bins) and it never stalls the front end.
+
+Throughout this document a cycle is a period of ``clk``, ``c`` is the cycle
+index within a shot (0 to 255, 0 being the cycle of the shot marker), ``s`` is
+the sub-bin within a cycle (0 to 3, 0 earliest) and ``t = 4c + s`` is the
+sub-bin index within the shot (0 to 1023).
+
+2. Sample interface
+===================
+
+2.1 Sample word
+---------------
+
+Each partition receives one 128-bit word a cycle. The count of macropixel ``m``
+(0 to 7) in sub-bin ``s`` is ``fe_data[16m + 4s +: 4]``. A count above 9 is
+taken as 9 by every unit.
+
+2.2 Markers
+-----------
+
+The shot marker ``fe_shot`` is high in the first cycle of each shot. The row
+marker ``fe_row`` is high together with the shot marker of the first shot of a
+row visit, with the row number on ``fe_row_addr``. A row visit lasts at least
+one shot.
+
+The partition keeps a shot cycle counter that is cleared by a shot marker and
+otherwise counts 0 to 255 and wraps. The following cases are errors. Each one
+pulses ``status_shot_error`` once and is counted in ``SHOT_ERROR_COUNT``.
+
+* a shot marker while the counter is not at 255 (a short shot); the marker
+  starts a new shot,
+* a counter wrap from 255 to 0 without a shot marker (a missing marker); the
+  wrap starts a new shot,
+* a row marker without a shot marker; the row marker is ignored.
+
+A row marker is ignored, pulses ``status_row_ignored`` and is counted in
+``ROW_IGNORED_COUNT`` when the partition's run enable (section 6.3) is clear
+or when fewer than 16 cycles have passed since the previous accepted row
+marker. An ignored row marker has no other effect. Its shot marker still
+starts a shot.
+
+2.3 Used samples
+----------------
+
+A sample is used when the partition holds a loaded row (section 5.4) and the
+sample is not one of the 16 cycles that start a row visit (``c`` = 0 to 15 of
+the first shot after an accepted row marker). Samples that are not used have
+no effect on any unit. The first used sample of a visit is the one in cycle 16
+after the marker cycle.
+
+3. Partition units
+==================
+
+Each macropixel has its own coincidence filter, rate monitor, gate tracker and
+moment accumulator. The breakpoint lookup is shared by the 8 macropixels of a
+partition.
+
+3.1 Coincidence filter
+----------------------
+
+The filter has an order ``N`` (4 bits) and a window ``W`` (1 to 4 sub-bins).
+Sub-bin ``t`` is flagged when
+
+    ``count[t] + count[t-1] + ... + count[t-W+1] >= N``
+
+where counts of sub-bins before the shot's first sub-bin are taken as 0. The
+sum runs across the cycle boundary. ``N`` = 0 flags every sub-bin and ``N``
+above 9 flags none. The flagged count of sub-bin ``t`` is ``count[t]`` when
+it is flagged and 0 otherwise.
+
+Order and window change only at a shot boundary. The values in force for a
+shot are those that the breakpoint lookup produced in the previous shot, or
+those loaded with the context for the first shot of a visit.
+
+3.2 Ranging gate
+----------------
+
+The gate width ``Wg`` (1 to 64 sub-bins) is global (``GATE_WIDTH``). Each
+macropixel has a gate bin ``G`` (0 to 15), the coarse bin that its gate is
+centred on. The gate start is
+
+    ``S = 64 G + 32 - floor(Wg / 2)``
+
+and the gate holds sub-bins ``S <= t < S + Wg``. For every ``G`` and ``Wg``
+this gives ``0 <= S`` and ``S + Wg <= 1024``. The offset of a sub-bin in the
+gate is ``o = t - S`` (0 to ``Wg - 1``).
+
+3.3 Rate monitor
+----------------
+
+The count window of shot ``n`` is cycles 244 to 255 of shot ``n-1`` followed
+by cycles 0 to 243 of shot ``n``, 256 cycles in all. The window count is the
+sum of the raw counts (not the flagged counts) of the used sub-bins outside
+the gate, saturating at 4095.
+
+At the end of cycle 243 the filtered rate ``R`` (unsigned, 12 integer and
+6 fraction bits) is updated from the window count ``X``:
+
+    ``D = 64 X - R``  (signed)
+
+    ``R := R + (D >>> k)``  (arithmetic shift, rounding towards minus infinity)
+
+where ``k`` is ``FILTER_SHIFT`` (0 to 6). The update is skipped in the first
+shot of a visit, because its window is not complete. Because ``R`` has 6
+fraction bits and ``k`` is at most 6, a constant input ``X`` brings ``R`` to
+exactly ``64 X`` from above and to within ``(2^k - 1)/64`` of it from below.
+
+3.4 Breakpoint lookup
+---------------------
+
+The breakpoint table has 8 entries ``BP0`` to ``BP7``, each holding a
+threshold ``T`` (12-bit integer firings per shot), an order and a window.
+The index selected for a rate ``R`` is the number of entries ``i`` in 1 to 7
+for which ``R >= 64 T_i``. ``BP0``'s threshold is not used. With thresholds
+that rise with the index, the index is the rate band.
+
+The lookup runs in cycles 244 to 251 of every shot and takes macropixel ``m``
+in cycle ``244 + m``, reading the rate just updated. Its order and window
+apply from the first sub-bin of the next shot. Between an accepted row marker
+and the end of the context load the lookup does not run, which the schedule
+of section 5.3 meets because loads end at cycle 13.
+
+3.5 Gate tracker
+----------------
+
+The tracker keeps 16 bins of 8 bits (saturating at 255) for each macropixel.
+Bin ``b`` covers sub-bins ``64b`` to ``64b + 63`` (cycles ``16b`` to
+``16b + 15``). For each used cycle it adds the four flagged counts of the cycle
+to the bin of that cycle. It keeps a running peak bin ``P`` and peak value.
+At the first used sample of a visit all bins and the peak value are cleared
+and ``P`` is set to the gate bin in force. When a bin is updated, it becomes
+the peak when its new value is strictly greater than the peak value, and the
+peak value follows the peak bin's own updates.
+
+3.6 Moment accumulator
+----------------------
+
+For each used sub-bin the accumulator adds
+
+* the flagged count to the count sum ``C`` when the sub-bin is in the gate,
+* the flagged count times its offset ``o`` to the moment sum ``M`` when the
+  sub-bin is in the gate,
+* the flagged count to the background sum ``B`` when the sub-bin is outside
+  the gate.
+
+``C`` saturates at 511, ``M`` at 32767 and ``B`` at 4095. When the sums of a
+cycle would take any of the three beyond its limit, none of them changes in
+that cycle, the saturation flag ``SAT`` is set, and the three sums hold until
+the result is produced. The context stores ``B`` in units of 16
+(``B_FIELD = B >> 4``) and a load sets ``B = 16 B_FIELD``.
+
+4. Context words
+================
+
+The context of a macropixel is 64 bits in two SRAM words. Bank B holds the
+settings word and bank A the partial-sum word. The word address is
+``{row[5:0], macropixel[2:0]}``.
+
+The settings word is laid out as follows.
+
+=========  =========  ==================================================
+bits       field      meaning
+=========  =========  ==================================================
+17:0       RATE       filtered ambient rate, 12.6 unsigned
+21:18      ORDER      order ``N`` for the next shot of this row
+23:22      WINDOW     window ``W - 1``
+27:24      GATE_BIN   gate bin ``G`` in force
+30:28      VISITS     visits completed toward the current result (0 to 7)
+31         SAT        a sum saturated; the result is due
+=========  =========  ==================================================
+
+The partial-sum word is laid out as follows.
+
+=========  =========  ==================================================
+bits       field      meaning
+=========  =========  ==================================================
+8:0        COUNT      ``C``
+23:9       MOMENT     ``M``
+31:24      BG         ``B >> 4``
+=========  =========  ==================================================
+
+On ``ctx_store_data`` and ``ctx_load_data`` the settings word is bits 63:32
+and the partial-sum word bits 31:0. The default settings word, written by the
+initializer, is RATE 0, ORDER 2, WINDOW 1 (``W`` = 2), GATE_BIN 8, VISITS 0,
+SAT 0 (``0x0860_0000``). The default partial-sum word is 0.
+
+5. Row context unit
+===================
+
+5.1 Lanes
+---------
+
+The row context unit has four lanes, lane ``k`` serving partition ``k`` and
+its two banks. Each lane has a row-loaded flag and the number of the loaded
+row. Both are cleared by ``rst_n``.
+
+5.2 Results
+-----------
+
+At an accepted row marker each macropixel's outgoing context is written back,
+and a result is due when
+
+    ``VISITS + 1 >= VISITS_PER_RESULT`` or ``SAT = 1``
+
+where ``VISITS_PER_RESULT`` is 1 to 8. When a result is due, the outgoing
+sums, gate bin and flags go to the lane's ranger and the stored context is
+RATE, ORDER and WINDOW as they are, GATE_BIN set to the tracker's peak ``P``,
+VISITS 0, SAT 0 and zero sums. Otherwise the stored context is the outgoing one
+with VISITS increased by one. The partition sends the peak with each outgoing
+record on ``ctx_store_peak``.
+
+5.3 Swap schedule
+-----------------
+
+The schedule counts clock edges from the edge that samples the row marker at
+the partition's input (edge 1). The restore ends at edge 14, two cycles before
+the first used sample is processed.
+
+=========  ================================================================
+edge       action
+=========  ================================================================
+1          partition samples the row marker
+2          partition presents ``ctx_row_start`` and ``ctx_row_addr``
+3 to 10    partition presents outgoing record ``m`` (``ctx_store_valid``);
+           lane presents the SRAM read address of macropixel ``m``
+4 to 11    lane captures outgoing record ``m``
+5 to 12    lane captures the read words (or, for the loaded row, the
+           processed outgoing record) and presents them on ``ctx_load_*``
+6 to 13    partition samples incoming record ``m``
+7 to 14    macropixel ``m`` uses its new context
+11 to 18   lane writes the processed outgoing records
+=========  ================================================================
+
+The outgoing record of macropixel ``m`` holds every used sample up to the
+cycle before the marker. RATE, ORDER and WINDOW in it are the values that would
+apply to the next shot of that row.
+
+5.4 First swap and the loaded row
+---------------------------------
+
+While a lane's row-loaded flag is clear, its partition holds no row and uses no
+samples. The first swap after reset reads the new row from the SRAMs, writes
+nothing back and produces no result. The partition holds a loaded row once it
+has received its eight incoming records.
+
+A row marker for the row that the lane already holds reads nothing from the
+SRAMs. The lane returns the processed outgoing records as the incoming ones and
+still writes them back.
+
+5.5 SRAM initializer
+--------------------
+
+After ``rst_n`` ends, the initializer writes the default settings word to all
+512 words of every bank B and 0 to every bank A, one address a cycle in all
+eight banks together. Then ``INIT_DONE`` is set. The run enable can be set only
+after ``INIT_DONE`` (section 7.3), so row markers before it are ignored and
+counted.
+
+5.6 Context access from APB
+---------------------------
+
+``CTX_ADDR`` selects partition, bank, row and macropixel, and a read or write of
+``CTX_DATA`` reads or writes that SRAM word through port 0. An access waits
+while its lane swaps (a swap starts at edge 2 and ends after edge 18) and is
+then done in one SRAM cycle. When a row marker and an access reach a lane in
+the same cycle, the swap goes first. An access ends with PSLVERR and has no
+effect before ``INIT_DONE`` and when the addressed row is the one that the
+lane holds, because that row's stored words are stale and are overwritten at
+its write-back.
+
+6. Top units
+============
+
+6.1 Centroid ranger
+-------------------
+
+Each lane has a ranger with a queue of 8 due records. A due record that finds
+the queue full is dropped and counted in ``DEPTH_DROP_COUNT``. The ranger takes
+one record at a time. With ``Wg`` the gate width, ``O = 1024 - Wg``,
+``H = Wg (Wg - 1) / 2`` and ``B = 16 BG``:
+
+    ``den = C O - B Wg``
+
+    ``num = M O - B H``
+
+When ``den <= 0`` the record has NO_TARGET set, DEPTH = ``64 S`` and
+CONFIDENCE 0. Otherwise
+
+* when ``num < 0``, ``q = 0`` and CLAMPED is set,
+* when ``num >= Wg den``, ``q = 64 Wg - 1`` and CLAMPED is set,
+* else ``q = floor(64 num / den)``,
+
+and DEPTH = ``64 S + q``, CONFIDENCE = ``min(255, den >> 10)``. ``S`` is the
+gate start of the gate bin in force. ``den`` is the background-corrected count
+scaled by ``O``, so the confidence reads the corrected count less the gate's
+share of the outside width. The ranger takes at most 32 cycles a record.
+
+6.2 Depth output
+----------------
+
+The rangers' records travel over one link passed from lane 0 to lane 3 and
+into a FIFO of 32 records at the east end. A link stage holds one record and
+passes it on when the next stage is empty. Where a lane's own record and an
+upstream record are both waiting, the lane alternates between them. Records of
+one lane leave in the order in which the lane made them. The order between
+lanes is free.
+
+The depth record is laid out as follows.
+
+=========  ============  =================================================
+bits       field         meaning
+=========  ============  =================================================
+15:0       DEPTH         target position in sub-bins, 10.6 unsigned
+23:16      CONFIDENCE    ``min(255, den >> 10)``
+29:24      ROW           row of the result
+34:30      COLUMN        partition x 8 + macropixel
+35         NO_TARGET     no signal above the background
+36         SATURATED     the result was made early by a saturated sum
+37         CLAMPED       the centroid fell outside the gate
+41:38      GATE_BIN      gate bin in force
+47:42      (reserved)    0
+=========  ============  =================================================
+
+``depth_valid`` and ``depth_data`` come from registers. A record moves when
+``depth_valid`` and ``depth_ready`` are both high at a rising edge of ``clk``.
+``depth_data`` holds while ``depth_valid`` is high and ``depth_ready`` is low.
+
+6.3 Configuration bus
+---------------------
+
+The register file writes configuration into all four partitions over a write
+bus (``cfg_valid``, ``cfg_addr``, ``cfg_data``). Each partition keeps its own
+copy. The partition's addresses are listed below.
+
+========  ==========================================================
+cfg_addr  content
+========  ==========================================================
+0 to 7    breakpoint entry, layout as ``BP0`` to ``BP7``
+8         gate width, layout as ``GATE_WIDTH``
+9         filter shift, layout as ``FILTER_SHIFT``
+10        run enable in bit 0 (``CTRL.ENABLE``)
+========  ==========================================================
+
+The partition's copies reset to the register file's reset values.
+
+6.4 Waveform pipeline
+---------------------
+
+``wf_out_data`` is ``wf_in_data`` delayed by exactly two cycles of ``clk``,
+through two register stages and nothing else.
+
+7. Registers
+============
+
+7.1 APB
+-------
+
+The APB slave is APB3 in the ``pclk`` domain. ``paddr`` is a byte address and
+bits 1:0 are ignored. Every access crosses to the ``clk`` domain through a
+four-phase request and acknowledge handshake, so ``pready`` is low for several
+cycles. An address outside the map ends with PSLVERR, reads 0 and writes
+nothing.
+
+7.2 Register map
+----------------
+
+The registers are listed below. RW registers read back what was stored.
+
+======  ==================  ====  ======================================  =============
+offset  name                type  fields                                  reset
+======  ==================  ====  ======================================  =============
+0x000   ID                  RO    31:0 ``0x5344_5055``                    0x5344_5055
+0x004   CTRL                RW    0 ENABLE                                0
+0x008   STATUS              RO    0 INIT_DONE, 7:4 row loaded by lane     0
+0x00C   GATE_WIDTH          RW    5:0 ``Wg - 1``                          31
+0x010   FILTER_SHIFT        RW    2:0 ``k``                               3
+0x014   VISITS_PER_RESULT   RW    2:0 visits - 1                          0
+0x018   ROW_IGNORED_COUNT   RW    15:0 count, a write clears              0
+0x01C   SHOT_ERROR_COUNT    RW    15:0 count, a write clears              0
+0x020   DEPTH_DROP_COUNT    RW    15:0 count, a write clears              0
+0x024   CTX_ADDR            RW    2:0 macropixel, 8:3 row, 9 bank         0
+                                  (0 A, 1 B), 11:10 partition
+0x028   CTX_DATA            RW    31:0 SRAM word at CTX_ADDR              n/a
+0x040   BP0 to BP7          RW    11:0 T, 19:16 order, 21:20 window - 1   T 4095 (BP0: 0),
+to                                                                        order 2, window 1
+0x05C
+======  ==================  ====  ======================================  =============
+
+7.3 Register rules
+------------------
+
+* A write of ENABLE = 1 before INIT_DONE ends with PSLVERR and is not done.
+* A write of 7 to FILTER_SHIFT stores 6.
+* Writes to GATE_WIDTH, FILTER_SHIFT, BP0 to BP7 and CTRL are sent on the
+  configuration bus. A partition takes a new value at most 4 cycles after the
+  acknowledge. A change in the middle of a shot applies from the next used
+  sample, except that order and window follow section 3.4.
+* Error counters count the events of all four partitions and saturate at
+  65535. A write clears the counter. An event in the cycle of the clearing
+  write is lost.
+* Unused bits read 0.
+
+8. Clocks and resets
+====================
+
+8.1 Clocks
+----------
+
+=======  ============  ====================================================
+clock    period        domain
+=======  ============  ====================================================
+clk      9.259 ns      everything except the APB slave
+pclk     20 ns         APB slave, asynchronous to ``clk``
+=======  ============  ====================================================
+
+In scan shift both clocks run at 40 ns with ``scan_en`` and ``test_mode`` high.
+
+8.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is asserted asynchronously and released through a two-stage synchronizer, which
+``test_mode`` bypasses. Each domain sees the other's reset through a reset
+synchronizer of its own, asserted asynchronously.
+
+A reset of the ``clk`` domain alone clears the registers, the partitions'
+configuration and context, the lanes' row-loaded flags and the depth FIFO, and
+restarts the initializer, which rewrites every SRAM word. An APB access that is
+pending when it starts, or that starts while it lasts, ends with PSLVERR.
+
+A reset of the ``pclk`` domain alone ends the current APB transfer without a
+response. A request that the ``clk`` side has not yet seen is never done. A
+request that it has seen is done in full, but its acknowledge is withheld and
+no acknowledge is raised until the request is low, so a stale acknowledge never
+answers a new access. The ``clk`` domain's operation is not affected.
+
+Each reset must be held low for at least 40 ns (two ``pclk`` periods), with
+both clocks running. This lets each domain's own synchronizer and the other
+domain's reset synchronizer take the reset. The first access after a reset can
+start in the first ``pclk`` cycle after ``presetn`` has been released for two
+``pclk`` cycles. While the ``clk`` domain is in reset or within two ``pclk``
+cycles of its release as seen by the ``pclk`` side, an access ends with PSLVERR.
+
+9. Scan
+=======
+
+Every register is on a scan chain. Clock gates are ``sdlclkp`` cells with the
+test enable driven by ``scan_en``. The ``clk`` domain has eight chains, each
+running through a segment of the top and then through partitions 0 to 3 in
+order (``scan_in[i]`` to ``scan_out[i]``). The ``pclk`` domain has one chain
+(``scan_in[8]`` to ``scan_out[8]``). No chain ends on the first stage of a
+synchronizer.
