@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# tools.mk : commands and options of synthesis and layout tools
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Threads
+# ---------------------------------------------------------------------------
+# Each run is pinned to its own cores, since the machine is shared.
+THREADS ?= 8
+CPUS    ?= 0-7
+PINNED  := taskset -c $(CPUS)
+
+# ---------------------------------------------------------------------------
+# Kit views
+# ---------------------------------------------------------------------------
+KIT_LIB_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_LEF_DIR  := $(FLOW_HOME)/platforms/sky130hd/lef
+KIT_SLOW_LIB := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+KIT_LEFS     := $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef $(KIT_LEF_DIR)/sky130_fd_sc_hd_merged.lef
+
+# ---------------------------------------------------------------------------
+# Synthesis (gatesyn)
+# ---------------------------------------------------------------------------
+# Scan flops come only from the layout's swap, so synthesis may not use
+# them, nor enable flops, latches or gates without a test enable.
+SYNTH_DONT_USE := \
+    sky130_fd_sc_hd__lpflow_* \
+    sky130_fd_sc_hd__probe_p_* \
+    sky130_fd_sc_hd__probec_p_* \
+    sky130_fd_sc_hd__dlx* \
+    sky130_fd_sc_hd__dlr* \
+    sky130_fd_sc_hd__dlclkp_* \
+    sky130_fd_sc_hd__edf* \
+    sky130_fd_sc_hd__sedf* \
+    sky130_fd_sc_hd__sdf*
+
+SYNTH_EFFORT := medium
+
+SYNTHESIS_OPTIONS = \
+    SYNTH_LIBS='$(KIT_SLOW_LIB)' \
+    SYNTH_LEFS='$(KIT_LEFS)' \
+    SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+    SYNTH_SDC_DIR=/opt/signoff \
+    SYNTH_EFFORT='$(SYNTH_EFFORT)'
+
+SYNTHESIS        = $(SYNTHESIS_OPTIONS) SYNTH_THREADS=$(THREADS) $(PINNED) gatesyn tools/synth.tcl
+SYNTHESIS_INPUTS = tools/synth.tcl tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Layout (laypnr)
+# ---------------------------------------------------------------------------
+# The flow's scripts keep to OpenROAD's commands; laypnr runs them.
+LAYOUT         = $(PINNED) laypnr -exit
+LAYOUT_INPUTS  = tools/tools.mk
+LAYOUT_OPTIONS =
