@@ -1,0 +1,32 @@
+# ---------------------------------------------------------------------------
+# placed.tcl : placed timing at the slow corner
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] open_design.tcl]
+
+set_routing_layers -signal $routing_signal_layers -clock $routing_clock_layers
+estimate_parasitics -placement
+
+set reports $::env(FLOW_REPORTS)
+file mkdir $reports
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $reports/placed_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -digits 3 > $reports/placed_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
+report_design_area > $reports/placed_area.rpt
+
+set figures [list \
+    wns_ns      [sta::worst_slack -max] \
+    tns_ns      [sta::total_negative_slack -max] \
+    hold_wns_ns [sta::worst_slack -min] \
+    hold_tns_ns [sta::total_negative_slack -min]]
+set summary [open $reports/placed_summary.txt w]
+foreach {name value} $figures {
+    puts $summary [format "%-12s %8.3f" $name $value]
+    puts [format "placed: %-12s %8.3f" $name $value]
+}
+close $summary
+
+save_stage

@@ -1,0 +1,52 @@
+# SEXTANS-DPU partition: sign-off configuration
+include = "signoff/dpu_part.limits.toml"
+design  = "designs/dpu_part.json"
+
+[files]
+synth = "build/part/synth/dpu_part.v"
+def   = "build/part/final.def"
+gds   = "build/part/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/dpu_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dpu_part_shift.sdc"]
+
+# Port budgets, one set for all four placed instances
+[[timing.port]]
+name     = ["fe_*"]
+modes    = ["func"]
+input_ns = [0.0, 4.5]              # front end
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]             # 54% of the clk period
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drivers and loads
+[[timing.port]]
+name   = ["clk"]
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sky130_fd_sc_hd__buf_2"
+load_ff = 20.0
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan twins and stitched into chains in layout"
