@@ -1,0 +1,639 @@
+# ---------------------------------------------------------------------------
+# dpu_model.py : bit-exact transaction-level model of SEXTANS-DPU
+# ---------------------------------------------------------------------------
+
+import functools
+
+# ---------------------------------------------------------------------------
+# Sizes and limits
+# ---------------------------------------------------------------------------
+
+PARTITIONS            = 4
+MACROPIXELS           = 8
+COLUMNS               = PARTITIONS * MACROPIXELS
+SUBBINS_PER_CYCLE     = 4
+SHOT_CYCLES           = 256
+SHOT_SUBBINS          = SHOT_CYCLES * SUBBINS_PER_CYCLE
+GUARD_CYCLES          = 16
+COUNT_LIMIT           = 9
+ORDER_LIMIT           = 9
+RATE_UPDATE_CYCLE     = 243
+LOOKUP_FIRST_CYCLE    = 244
+WINDOW_COUNT_LIMIT    = 4095
+RATE_FRACTION_BITS    = 6
+RATE_MASK             = (1 << 18) - 1
+FILTER_SHIFT_LIMIT    = 6
+BREAKPOINTS           = 8
+TRACKER_BINS          = 16
+TRACKER_BIN_CYCLES    = 16
+TRACKER_LIMIT         = 255
+COUNT_SUM_LIMIT       = 511
+MOMENT_SUM_LIMIT      = 32767
+BACKGROUND_SUM_LIMIT  = 4095
+BACKGROUND_UNIT_SHIFT = 4
+CONFIDENCE_LIMIT      = 255
+CONFIDENCE_SHIFT      = 10
+ERROR_COUNT_LIMIT     = 65535
+SRAM_WORDS            = 512
+INIT_CYCLES           = SRAM_WORDS
+
+# ---------------------------------------------------------------------------
+# Register map
+# ---------------------------------------------------------------------------
+
+ADDRESS_ID                = 0x000
+ADDRESS_CTRL              = 0x004
+ADDRESS_STATUS            = 0x008
+ADDRESS_GATE_WIDTH        = 0x00C
+ADDRESS_FILTER_SHIFT      = 0x010
+ADDRESS_VISITS_PER_RESULT = 0x014
+ADDRESS_ROW_IGNORED_COUNT = 0x018
+ADDRESS_SHOT_ERROR_COUNT  = 0x01C
+ADDRESS_DEPTH_DROP_COUNT  = 0x020
+ADDRESS_CTX_ADDR          = 0x024
+ADDRESS_CTX_DATA          = 0x028
+ADDRESS_BREAKPOINT        = 0x040
+
+ID_VALUE                 = 0x5344_5055
+GATE_WIDTH_RESET         = 31
+FILTER_SHIFT_RESET       = 3
+BREAKPOINT_MASK          = 0x003F_0FFF
+BREAKPOINT_RESET         = (4095 << 0) | (2 << 16) | (1 << 20)
+BREAKPOINT_ZERO_RESET    = (2 << 16) | (1 << 20)
+CTX_ADDR_MASK            = 0xFFF
+WORD_MASK                = 0xFFFF_FFFF
+
+BANK_B = 1
+
+
+# ---------------------------------------------------------------------------
+# Context words
+# ---------------------------------------------------------------------------
+
+def pack_settings(rate, order, window_field, gate_bin, visits, saturated):
+    return ((rate & RATE_MASK)
+            | (order & 0xF) << 18
+            | (window_field & 0x3) << 22
+            | (gate_bin & 0xF) << 24
+            | (visits & 0x7) << 28
+            | (saturated & 0x1) << 31)
+
+
+def unpack_settings(word):
+    return {
+        'rate':      word & RATE_MASK,
+        'order':     (word >> 18) & 0xF,
+        'window':    (word >> 22) & 0x3,
+        'gate_bin':  (word >> 24) & 0xF,
+        'visits':    (word >> 28) & 0x7,
+        'saturated': (word >> 31) & 0x1,
+    }
+
+
+def pack_partial(count_sum, moment_sum, background_sum):
+    return ((count_sum & 0x1FF)
+            | (moment_sum & 0x7FFF) << 9
+            | ((background_sum >> BACKGROUND_UNIT_SHIFT) & 0xFF) << 24)
+
+
+def unpack_partial(word):
+    return {
+        'count':      word & 0x1FF,
+        'moment':     (word >> 9) & 0x7FFF,
+        'background': ((word >> 24) & 0xFF) << BACKGROUND_UNIT_SHIFT,
+    }
+
+
+DEFAULT_SETTINGS = pack_settings(0, 2, 1, 8, 0, 0)
+DEFAULT_PARTIAL  = 0
+
+
+# ---------------------------------------------------------------------------
+# Depth record
+# ---------------------------------------------------------------------------
+
+def pack_record(depth, confidence, row, column, no_target, saturated, clamped, gate_bin):
+    return ((depth & 0xFFFF)
+            | (confidence & 0xFF) << 16
+            | (row & 0x3F) << 24
+            | (column & 0x1F) << 30
+            | (no_target & 0x1) << 35
+            | (saturated & 0x1) << 36
+            | (clamped & 0x1) << 37
+            | (gate_bin & 0xF) << 38)
+
+
+def unpack_record(record):
+    return {
+        'depth':      record & 0xFFFF,
+        'confidence': (record >> 16) & 0xFF,
+        'row':        (record >> 24) & 0x3F,
+        'column':     (record >> 30) & 0x1F,
+        'no_target':  (record >> 35) & 0x1,
+        'saturated':  (record >> 36) & 0x1,
+        'clamped':    (record >> 37) & 0x1,
+        'gate_bin':   (record >> 38) & 0xF,
+        'reserved':   (record >> 42) & 0x3F,
+    }
+
+
+# ---------------------------------------------------------------------------
+# Unit functions
+# ---------------------------------------------------------------------------
+
+def clip_count(count):
+    return COUNT_LIMIT if count > COUNT_LIMIT else count
+
+
+def coincidence_flags(counts, history, order, window):
+    # history holds the three sub-bins before the cycle, oldest first, 0 before the shot
+    sequence = [clip_count(value) for value in history] + [clip_count(value) for value in counts]
+    flags = []
+    for subbin in range(SUBBINS_PER_CYCLE):
+        last = 3 + subbin
+        total = sum(sequence[last - window + 1 : last + 1])
+        flags.append(order <= ORDER_LIMIT and total >= order)
+    return flags
+
+
+OUTSIDE_GATE = (None,) * SUBBINS_PER_CYCLE
+
+
+@functools.lru_cache(maxsize=1 << 20)
+def filter_cycle(word, history, order, window):
+    counts = tuple(clip_count((word >> (4 * subbin)) & 0xF) for subbin in range(SUBBINS_PER_CYCLE))
+    flags = coincidence_flags(counts, history, order, window)
+    flagged = tuple(counts[subbin] if flags[subbin] else 0 for subbin in range(SUBBINS_PER_CYCLE))
+    return counts, flagged, sum(counts), sum(flagged)
+
+
+def gate_start(gate_bin, gate_width):
+    return 64 * gate_bin + 32 - gate_width // 2
+
+
+def rate_update(rate, window_count, shift):
+    difference = (window_count << RATE_FRACTION_BITS) - rate
+    return rate + (difference >> shift)
+
+
+def lookup_index(rate, thresholds):
+    return sum(1 for index in range(1, BREAKPOINTS) if rate >= thresholds[index] << RATE_FRACTION_BITS)
+
+
+def tracker_update(bins, peak_bin, peak_value, bin_index, addition):
+    value = min(TRACKER_LIMIT, bins[bin_index] + addition)
+    bins[bin_index] = value
+    if bin_index == peak_bin:
+        peak_value = value
+    elif value > peak_value:
+        peak_bin = bin_index
+        peak_value = value
+    return peak_bin, peak_value
+
+
+def accumulate_cycle(sums, flagged, inside):
+    # sums = (count, moment, background, saturated); inside[s] is the gate offset or None
+    count_sum, moment_sum, background_sum, saturated = sums
+    if saturated:
+        return sums
+    count_next = count_sum
+    moment_next = moment_sum
+    background_next = background_sum
+    for subbin in range(SUBBINS_PER_CYCLE):
+        offset = inside[subbin]
+        if offset is None:
+            background_next += flagged[subbin]
+        else:
+            count_next += flagged[subbin]
+            moment_next += flagged[subbin] * offset
+    if (count_next > COUNT_SUM_LIMIT
+            or moment_next > MOMENT_SUM_LIMIT
+            or background_next > BACKGROUND_SUM_LIMIT):
+        return (count_sum, moment_sum, background_sum, 1)
+    return (count_next, moment_next, background_next, 0)
+
+
+def ranger(count_sum, moment_sum, background_field, gate_bin, gate_width):
+    outside_width = SHOT_SUBBINS - gate_width
+    offset_sum = gate_width * (gate_width - 1) // 2
+    background = background_field << BACKGROUND_UNIT_SHIFT
+    start = gate_start(gate_bin, gate_width)
+    denominator = count_sum * outside_width - background * gate_width
+    numerator = moment_sum * outside_width - background * offset_sum
+    if denominator <= 0:
+        return {'depth': 64 * start, 'confidence': 0, 'no_target': 1, 'clamped': 0}
+    clamped = 0
+    if numerator < 0:
+        quotient = 0
+        clamped = 1
+    elif numerator >= gate_width * denominator:
+        quotient = 64 * gate_width - 1
+        clamped = 1
+    else:
+        quotient = (64 * numerator) // denominator
+    confidence = min(CONFIDENCE_LIMIT, denominator >> CONFIDENCE_SHIFT)
+    return {'depth': 64 * start + quotient, 'confidence': confidence, 'no_target': 0, 'clamped': clamped}
+
+
+def result_due(visits, saturated, visits_per_result):
+    return visits + 1 >= visits_per_result or saturated == 1
+
+
+# ---------------------------------------------------------------------------
+# Partition
+# ---------------------------------------------------------------------------
+
+class Partition:
+    def __init__(self):
+        self.synced = False
+        self.cycle = 0
+        self.loaded = False
+        self.first_shot = False
+        self.last_accepted = None
+        self.tracker_clear_pending = False
+
+        self.rate = [0] * MACROPIXELS
+        self.order = [0] * MACROPIXELS
+        self.window = [1] * MACROPIXELS
+        self.next_order = [0] * MACROPIXELS
+        self.next_window = [1] * MACROPIXELS
+        self.gate_bin = [0] * MACROPIXELS
+        self.visits = [0] * MACROPIXELS
+        self.saturated = [0] * MACROPIXELS
+        self.count_sum = [0] * MACROPIXELS
+        self.moment_sum = [0] * MACROPIXELS
+        self.background_sum = [0] * MACROPIXELS
+        self.window_count = [0] * MACROPIXELS
+        self.history = [(0, 0, 0)] * MACROPIXELS
+        self.bins = [[0] * TRACKER_BINS for _ in range(MACROPIXELS)]
+        self.peak_bin = [0] * MACROPIXELS
+        self.peak_value = [0] * MACROPIXELS
+
+    # markers
+    def start_shot(self):
+        self.cycle = 0
+        self.first_shot = False
+        self.history = [(0, 0, 0)] * MACROPIXELS
+        self.order = list(self.next_order)
+        self.window = list(self.next_window)
+
+    def markers(self, shot, row, enable, now):
+        shot_error = False
+        row_ignored = False
+        accepted = False
+
+        if shot:
+            if self.synced and self.cycle != SHOT_CYCLES - 1:
+                shot_error = True
+            self.synced = True
+            self.start_shot()
+        elif self.synced:
+            if self.cycle == SHOT_CYCLES - 1:
+                shot_error = True
+                self.start_shot()
+            else:
+                self.cycle += 1
+
+        if row:
+            if not shot:
+                shot_error = True
+            elif not enable or (self.last_accepted is not None
+                                and now - self.last_accepted < GUARD_CYCLES):
+                row_ignored = True
+            else:
+                accepted = True
+                self.last_accepted = now
+        return accepted, shot_error, row_ignored
+
+    # context
+    def outgoing(self, macropixel):
+        settings = pack_settings(self.rate[macropixel], self.next_order[macropixel],
+                                 self.next_window[macropixel] - 1, self.gate_bin[macropixel],
+                                 self.visits[macropixel], self.saturated[macropixel])
+        partial = pack_partial(self.count_sum[macropixel], self.moment_sum[macropixel],
+                               self.background_sum[macropixel])
+        return settings, partial
+
+    def load(self, macropixel, settings, partial):
+        fields = unpack_settings(settings)
+        sums = unpack_partial(partial)
+        self.rate[macropixel] = fields['rate']
+        self.order[macropixel] = fields['order']
+        self.next_order[macropixel] = fields['order']
+        self.window[macropixel] = fields['window'] + 1
+        self.next_window[macropixel] = fields['window'] + 1
+        self.gate_bin[macropixel] = fields['gate_bin']
+        self.visits[macropixel] = fields['visits']
+        self.saturated[macropixel] = fields['saturated']
+        self.count_sum[macropixel] = sums['count']
+        self.moment_sum[macropixel] = sums['moment']
+        self.background_sum[macropixel] = sums['background']
+
+    def begin_visit(self):
+        self.loaded = True
+        self.first_shot = True
+        self.tracker_clear_pending = True
+
+    # samples
+    def used(self, now):
+        return self.loaded and now - self.last_accepted >= GUARD_CYCLES
+
+    def process(self, data, gate_width, now):
+        if not self.used(now):
+            self.history = [(0, 0, 0)] * MACROPIXELS
+            return
+
+        if self.tracker_clear_pending:
+            self.tracker_clear_pending = False
+            for macropixel in range(MACROPIXELS):
+                self.bins[macropixel] = [0] * TRACKER_BINS
+                self.peak_bin[macropixel] = self.gate_bin[macropixel]
+                self.peak_value[macropixel] = 0
+
+        first_subbin = SUBBINS_PER_CYCLE * self.cycle
+        tracker_bin = self.cycle // TRACKER_BIN_CYCLES
+        for macropixel in range(MACROPIXELS):
+            word = (data >> (16 * macropixel)) & 0xFFFF
+            history = self.history[macropixel]
+            if word == 0:
+                self.history[macropixel] = (0, 0, 0)
+                continue
+
+            counts, flagged, counts_total, flagged_total = filter_cycle(
+                word, history, self.order[macropixel], self.window[macropixel])
+            self.history[macropixel] = counts[1:]
+
+            start = gate_start(self.gate_bin[macropixel], gate_width)
+            if first_subbin + SUBBINS_PER_CYCLE <= start or first_subbin >= start + gate_width:
+                inside = OUTSIDE_GATE
+                outside_raw = counts_total
+            else:
+                inside = []
+                outside_raw = 0
+                for subbin in range(SUBBINS_PER_CYCLE):
+                    offset = first_subbin + subbin - start
+                    if 0 <= offset < gate_width:
+                        inside.append(offset)
+                    else:
+                        inside.append(None)
+                        outside_raw += counts[subbin]
+
+            self.window_count[macropixel] = min(WINDOW_COUNT_LIMIT, self.window_count[macropixel] + outside_raw)
+
+            self.peak_bin[macropixel], self.peak_value[macropixel] = tracker_update(
+                self.bins[macropixel], self.peak_bin[macropixel], self.peak_value[macropixel],
+                tracker_bin, flagged_total)
+
+            sums = (self.count_sum[macropixel], self.moment_sum[macropixel],
+                    self.background_sum[macropixel], self.saturated[macropixel])
+            (self.count_sum[macropixel], self.moment_sum[macropixel],
+             self.background_sum[macropixel], self.saturated[macropixel]) = accumulate_cycle(sums, flagged, inside)
+
+    def end_of_cycle(self, filter_shift, thresholds, breakpoints):
+        if not self.synced:
+            return
+        if self.cycle == RATE_UPDATE_CYCLE:
+            for macropixel in range(MACROPIXELS):
+                if self.loaded and not self.first_shot:
+                    self.rate[macropixel] = rate_update(self.rate[macropixel],
+                                                        self.window_count[macropixel], filter_shift)
+                self.window_count[macropixel] = 0
+        elif LOOKUP_FIRST_CYCLE <= self.cycle < LOOKUP_FIRST_CYCLE + MACROPIXELS:
+            macropixel = self.cycle - LOOKUP_FIRST_CYCLE
+            entry = breakpoints[lookup_index(self.rate[macropixel], thresholds)]
+            self.next_order[macropixel] = (entry >> 16) & 0xF
+            self.next_window[macropixel] = ((entry >> 20) & 0x3) + 1
+
+
+# ---------------------------------------------------------------------------
+# Lane of the row context unit
+# ---------------------------------------------------------------------------
+
+class Lane:
+    def __init__(self):
+        self.loaded = False
+        self.row = 0
+
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+
+class DpuModel:
+    def __init__(self):
+        self.records = []
+        self.now = 0
+        self.settings_bank = [[DEFAULT_SETTINGS] * SRAM_WORDS for _ in range(PARTITIONS)]
+        self.partial_bank = [[DEFAULT_PARTIAL] * SRAM_WORDS for _ in range(PARTITIONS)]
+        self.reset_registers()
+        self.init_remaining = 0
+
+    # resets
+    def reset_registers(self):
+        self.enable = 0
+        self.gate_width_field = GATE_WIDTH_RESET
+        self.filter_shift = FILTER_SHIFT_RESET
+        self.visits_field = 0
+        self.row_ignored_count = 0
+        self.shot_error_count = 0
+        self.depth_drop_count = 0
+        self.ctx_addr = 0
+        self.breakpoints = [BREAKPOINT_ZERO_RESET] + [BREAKPOINT_RESET] * (BREAKPOINTS - 1)
+        self.partitions = [Partition() for _ in range(PARTITIONS)]
+        self.lanes = [Lane() for _ in range(PARTITIONS)]
+
+    def reset_clk_domain(self):
+        # The initializer rewrites every word before INIT_DONE, and no swap or
+        # context access can reach the banks until then, so they are rewritten here.
+        self.reset_registers()
+        self.settings_bank = [[DEFAULT_SETTINGS] * SRAM_WORDS for _ in range(PARTITIONS)]
+        self.partial_bank = [[DEFAULT_PARTIAL] * SRAM_WORDS for _ in range(PARTITIONS)]
+        self.init_remaining = INIT_CYCLES
+
+    @property
+    def init_done(self):
+        return self.init_remaining == 0
+
+    @property
+    def gate_width(self):
+        return self.gate_width_field + 1
+
+    @property
+    def visits_per_result(self):
+        return self.visits_field + 1
+
+    @property
+    def counters(self):
+        return {'row_ignored': self.row_ignored_count,
+                'shot_error': self.shot_error_count,
+                'depth_drop': self.depth_drop_count}
+
+    def records_by_column(self):
+        columns = {column: [] for column in range(COLUMNS)}
+        for record in self.records:
+            columns[unpack_record(record)['column']].append(record)
+        return columns
+
+    # clock cycle
+    def step(self, fe):
+        self.now += 1
+        if self.init_remaining > 0:
+            self.init_remaining -= 1
+
+        thresholds = [entry & 0xFFF for entry in self.breakpoints]
+        for index in range(PARTITIONS):
+            data, shot, row, row_address = fe[index]
+            partition = self.partitions[index]
+            accepted, shot_error, row_ignored = partition.markers(shot, row, self.enable, self.now)
+            if shot_error:
+                self.shot_error_count = min(ERROR_COUNT_LIMIT, self.shot_error_count + 1)
+            if row_ignored:
+                self.row_ignored_count = min(ERROR_COUNT_LIMIT, self.row_ignored_count + 1)
+            if accepted:
+                self.swap(index, row_address & 0x3F)
+            partition.process(data, self.gate_width, self.now)
+            partition.end_of_cycle(self.filter_shift, thresholds, self.breakpoints)
+
+    # row change
+    def swap(self, index, new_row):
+        lane = self.lanes[index]
+        partition = self.partitions[index]
+        settings_bank = self.settings_bank[index]
+        partial_bank = self.partial_bank[index]
+
+        if lane.loaded:
+            processed = []
+            for macropixel in range(MACROPIXELS):
+                settings, partial = partition.outgoing(macropixel)
+                fields = unpack_settings(settings)
+                if result_due(fields['visits'], fields['saturated'], self.visits_per_result):
+                    self.records.append(self.result_record(index, macropixel, lane.row, settings, partial))
+                    settings = pack_settings(fields['rate'], fields['order'], fields['window'],
+                                             partition.peak_bin[macropixel], 0, 0)
+                    partial = 0
+                else:
+                    settings = pack_settings(fields['rate'], fields['order'], fields['window'],
+                                             fields['gate_bin'], fields['visits'] + 1, 0)
+                processed.append((settings, partial))
+
+            if new_row == lane.row:
+                incoming = processed
+            else:
+                incoming = [(settings_bank[new_row * MACROPIXELS + macropixel],
+                             partial_bank[new_row * MACROPIXELS + macropixel])
+                            for macropixel in range(MACROPIXELS)]
+
+            for macropixel, (settings, partial) in enumerate(processed):
+                settings_bank[lane.row * MACROPIXELS + macropixel] = settings
+                partial_bank[lane.row * MACROPIXELS + macropixel] = partial
+        else:
+            incoming = [(settings_bank[new_row * MACROPIXELS + macropixel],
+                         partial_bank[new_row * MACROPIXELS + macropixel])
+                        for macropixel in range(MACROPIXELS)]
+
+        for macropixel, (settings, partial) in enumerate(incoming):
+            partition.load(macropixel, settings, partial)
+        partition.begin_visit()
+        lane.loaded = True
+        lane.row = new_row
+
+    def result_record(self, index, macropixel, row, settings, partial):
+        fields = unpack_settings(settings)
+        result = ranger(partial & 0x1FF, (partial >> 9) & 0x7FFF, (partial >> 24) & 0xFF,
+                        fields['gate_bin'], self.gate_width)
+        return pack_record(result['depth'], result['confidence'], row,
+                           index * MACROPIXELS + macropixel, result['no_target'],
+                           fields['saturated'], result['clamped'], fields['gate_bin'])
+
+    # APB
+    def ctx_location(self):
+        macropixel = self.ctx_addr & 0x7
+        row = (self.ctx_addr >> 3) & 0x3F
+        bank = (self.ctx_addr >> 9) & 0x1
+        index = (self.ctx_addr >> 10) & 0x3
+        return index, bank, row * MACROPIXELS + macropixel, row
+
+    def ctx_refused(self, index, row):
+        lane = self.lanes[index]
+        return not self.init_done or (lane.loaded and lane.row == row)
+
+    def apb_write(self, addr, data):
+        address = addr & 0xFFC
+        data &= WORD_MASK
+
+        if address in (ADDRESS_ID, ADDRESS_STATUS):
+            return False
+        if address == ADDRESS_CTRL:
+            if data & 1 and not self.init_done:
+                return True
+            self.enable = data & 1
+            return False
+        if address == ADDRESS_GATE_WIDTH:
+            self.gate_width_field = data & 0x3F
+            return False
+        if address == ADDRESS_FILTER_SHIFT:
+            self.filter_shift = min(FILTER_SHIFT_LIMIT, data & 0x7)
+            return False
+        if address == ADDRESS_VISITS_PER_RESULT:
+            self.visits_field = data & 0x7
+            return False
+        if address == ADDRESS_ROW_IGNORED_COUNT:
+            self.row_ignored_count = 0
+            return False
+        if address == ADDRESS_SHOT_ERROR_COUNT:
+            self.shot_error_count = 0
+            return False
+        if address == ADDRESS_DEPTH_DROP_COUNT:
+            self.depth_drop_count = 0
+            return False
+        if address == ADDRESS_CTX_ADDR:
+            self.ctx_addr = data & CTX_ADDR_MASK
+            return False
+        if address == ADDRESS_CTX_DATA:
+            index, bank, word, row = self.ctx_location()
+            if self.ctx_refused(index, row):
+                return True
+            if bank == BANK_B:
+                self.settings_bank[index][word] = data
+            else:
+                self.partial_bank[index][word] = data
+            return False
+        if ADDRESS_BREAKPOINT <= address < ADDRESS_BREAKPOINT + 4 * BREAKPOINTS:
+            self.breakpoints[(address - ADDRESS_BREAKPOINT) >> 2] = data & BREAKPOINT_MASK
+            return False
+        return True
+
+    def apb_read(self, addr):
+        address = addr & 0xFFC
+
+        if address == ADDRESS_ID:
+            return ID_VALUE, False
+        if address == ADDRESS_CTRL:
+            return self.enable, False
+        if address == ADDRESS_STATUS:
+            loaded = sum(1 << (4 + index) for index in range(PARTITIONS) if self.lanes[index].loaded)
+            return loaded | int(self.init_done), False
+        if address == ADDRESS_GATE_WIDTH:
+            return self.gate_width_field, False
+        if address == ADDRESS_FILTER_SHIFT:
+            return self.filter_shift, False
+        if address == ADDRESS_VISITS_PER_RESULT:
+            return self.visits_field, False
+        if address == ADDRESS_ROW_IGNORED_COUNT:
+            return self.row_ignored_count, False
+        if address == ADDRESS_SHOT_ERROR_COUNT:
+            return self.shot_error_count, False
+        if address == ADDRESS_DEPTH_DROP_COUNT:
+            return self.depth_drop_count, False
+        if address == ADDRESS_CTX_ADDR:
+            return self.ctx_addr, False
+        if address == ADDRESS_CTX_DATA:
+            index, bank, word, row = self.ctx_location()
+            if self.ctx_refused(index, row):
+                return 0, True
+            if bank == BANK_B:
+                return self.settings_bank[index][word], False
+            return self.partial_bank[index][word], False
+        if ADDRESS_BREAKPOINT <= address < ADDRESS_BREAKPOINT + 4 * BREAKPOINTS:
+            return self.breakpoints[(address - ADDRESS_BREAKPOINT) >> 2], False
+        return 0, True
