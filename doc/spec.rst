@@ -49,14 +49,18 @@ row visit, with the row number on ``fe_row_addr``. A row visit lasts at least
 one shot.
 
 The partition keeps a shot cycle counter that is cleared by a shot marker and
-otherwise counts 0 to 255 and wraps. The following cases are errors. Each one
-pulses ``status_shot_error`` once and is counted in ``SHOT_ERROR_COUNT``.
+otherwise counts 0 to 255 and wraps. It starts with the first shot marker after
+reset. The following cases are errors. Each one pulses ``status_shot_error``
+and is counted in ``SHOT_ERROR_COUNT``. A partition reports at most one error a
+cycle, so the counter grows by up to four a cycle. Errors are counted whether
+or not the partition is enabled or holds a row.
 
 * a shot marker while the counter is not at 255 (a short shot); the marker
   starts a new shot,
 * a counter wrap from 255 to 0 without a shot marker (a missing marker); the
   wrap starts a new shot,
-* a row marker without a shot marker; the row marker is ignored.
+* a row marker without a shot marker; the row marker is ignored and is not
+  counted in ``ROW_IGNORED_COUNT``.
 
 A row marker is ignored, pulses ``status_row_ignored`` and is counted in
 ``ROW_IGNORED_COUNT`` when the partition's run enable (section 6.3) is clear
@@ -68,8 +72,9 @@ starts a shot.
 ----------------
 
 A sample is used when the partition holds a loaded row (section 5.4) and the
-sample is not one of the 16 cycles that start a row visit (``c`` = 0 to 15 of
-the first shot after an accepted row marker). Samples that are not used have
+sample is not one of the 16 cycles that start a row visit (the cycle of an
+accepted row marker and the 15 after it, even where a short shot starts among
+them). Samples that are not used have
 no effect on any unit. The first used sample of a visit is the one in cycle 16
 after the marker cycle.
 
@@ -88,9 +93,10 @@ Sub-bin ``t`` is flagged when
 
     ``count[t] + count[t-1] + ... + count[t-W+1] >= N``
 
-where counts of sub-bins before the shot's first sub-bin are taken as 0. The
-sum runs across the cycle boundary. ``N`` = 0 flags every sub-bin and ``N``
-above 9 flags none. The flagged count of sub-bin ``t`` is ``count[t]`` when
+where counts of sub-bins before the shot's first sub-bin, and counts of
+samples that are not used, are taken as 0. The sum runs across the cycle
+boundary. ``N`` = 0 flags every sub-bin, and ``N`` above 9 flags none, whatever
+the sum. The flagged count of sub-bin ``t`` is ``count[t]`` when
 it is flagged and 0 otherwise.
 
 Order and window change only at a shot boundary. The values in force for a
@@ -118,7 +124,9 @@ by cycles 0 to 243 of shot ``n``, 256 cycles in all. The window count is the
 sum of the raw counts (not the flagged counts) of the used sub-bins outside
 the gate, saturating at 4095.
 
-At the end of cycle 243 the filtered rate ``R`` (unsigned, 12 integer and
+The window count is cleared after cycle 243 of every shot, so the counts of an
+outgoing row's last 12 cycles are discarded. At the end of cycle 243 the
+filtered rate ``R`` (unsigned, 12 integer and
 6 fraction bits) is updated from the window count ``X``:
 
     ``D = 64 X - R``  (signed)
@@ -126,7 +134,9 @@ At the end of cycle 243 the filtered rate ``R`` (unsigned, 12 integer and
     ``R := R + (D >>> k)``  (arithmetic shift, rounding towards minus infinity)
 
 where ``k`` is ``FILTER_SHIFT`` (0 to 6). The update is skipped in the first
-shot of a visit, because its window is not complete. Because ``R`` has 6
+shot of a visit, because its window is not complete. The new rate takes effect
+in cycle 245, and only in a shot that reaches cycle 245, because the update is
+pipelined. Because ``R`` has 6
 fraction bits and ``k`` is at most 6, a constant input ``X`` brings ``R`` to
 exactly ``64 X`` from above and to within ``(2^k - 1)/64`` of it from below.
 
@@ -139,9 +149,11 @@ The index selected for a rate ``R`` is the number of entries ``i`` in 1 to 7
 for which ``R >= 64 T_i``. ``BP0``'s threshold is not used. With thresholds
 that rise with the index, the index is the rate band.
 
-The lookup runs in cycles 244 to 251 of every shot and takes macropixel ``m``
-in cycle ``244 + m``, reading the rate just updated. Its order and window
-apply from the first sub-bin of the next shot. Between an accepted row marker
+The lookup runs in cycles 248 to 255 of every shot and takes macropixel ``m``
+in cycle ``248 + m``, reading the rate just updated. A macropixel whose cycle
+the shot does not reach keeps its order and window. Its order and window
+apply from the first sub-bin of the next shot. The lookup also runs in the first
+shot of a visit, on the loaded rate. Between an accepted row marker
 and the end of the context load the lookup does not run, which the schedule
 of section 5.3 meets because loads end at cycle 13.
 
@@ -152,10 +164,11 @@ The tracker keeps 16 bins of 8 bits (saturating at 255) for each macropixel.
 Bin ``b`` covers sub-bins ``64b`` to ``64b + 63`` (cycles ``16b`` to
 ``16b + 15``). For each used cycle it adds the four flagged counts of the cycle
 to the bin of that cycle. It keeps a running peak bin ``P`` and peak value.
-At the first used sample of a visit all bins and the peak value are cleared
-and ``P`` is set to the gate bin in force. When a bin is updated, it becomes
+When a macropixel's context is loaded, all its bins and its peak value are
+cleared and ``P`` is set to the loaded gate bin. When a bin is updated, it becomes
 the peak when its new value is strictly greater than the peak value, and the
-peak value follows the peak bin's own updates.
+peak value follows the peak bin's own updates. In a visit that has no used
+sample the peak is therefore the loaded gate bin.
 
 3.6 Moment accumulator
 ----------------------
@@ -207,7 +220,7 @@ bits       field      meaning
 On ``ctx_store_data`` and ``ctx_load_data`` the settings word is bits 63:32
 and the partial-sum word bits 31:0. The default settings word, written by the
 initializer, is RATE 0, ORDER 2, WINDOW 1 (``W`` = 2), GATE_BIN 8, VISITS 0,
-SAT 0 (``0x0860_0000``). The default partial-sum word is 0.
+SAT 0 (``0x0848_0000``). The default partial-sum word is 0.
 
 5. Row context unit
 ===================
@@ -253,7 +266,8 @@ edge       action
            processed outgoing record) and presents them on ``ctx_load_*``
 6 to 13    partition samples incoming record ``m``
 7 to 14    macropixel ``m`` uses its new context
-11 to 18   lane writes the processed outgoing records
+11 to 18   lane presents the write address and data of the processed
+           outgoing records, which the SRAMs take at edges 12 to 19
 =========  ================================================================
 
 The outgoing record of macropixel ``m`` holds every used sample up to the
@@ -270,7 +284,8 @@ has received its eight incoming records.
 
 A row marker for the row that the lane already holds reads nothing from the
 SRAMs. The lane returns the processed outgoing records as the incoming ones and
-still writes them back.
+still writes them back. The returned records are the stored ones, so BG is
+truncated to units of 16 there too.
 
 5.5 SRAM initializer
 --------------------
@@ -286,9 +301,12 @@ counted.
 
 ``CTX_ADDR`` selects partition, bank, row and macropixel, and a read or write of
 ``CTX_DATA`` reads or writes that SRAM word through port 0. An access waits
-while its lane swaps (a swap starts at edge 2 and ends after edge 18) and is
-then done in one SRAM cycle. When a row marker and an access reach a lane in
-the same cycle, the swap goes first. An access ends with PSLVERR and has no
+while its lane swaps (a swap starts at edge 2 and ends after edge 19) and is
+then done in one SRAM cycle. The lane registers the request before it
+arbitrates, so the order of an access and a row marker that reach the lane
+within two cycles of each other is free. Either order gives a consistent
+outcome, because an access is checked against the row held when it is done.
+A refused access reads 0. An access ends with PSLVERR and has no
 effect before ``INIT_DONE`` and when the addressed row is the one that the
 lane holds, because that row's stored words are stale and are overwritten at
 its write-back.
@@ -299,8 +317,11 @@ its write-back.
 6.1 Centroid ranger
 -------------------
 
-Each lane has a ranger with a queue of 8 due records. A due record that finds
-the queue full is dropped and counted in ``DEPTH_DROP_COUNT``. The ranger takes
+Each lane has a ranger with a queue of 8 due records, besides the record in
+work and the finished record waiting for the link. A due record that finds the
+queue full is dropped and counted in ``DEPTH_DROP_COUNT``. The ranger takes
+``GATE_WIDTH`` when it starts a record, so the width should change only while
+no result waits. The ranger takes
 one record at a time. With ``Wg`` the gate width, ``O = 1024 - Wg``,
 ``H = Wg (Wg - 1) / 2`` and ``B = 16 BG``:
 
@@ -323,7 +344,8 @@ share of the outside width. The ranger takes at most 32 cycles a record.
 6.2 Depth output
 ----------------
 
-The rangers' records travel over one link passed from lane 0 to lane 3 and
+The rangers' records travel over one link passed from lane 0 to lane 3 (42
+record bits and a valid bit, since bits 47:42 are constant) and
 into a FIFO of 32 records at the east end. A link stage holds one record and
 passes it on when the next stage is empty. Where a lane's own record and an
 upstream record are both waiting, the lane alternates between them. Records of
@@ -416,6 +438,9 @@ to                                                                        order 
 
 * A write of ENABLE = 1 before INIT_DONE ends with PSLVERR and is not done.
 * A write of 7 to FILTER_SHIFT stores 6.
+* Writes to ID and STATUS are ignored and end without error.
+* ENABLE only decides whether row markers are accepted. Clearing it during a
+  visit leaves the loaded row running.
 * Writes to GATE_WIDTH, FILTER_SHIFT, BP0 to BP7 and CTRL are sent on the
   configuration bus. A partition takes a new value at most 4 cycles after the
   acknowledge. A change in the middle of a shot applies from the next used
@@ -463,8 +488,9 @@ Each reset must be held low for at least 40 ns (two ``pclk`` periods), with
 both clocks running. This lets each domain's own synchronizer and the other
 domain's reset synchronizer take the reset. The first access after a reset can
 start in the first ``pclk`` cycle after ``presetn`` has been released for two
-``pclk`` cycles. While the ``clk`` domain is in reset or within two ``pclk``
-cycles of its release as seen by the ``pclk`` side, an access ends with PSLVERR.
+``pclk`` cycles. An access whose setup phase is sampled while the ``clk``
+domain is in reset, or at one of the first three ``pclk`` edges after its
+release, ends at once with PSLVERR.
 
 9. Scan
 =======

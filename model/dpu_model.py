@@ -18,7 +18,8 @@ GUARD_CYCLES          = 16
 COUNT_LIMIT           = 9
 ORDER_LIMIT           = 9
 RATE_UPDATE_CYCLE     = 243
-LOOKUP_FIRST_CYCLE    = 244
+RATE_APPLY_CYCLE      = 245
+LOOKUP_FIRST_CYCLE    = 248
 WINDOW_COUNT_LIMIT    = 4095
 RATE_FRACTION_BITS    = 6
 RATE_MASK             = (1 << 18) - 1
@@ -253,6 +254,7 @@ class Partition:
         self.tracker_clear_pending = False
 
         self.rate = [0] * MACROPIXELS
+        self.pending_rate = None
         self.order = [0] * MACROPIXELS
         self.window = [1] * MACROPIXELS
         self.next_order = [0] * MACROPIXELS
@@ -323,6 +325,9 @@ class Partition:
         self.window[macropixel] = fields['window'] + 1
         self.next_window[macropixel] = fields['window'] + 1
         self.gate_bin[macropixel] = fields['gate_bin']
+        self.bins[macropixel] = [0] * TRACKER_BINS
+        self.peak_bin[macropixel] = fields['gate_bin']
+        self.peak_value[macropixel] = 0
         self.visits[macropixel] = fields['visits']
         self.saturated[macropixel] = fields['saturated']
         self.count_sum[macropixel] = sums['count']
@@ -393,11 +398,17 @@ class Partition:
         if not self.synced:
             return
         if self.cycle == RATE_UPDATE_CYCLE:
+            self.pending_rate = None
+            if self.loaded and not self.first_shot:
+                self.pending_rate = [rate_update(self.rate[macropixel], self.window_count[macropixel], filter_shift)
+                                     for macropixel in range(MACROPIXELS)]
             for macropixel in range(MACROPIXELS):
-                if self.loaded and not self.first_shot:
-                    self.rate[macropixel] = rate_update(self.rate[macropixel],
-                                                        self.window_count[macropixel], filter_shift)
                 self.window_count[macropixel] = 0
+        elif self.cycle == RATE_APPLY_CYCLE:
+            # an update reaches the rate only in a shot that gets this far
+            if self.pending_rate is not None:
+                self.rate = self.pending_rate
+                self.pending_rate = None
         elif LOOKUP_FIRST_CYCLE <= self.cycle < LOOKUP_FIRST_CYCLE + MACROPIXELS:
             macropixel = self.cycle - LOOKUP_FIRST_CYCLE
             entry = breakpoints[lookup_index(self.rate[macropixel], thresholds)]
