@@ -230,7 +230,8 @@ SAT 0 (``0x0848_0000``). The default partial-sum word is 0.
 
 The row context unit has four lanes, lane ``k`` serving partition ``k`` and
 its two banks. Each lane has a row-loaded flag and the number of the loaded
-row. Both are cleared by ``rst_n``.
+row. Both are cleared by ``rst_n``. The flag is set when the first swap
+starts (edge 3).
 
 5.2 Results
 -----------
@@ -475,8 +476,11 @@ synchronizer of its own, asserted asynchronously.
 
 A reset of the ``clk`` domain alone clears the registers, the partitions'
 configuration and context, the lanes' row-loaded flags and the depth FIFO, and
-restarts the initializer, which rewrites every SRAM word. An APB access that is
-pending when it starts, or that starts while it lasts, ends with PSLVERR.
+restarts the initializer, which rewrites every SRAM word. An APB access that
+starts while it lasts ends with PSLVERR. A pending access ends with PSLVERR
+unless its acknowledge reached the ``pclk`` side before the reset did, in
+which case it ends normally with its data. Where the reset falls less than
+one ``pclk`` cycle before the access would end, either outcome can occur.
 
 A reset of the ``pclk`` domain alone ends the current APB transfer without a
 response. A request that the ``clk`` side has not yet seen is never done. A

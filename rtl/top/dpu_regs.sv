@@ -240,12 +240,11 @@ module dpu_regs (
     end
   end
 
-  // Response, held while the acknowledge is high
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      err_q   <= 1'b0;
-      rdata_q <= '0;
-    end else if (state_q == EXECUTE && !is_context) begin
+  // Response, held while the acknowledge is high. It has no reset: an
+  // acknowledge that reached the pclk side just before rst_n must still find
+  // its data there.
+  always_ff @(posedge clk) begin
+    if (state_q == EXECUTE && !is_context) begin
       err_q   <= !address_valid || enable_refused;
       rdata_q <= req_write_q ? '0 : read_value;
     end else if (state_q == CONTEXT && ctx_ack) begin
