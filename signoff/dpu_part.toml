@@ -50,3 +50,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan twins and stitched into chains in layout"
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# The partition holds no macro. The top's SRAM is named here because the
+# partition is tested where it stands, in the top's bench.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
