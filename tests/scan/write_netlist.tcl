@@ -1,0 +1,6 @@
+# ---------------------------------------------------------------------------
+# write_netlist.tcl : netlist with stitched chains from a database
+# ---------------------------------------------------------------------------
+
+read_db $::env(SCAN_DATABASE)
+write_verilog $::env(SCAN_NETLIST)
