@@ -18,6 +18,12 @@ set_thread_count $env(SYNTH_THREADS)
 foreach lib $env(SYNTH_LIBS) {
     read_liberty $lib
 }
+# Macros and hardened blocks are timed by their own views.
+if {[info exists env(SYNTH_MACRO_LIBS)]} {
+    foreach lib $env(SYNTH_MACRO_LIBS) {
+        read_liberty $lib
+    }
+}
 foreach lef $env(SYNTH_LEFS) {
     read_lef $lef
 }
@@ -57,6 +63,11 @@ proc read_file_list {path} {
 lassign [read_file_list $file_list] sources includes defines
 
 set options [list -top $top]
+if {[info exists env(SYNTH_BLACKBOXES)]} {
+    foreach module $env(SYNTH_BLACKBOXES) {
+        lappend options -blackbox $module
+    }
+}
 foreach folder $includes {
     lappend options -include $folder
 }

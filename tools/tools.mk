@@ -13,10 +13,12 @@ PINNED  := taskset -c $(CPUS)
 # ---------------------------------------------------------------------------
 # Kit views
 # ---------------------------------------------------------------------------
-KIT_LIB_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-KIT_LEF_DIR  := $(FLOW_HOME)/platforms/sky130hd/lef
-KIT_SLOW_LIB := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
-KIT_LEFS     := $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef $(KIT_LEF_DIR)/sky130_fd_sc_hd_merged.lef
+KIT_LIB_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_LEF_DIR     := $(FLOW_HOME)/platforms/sky130hd/lef
+KIT_SLOW_LIB    := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+KIT_LEFS        := $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef $(KIT_LEF_DIR)/sky130_fd_sc_hd_merged.lef
+KIT_CELL_GDS    := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+KIT_LAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
 # ---------------------------------------------------------------------------
 # Synthesis (gatesyn)
@@ -53,3 +55,16 @@ SYNTHESIS_INPUTS = tools/synth.tcl tools/tools.mk
 LAYOUT         = $(PINNED) laypnr -exit
 LAYOUT_INPUTS  = tools/tools.mk
 LAYOUT_OPTIONS =
+
+# ---------------------------------------------------------------------------
+# GDS merge (KLayout)
+# ---------------------------------------------------------------------------
+STREAM = $(PINNED) klayout -zz
+
+# ---------------------------------------------------------------------------
+# Equivalence (eqcheck)
+# ---------------------------------------------------------------------------
+# equiv.sh writes the reference from the RTL and a job from equiv.yaml, and
+# passes only on the checker's exit code 0.
+EQUIVALENCE        = EQUIV_THREADS=$(THREADS) $(PINNED) tools/equiv.sh
+EQUIVALENCE_BUDGET = 3600

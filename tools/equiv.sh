@@ -1,0 +1,135 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# equiv.sh : eqcheck of a routed netlist against its RTL
+# ---------------------------------------------------------------------------
+# Settings from the Makefile, by environment:
+#   EQUIV_TOP, EQUIV_FILE_LIST, EQUIV_NETLIST, EQUIV_LIBS, EQUIV_CLOCKS,
+#   EQUIV_CONSTANTS (name=value ...), EQUIV_REMOVED_PORTS, EQUIV_WORK,
+#   EQUIV_SPARES, EQUIV_THREADS, EQUIV_BUDGET_S
+# Only the checker's exit code 0 passes; every other ending fails.
+set -euo pipefail
+
+tools_dir=$(dirname "$(realpath "$0")")
+
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real folder with its inputs one folder below.
+work=$(realpath -m "$EQUIV_WORK")
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# ---------------------------------------------------------------------------
+# Reference from the RTL
+# ---------------------------------------------------------------------------
+# Ports that layout adds or rewires (the scan outputs) leave the reference.
+ref_options=(--top "$EQUIV_TOP" -f "$EQUIV_FILE_LIST" --threads "$EQUIV_THREADS")
+for lib in $EQUIV_LIBS; do
+    ref_options+=(--lib "$lib")
+done
+for port in $EQUIV_REMOVED_PORTS; do
+    ref_options+=(--remove-port "$port")
+done
+gatesyn ref "${ref_options[@]}" --findings "$work/in/findings.txt" \
+    -o "$work/in/reference.v" > "$work/reference.log" 2>&1 \
+    || { tail -20 "$work/reference.log"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Netlist copy
+# ---------------------------------------------------------------------------
+# Each removed output becomes an inner wire of the same width. Spare cells
+# (EQUIV_SPARES, a name pattern) leave the copy where they form a group whose
+# nets reach nothing else: such a group cannot change any output, and the
+# checker would take its flops for unmatched registers. A spare that an ECO
+# has wired in stays.
+python3 - "$EQUIV_NETLIST" "$work/in/netlist.v" "$EQUIV_TOP" "${EQUIV_SPARES:-}" $EQUIV_REMOVED_PORTS <<'PYTHON'
+import fnmatch
+import re
+import sys
+
+source, target, top, spares, *ports = sys.argv[1:]
+text = open(source).read()
+
+header = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+if header is None:
+    sys.exit(f"equiv.sh: no module {top} in {source}")
+names = [name.strip() for name in header.group(1).split(",")]
+
+# Spare groups
+instance_pattern = re.compile(r"^ (\S+) (\\\S+ |\S+) \((.*?)\);\n", re.S | re.M)
+connection_pattern = re.compile(r"\.\w+\(([^()]*)\)")
+users = {}
+instances = {}
+for match in instance_pattern.finditer(text):
+    name = match.group(2).strip()
+    nets = {net.strip() for net in connection_pattern.findall(match.group(3)) if net.strip()}
+    instances[name] = (match.span(), nets)
+    for net in nets:
+        users.setdefault(net, set()).add(name)
+group = {name for name in instances if spares and fnmatch.fnmatchcase(name, spares)}
+while True:
+    leaving = {name for name in group
+               if any(re.sub(r"\[.*$", "", net) in names or not users[net] <= group
+                      for net in instances[name][1])}
+    if not leaving:
+        break
+    group -= leaving
+pieces = []
+position = 0
+for start, end in sorted(instances[name][0] for name in group):
+    pieces.append(text[position:start])
+    position = end
+text = "".join(pieces) + text[position:]
+print(f"equiv.sh: {len(group)} unconnected spare cells left out of the netlist copy")
+
+# Removed ports
+for port in ports:
+    if port not in names:
+        sys.exit(f"equiv.sh: {top} has no port {port}")
+    names.remove(port)
+    text, count = re.subn(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;)",
+                          r"\1wire\2", text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"equiv.sh: no output declaration of {port}")
+header = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+start, end = header.span(1)
+text = text[:start] + ",\n    ".join(names) + text[end:]
+open(target, "w").write(text)
+PYTHON
+
+# ---------------------------------------------------------------------------
+# Job file
+# ---------------------------------------------------------------------------
+quote_list() {
+    local words=() word
+    for word in "$@"; do
+        words+=("'$word'")
+    done
+    local IFS=,
+    echo "${words[*]}"
+}
+constants=()
+for pair in $EQUIV_CONSTANTS; do
+    constants+=("${pair%%=*}: ${pair#*=}")
+done
+constant_map=$(IFS=,; echo "${constants[*]}")
+sed -e "s|@TOP@|$EQUIV_TOP|g" \
+    -e "s|@LIBS@|$(quote_list $EQUIV_LIBS)|" \
+    -e "s|@CLOCKS@|$(quote_list $EQUIV_CLOCKS)|" \
+    -e "s|@CONSTANTS@|$constant_map|" \
+    -e "s|@THREADS@|$EQUIV_THREADS|" \
+    -e "s|@BUDGET@|$EQUIV_BUDGET_S|" \
+    "$tools_dir/equiv.yaml" > "$work/job.yaml"
+
+# ---------------------------------------------------------------------------
+# Check
+# ---------------------------------------------------------------------------
+cd "$work"
+set +e
+eqcheck --config job.yaml > check.log 2>&1
+status=$?
+set -e
+tail -5 check.log
+if [ "$status" -ne 0 ]; then
+    echo "equivalence of $EQUIV_TOP: FAIL (exit $status)"
+    exit 1
+fi
+echo "equivalence of $EQUIV_TOP: PASS"
