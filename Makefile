@@ -22,8 +22,13 @@ part_SDC        := constraints/dpu_part_func.sdc
 part_SETTINGS   := flow/part/settings.tcl
 part_SIGNOFF    := signoff/dpu_part.toml
 part_STAGES     := floorplan scan_swap tapcell pdn global_place scan_stitch spares \
-                   detail_place repair_timing placed
-part_DEF_STAGES := floorplan placed
+                   detail_place repair_timing placed clock_tree global_route \
+                   detail_route fill final
+part_DEF_STAGES := floorplan placed final
+part_CLOCKS     := clk
+part_HELD       := scan_en=0
+part_SCAN_OUTS  := scan_out
+part_SPARES     := spare_*
 
 FLOW_COMMON := flow/open_design.tcl flow/kit.tcl
 
@@ -111,10 +116,79 @@ $(1)-clean:
 .PHONY: $(1)-check $(1)-early $(1)-report $(1)-clean
 endef
 
+# ---------------------------------------------------------------------------
+# Parasitics, GDS, hand-off views and equivalence
+# ---------------------------------------------------------------------------
+# All of these read the final database or its DEF. Each Liberty view is
+# written in a session that loads its own corner alone.
+VIEW_CORNERS := slow typical fast
+
+define handoff_rules
+$(1)_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/spef/$($(1)_TOP)_$(corner).spef)
+$(1)_VIEWS := $(BUILD)/$(1)/views/$($(1)_TOP).lef \
+              $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$($(1)_TOP)_$(corner).lib) \
+              $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$($(1)_TOP)_$(corner).spef) \
+              $(addprefix $(BUILD)/$(1)/views/$($(1)_TOP).,v sdc gds)
+
+$(BUILD)/$(1)/spef/inputs.sha256: $(BUILD)/$(1)/final.odb FORCE
+	$$(call refresh_hash,$$@,$(BUILD)/$(1)/final.odb flow/extract.tcl $(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$(LAYOUT_INPUTS),$$(LAYOUT_OPTIONS))
+
+$$($(1)_SPEFS) &: $(BUILD)/$(1)/spef/inputs.sha256
+	@echo "extraction of $(1)"
+	@FLOW_SETTINGS=$$($(1)_SETTINGS) FLOW_SDC=$$($(1)_SDC) FLOW_THREADS=$$(THREADS) \
+	 FLOW_INPUT=$(BUILD)/$(1)/final.odb FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_SPEF_DIR=$(BUILD)/$(1)/spef \
+	 $$(LAYOUT) flow/extract.tcl > $(BUILD)/$(1)/logs/extract.log 2>&1 \
+	 || { tail -20 $(BUILD)/$(1)/logs/extract.log; exit 1; }
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py
+	@echo "GDS of $(1)"
+	@$$(STREAM) -r flow/gds_merge.py -rd design_def=$(BUILD)/$(1)/final.def -rd 'lefs=$$(KIT_LEFS)' \
+	 -rd cells_gds=$$(KIT_CELL_GDS) -rd tech=$$(KIT_LAYOUT_TECH) -rd top=$($(1)_TOP) -rd gds=$$@ \
+	 > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+
+$(BUILD)/$(1)/views/$($(1)_TOP).lef: $(BUILD)/$(1)/final.odb flow/abstract.tcl
+	@mkdir -p $$(@D)
+	@FLOW_SETTINGS=$$($(1)_SETTINGS) FLOW_THREADS=$$(THREADS) FLOW_INPUT=$(BUILD)/$(1)/final.odb FLOW_OUTPUT=$$@ \
+	 $$(LAYOUT) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract.log 2>&1 \
+	 || { tail -20 $(BUILD)/$(1)/logs/abstract.log; exit 1; }
+
+$(BUILD)/$(1)/views/$($(1)_TOP)_%.lib: $(BUILD)/$(1)/spef/$($(1)_TOP)_%.spef $(BUILD)/$(1)/final.odb flow/timing_model.tcl $$($(1)_SDC)
+	@mkdir -p $$(@D)
+	@FLOW_SETTINGS=$$($(1)_SETTINGS) FLOW_SDC=$$($(1)_SDC) FLOW_THREADS=$$(THREADS) FLOW_CORNER=$$* \
+	 FLOW_INPUT=$(BUILD)/$(1)/final.odb FLOW_SPEF=$$< FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_OUTPUT=$$@ \
+	 $$(LAYOUT) flow/timing_model.tcl > $(BUILD)/$(1)/logs/timing_model_$$*.log 2>&1 \
+	 || { tail -20 $(BUILD)/$(1)/logs/timing_model_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/views/$($(1)_TOP)_%.spef: $(BUILD)/$(1)/spef/$($(1)_TOP)_%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(addprefix $(BUILD)/$(1)/views/$($(1)_TOP).,v sdc gds): $(BUILD)/$(1)/views/$($(1)_TOP).%: $(BUILD)/$(1)/final.%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)-extract: $$($(1)_SPEFS)
+$(1)-gds: $(BUILD)/$(1)/final.gds
+$(1)-views: $$($(1)_VIEWS)
+
+# The check writes its reference from the RTL and passes only on exit 0.
+$(1)-equiv: $(BUILD)/$(1)/final.odb
+	@EQUIV_TOP=$($(1)_TOP) EQUIV_FILE_LIST=$$($(1)_FILE_LIST) EQUIV_NETLIST=$(BUILD)/$(1)/final.v \
+	 EQUIV_LIBS='$$(KIT_SLOW_LIB)' EQUIV_CLOCKS='$$($(1)_CLOCKS)' EQUIV_CONSTANTS='$$($(1)_HELD)' \
+	 EQUIV_REMOVED_PORTS='$$($(1)_SCAN_OUTS)' EQUIV_SPARES='$$($(1)_SPARES)' \
+	 EQUIV_WORK=$(BUILD)/$(1)/equiv EQUIV_BUDGET_S=$$(EQUIVALENCE_BUDGET) $$(EQUIVALENCE)
+
+$(1)-signoff: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
+	signoff run $$($(1)_SIGNOFF)
+
+.PHONY: $(1)-extract $(1)-gds $(1)-views $(1)-equiv $(1)-signoff
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach index,$(shell seq 1 $(words $($(level)_STAGES))),\
     $(eval $(call stage_rules,$(level),$(word $(index),$($(level)_STAGES)),$(call stage_input,$(level),,$(index))))))
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 include flow/top/top.mk
 
@@ -126,7 +200,12 @@ place:     $(LEVEL)-placed
 check:     $(LEVEL)-check
 early:     $(LEVEL)-early
 report:    $(LEVEL)-report
+extract:   $(LEVEL)-extract
+gds:       $(LEVEL)-gds
+views:     $(LEVEL)-views
+equiv:     $(LEVEL)-equiv
+signoff:   $(LEVEL)-signoff
 clean:     $(LEVEL)-clean
 $(foreach stage,$($(LEVEL)_STAGES),$(eval $(stage): $(LEVEL)-$(stage)))
 
-.PHONY: synth place check early report clean $($(LEVEL)_STAGES)
+.PHONY: synth place check early report clean extract gds views equiv signoff $($(LEVEL)_STAGES)

@@ -73,6 +73,9 @@ set_input_delay {*}$outside -min 0.0 $reset_inputs
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 5.0 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
+# The chains leave the top on its west edge, 2.3 mm from partition 3's
+# scan_out on its east edge, so scan_out keeps 2.5 ns inside the partition
+# and gives the rest of the period to the top's wire.
 set test_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max 5.0 $test_outputs
+set_output_delay {*}$outside -max 6.759 $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs

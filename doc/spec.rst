@@ -505,3 +505,99 @@ running through a segment of the top and then through partitions 0 to 3 in
 order (``scan_in[i]`` to ``scan_out[i]``). The ``pclk`` domain has one chain
 (``scan_in[8]`` to ``scan_out[8]``). No chain ends on the first stage of a
 synchronizer.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline is about twice as wide as tall, with the four partitions side by
+side along the south edge and each partition's two SRAMs in a column straight
+above it. The bands are listed below from south to north. The partition height
+and the SRAM rows are fixed by their outlines, and the other bands are sized
+from their contents.
+
+=================================  ==========  ========================================
+band                               height um   contents
+=================================  ==========  ========================================
+margin and port buffer strip       29.9        front-end port buffers
+partitions                         495.04      ``u_part0`` to ``u_part3``, 39.8 um apart
+context channel                    142.6       lanes, rangers, APB registers (west),
+                                               depth FIFO (east)
+SRAM row A                         416.54      bank A of each lane, orientation N
+middle gap                         59.6        bank B capture and data registers
+SRAM row B                         416.54      bank B of each lane, orientation N
+north band and margin              137.1       waveform registers and repeaters
+=================================  ==========  ========================================
+
+The die is 3,060.38 x 1,697.28 um (5.19 mm2, 1.80 to 1), under the 7 mm2 limit.
+The width is four partitions of 703.1 um, three channels of 39.8 um, two side
+bands of 56 um and the margins. The channel between partitions is 39.8 um so
+that the partitions' met2 pins fall on the top's met2 tracks (a pitch of
+742.9 um) while the channel stays under 40 um.
+
+10.2 Partition
+--------------
+
+The partition is 703.1 x 495.04 um. Its width follows from the top's pitch,
+and its height from the area of its standard cells, as scan flops, with taps at
+60% utilization. The front-end pins are on the south edge in bit order, under
+the top's front-end ports. The configuration, context and status pins and the
+clock are on the north edge, facing the lane, with ``clk`` at the middle. The
+scan inputs are on the west edge and the scan outputs on the east edge, so the
+chains run from one partition into the next across the 39.8 um channel. The
+partition routes on met1 to met4, so the top crosses it on met5 only.
+
+10.3 Macros and regions
+-----------------------
+
+The SRAMs stand with their data pins on the south edge and their address and
+control pins on the west edge. Bank A's data pins face the context channel,
+and bank B's face the middle gap, where its read capture and write data
+registers are placed. Each SRAM's address and control drivers stand in the
+column gap beside its west-edge pins, because the pins' 0.04 ns slew limit
+leaves no room for wire ahead of them. The SRAM rows' top edges sit 0.8 um
+above a multiple of 6.9 um, which keeps the met4 and met5 tracks clear at the
+rows' upper edges. Soft blockages close the upper part of each column gap to
+the placer, which would otherwise fill it and congest the gap's mouth.
+
+Placement regions steer each lane into the context channel above its
+partition, the APB slave and register block to the west end and the depth FIFO
+to the east end. The waveform bus's first register stage is held within
+100 um of its west pins at the north end, and its second stage within 100 um
+of the east pins. The bus crosses the north band on met3, where 144 of the
+band's tracks carry it.
+
+11. Clocking
+============
+
+``clk`` enters at the middle of the south edge, in the channel between
+partitions 1 and 2. The top's tree rises through that channel to a trunk
+along the context channel, which feeds each partition's clock pin at the
+middle of its north edge, the SRAM clocks and the top's registers. Each
+partition has its own tree from its clock pin. The top's registers that meet
+partition ports are balanced against the partition's insertion delay, taken
+from its timing view.
+
+``pclk`` enters on the west edge and clocks only the APB slave, whose tree is
+local to the west end of the context channel.
+
+The port budgets of the partition hold in all four placed instances. They are
+4.5 ns outside for the front-end inputs and 5.0 ns outside for the other
+inputs and outputs, counted from the mean clock arrival at the partition's
+registers. The scan outputs in ``func`` are the exception: their chain
+continues 2.3 mm to the top's west edge, so the partition keeps 2.5 ns for them
+inside and gives 6.76 ns to the top.
+
+12. Power
+=========
+
+The top has met4 straps (1.6 um at a 27.6 um pitch) and met5 straps (3.2 um at
+a 40.8 um pitch), ending on the die edge where the chip grid joins them. The
+met5 straps cross each partition's met4 supply straps and each SRAM's met4
+ring. The partition grid is met1 rails and met4 straps (1.6 um at a 27.6 um
+pitch), which are its supply pins.
+
+The static drop limit of 3% a rail is shared as 1.5% in the partition and 1.5%
+at the top, since the drops of the two levels add. Each SRAM is taken at 5 mW.

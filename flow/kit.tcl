@@ -11,6 +11,19 @@ set kit_tech_lef  $kit_platform/lef/sky130_fd_sc_hd.tlef
 set kit_cell_lef  $kit_platform/lef/sky130_fd_sc_hd_merged.lef
 set kit_slow_lib  $kit_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set kit_rc_script $kit_platform/setRC.tcl
+set kit_cell_gds  $kit_platform/gds/sky130_fd_sc_hd.gds
+set kit_layout_tech $kit_platform/sky130hd.lyt
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+# Each corner: Liberty and extraction rules. The slow corner takes the
+# maximum RC and the fast corner the minimum.
+set kit_rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set kit_corners [dict create \
+    slow    [list $kit_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib $kit_rcx_dir/rules.openrcx.sky130A.max.calibre] \
+    typical [list $kit_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib $kit_rcx_dir/rules.openrcx.sky130A.nom.calibre] \
+    fast    [list $kit_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib $kit_rcx_dir/rules.openrcx.sky130A.min.calibre]]
 
 # ---------------------------------------------------------------------------
 # Rows and tracks
@@ -34,6 +47,13 @@ set kit_tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
 set kit_tap_distance  14
 set kit_tie_cell      sky130_fd_sc_hd__conb_1
 set kit_tie_low_pin   LO
+set kit_diode_cell    sky130_fd_sc_hd__diode_2
+set kit_fill_cells    {
+    sky130_fd_sc_hd__fill_8
+    sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_2
+    sky130_fd_sc_hd__fill_1
+}
 
 # Repair may not use these: low-power and probe cells, plain latches and
 # clock gates without a test enable, and enable flops that have no scan twin

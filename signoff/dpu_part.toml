@@ -58,3 +58,11 @@ reason = "flops are swapped to scan twins and stitched into chains in layout"
 # partition is tested where it stands, in the top's bench.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]", "test_mode"]
+reason = "the configuration bus is 32 bits wide for every entry, and no partition entry has fields in these bits; test_mode is a port of every level for the test controller, and the partition takes its reset already synchronized, so nothing inside it bypasses"

@@ -93,3 +93,45 @@ set spare_padding_sites   4
 # Timing repair
 # ---------------------------------------------------------------------------
 set repair_setup_margin   0.05
+
+# Hold is repaired from the clock tree on to a margin, since the partition
+# is timed again in each of its four places at the top.
+set repair_hold_margin    0.10
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+# From the clock tree on, every stage times and repairs both corners.
+set timing_corners {slow fast}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# One tree from the clk pin in the middle of the north edge. The skew bound
+# keeps the registers on port paths near the mean arrival that the port
+# budgets count from.
+set cts_root_buffer    sky130_fd_sc_hd__clkbuf_16
+set cts_buffers        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_max_skew       0.15
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Capacity held back on each layer. Lower layers keep more free, which
+# shortens detailed routing.
+set groute_layer_adjustments {
+    met1 0.60
+    met2 0.45
+    met3 0.20
+    met4 0.15
+}
+set groute_congestion_iterations 100
+
+# Antenna repair keeps a margin below the rules' ratios.
+set antenna_ratio_margin 30
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+set droute_iterations 64
+set droute_seed       1

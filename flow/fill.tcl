@@ -1,0 +1,13 @@
+# ---------------------------------------------------------------------------
+# fill.tcl : filler cells in the gaps of the rows
+# ---------------------------------------------------------------------------
+
+set all_corners 1
+set clock_tree_built 1
+source [file join [file dirname [info script]] open_design.tcl]
+
+filler_placement $kit_fill_cells
+check_placement -verbose
+global_connect
+
+save_stage
