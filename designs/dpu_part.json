@@ -61,7 +61,8 @@
       "+test=backpressure",
       "+test=regs",
       "+test=resets",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",

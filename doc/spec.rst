@@ -488,6 +488,10 @@ request that it has seen is done in full, but its acknowledge is withheld and
 no acknowledge is raised until the request is low, so a stale acknowledge never
 answers a new access. The ``clk`` domain's operation is not affected.
 
+The ``clk`` domain leaves reset at the second rising edge of ``clk`` after
+``rst_n`` rises, so the first input that it takes is sampled at the third
+edge. The ``pclk`` domain leaves reset in the same way on ``pclk``.
+
 Each reset must be held low for at least 40 ns (two ``pclk`` periods), with
 both clocks running. This lets each domain's own synchronizer and the other
 domain's reset synchronizer take the reset. The first access after a reset can

@@ -224,17 +224,28 @@ module dpu_top_tb;
     presetn = 1'b1;
   end
 
-  task automatic pulse_reset(input logic [1:0] which, input longint unsigned delay_ps,
-                             input longint unsigned length_ps);
-    @(posedge pclk);
-    #(real'(delay_ps) / 1000.0);
+  // A reset timed from a clk edge gives its delay and length in thousandths
+  // of the clk period, so that its release falls at a known point of a cycle.
+  task automatic pulse_reset(input logic [1:0] which, input bit from_clk,
+                             input longint unsigned delay_ps, input longint unsigned length_ps);
+    real delay_ns;
+    real length_ns;
+    if (from_clk) begin
+      delay_ns  = real'(delay_ps) * clk_period / 1000.0;
+      length_ns = real'(length_ps) * clk_period / 1000.0;
+    end else begin
+      @(posedge pclk);
+      delay_ns  = real'(delay_ps) / 1000.0;
+      length_ns = real'(length_ps) / 1000.0;
+    end
+    #(delay_ns);
     if (trace)
-      $display("bench: %0t reset %b asserted for %0d ps", $realtime, which, length_ps);
+      $display("bench: %0t reset %b asserted for %0.3f ns", $realtime, which, length_ns);
     if (which[0])
       rst_n = 1'b0;
     if (which[1])
       presetn = 1'b0;
-    #(real'(length_ps) / 1000.0);
+    #(length_ns);
     if (which[0])
       rst_n = 1'b1;
     if (which[1])
@@ -631,7 +642,7 @@ module dpu_top_tb;
             OP_RESET: begin
               fork
                 automatic logic [63:0] reset_word = word;
-                pulse_reset(reset_word[1:0], 64'(reset_word[31:8]), 64'(reset_word[55:32]));
+                pulse_reset(reset_word[1:0], reset_word[2], 64'(reset_word[31:8]), 64'(reset_word[55:32]));
               join_none
               pc += 1;
             end

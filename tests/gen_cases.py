@@ -44,9 +44,10 @@ APB_IN_RESET    = 1 << 3
 APB_DROP_COUNT  = 1 << 4
 APB_AFTER_RESET = 1 << 5
 
-RESET_CLK  = 1
-RESET_APB  = 2
-RESET_BOTH = 3
+RESET_CLK      = 1
+RESET_APB      = 2
+RESET_BOTH     = 3
+RESET_FROM_CLK = 4
 
 RAW_TABLE = 15
 NEVER     = 0x10000
@@ -168,6 +169,7 @@ class Case:
         self.preset_zones = []
         self.last_row_mark = -1000
         self.accepted_marks = [[] for _ in range(PARTITIONS)]
+        self.held_cycles = 0
 
         # depth records and throughput
         self.record_meta = []
@@ -274,7 +276,12 @@ class Case:
 
         before = dict(self.model.counters)
         produced = len(self.model.records)
-        self.model.step(fe)
+        if self.held_cycles > 0:
+            # the clk domain is still in reset and sees none of these inputs
+            self.held_cycles -= 1
+            self.model.step([(0, 0, 0, 0)] * PARTITIONS)
+        else:
+            self.model.step(fe)
         for partition in range(PARTITIONS):
             if row_mask >> partition & 1 and self.model.partitions[partition].last_accepted == self.model.now:
                 self.accepted_marks[partition].append(self.cycle)
@@ -414,19 +421,34 @@ class Case:
         first = self.cycle
         last = self.cycle + math.ceil((PCLK_NS + delay_ns + length_ns) / CLK_NS) + 4
         if which & RESET_CLK:
-            for entry, finish in zip(self.apb_log, self.access_ends()):
-                if finish >= first:
-                    self.words[entry['word']] |= APB_IN_RESET
-                    entry['flags'] |= APB_IN_RESET
-            assert not self.record_cycles or self.record_cycles[-1] + RECORD_SETTLE <= first, \
-                'records still in flight at a reset'
-            self.reset_zones.append((first - 2, last))
-            self.model.reset_clk_domain()
-            self.used_since = {}
-            self.init_cycle = last + 512
+            self.clk_reset(first, last)
         if which & RESET_APB:
             self.preset_zones.append((first, last + 8))
         return last
+
+    def reset_from_clk(self, delay=100, length=4400):
+        # rst_n alone, timed from the clk edge that launches the next sample, in
+        # thousandths of a period: falls 0.1 and rises 4.5 periods after it. The
+        # release is seen at the second edge after the rise, so samples 0 to 5
+        # after this call meet the reset and sample 6 is the first one taken.
+        assert length * CLK_NS >= 40000.0
+        self.emit(OP_RESET, RESET_CLK | RESET_FROM_CLK | delay << 8 | length << 32)
+        last = self.cycle + 10
+        self.clk_reset(self.cycle, last)
+        self.held_cycles = 6
+        return last
+
+    def clk_reset(self, first, last):
+        for entry, finish in zip(self.apb_log, self.access_ends()):
+            if finish >= first:
+                self.words[entry['word']] |= APB_IN_RESET
+                entry['flags'] |= APB_IN_RESET
+        assert not self.record_cycles or self.record_cycles[-1] + RECORD_SETTLE <= first, \
+            'records still in flight at a reset'
+        self.reset_zones.append((first - 2, last))
+        self.model.reset_clk_domain()
+        self.used_since = {}
+        self.init_cycle = last + 512
 
     def access_ends(self):
         end = 0
@@ -1263,6 +1285,147 @@ def case_apb_reset(case):
     case.apb_idle()
 
 
+TABLE_SPIKE = 10
+
+STALE_ENTRY = breakpoint_word(0, 13, 4)
+
+
+def write_entries(case, entries):
+    # four breakpoint writes a shot, so that none meets a lookup
+    items = sorted(entries.items())
+    for group in range(0, len(items), 4):
+        def access(group=group):
+            for index, word in items[group:group + 4]:
+                case.write(BREAKPOINT + 4 * index, word)
+        case.shot(actions=[(10, access)])
+
+
+def write_rates(case, row, rates):
+    for partition in range(PARTITIONS):
+        for macropixel, rate in enumerate(rates):
+            case.ctx_write(partition, 1, row, macropixel, dpu_model.pack_settings(rate, 2, 1, 8, 0, 0))
+
+
+def case_corners(case):
+    case.start(visits=1, gate_width=64, shift=5, breakpoints=bands([(0, 2, 1)]))
+    case.ready(2, 200)
+
+    # nine counts at offsets 57 to 63 of a 64 sub-bin gate, and the rate at shift 5
+    case.phase(2)
+    case.all_classes(TABLE_DARK, TABLE_NINE, 64 * 8 + 57, 0, 7)
+    case.shot(1)
+    case.shots(2)
+    case.all_classes(TABLE_ZERO)
+    case.shot(2)
+    case.settle()
+    case.drain()
+    for partition in range(PARTITIONS):
+        case.read_context(partition, 1, banks=(1,))
+    case.wait_apb()
+
+    # order 9 over windows of 3 and 4 sub-bins with counts of 0, 1 and 9, so
+    # that a count of 9 two sub-bins back decides many flags
+    case.phase(3)
+    case.shot(actions=[(20, lambda: (case.write(GATE_WIDTH, 31), case.write(FILTER_SHIFT, 3),
+                                     case.write(BREAKPOINT, breakpoint_word(0, 9, 3))))])
+    case.table(TABLE_SPIKE, cumulative([0.6] + [0.3] * 8))
+    case.all_classes(TABLE_ZERO, TABLE_SPIKE, 64 * 8 - 96, 0, 224)
+    case.shot(3)
+    case.shot()
+    case.shot(actions=[(20, lambda: case.write(BREAKPOINT, breakpoint_word(0, 9, 4)))])
+    case.shot(4)
+    case.shots(2)
+    case.all_classes(TABLE_ZERO)
+    case.shot(5)
+    case.settle()
+    case.drain()
+
+    # a table change in a shot that ends before its lookup takes effect only
+    # after the lookup of the following shot
+    case.phase(4)
+    case.shot(actions=[(20, lambda: case.write(BREAKPOINT, breakpoint_word(0, 2, 2)))])
+    case.all_classes(TABLE_DIM, TABLE_SIGNAL, 64 * 8 + 20, 1, 12)
+    case.shot(6)
+    case.shot(actions=[(20, lambda: case.write(BREAKPOINT, breakpoint_word(0, 1, 1)))], length=150)
+    case.shot()
+    case.all_classes(TABLE_ZERO)
+    case.shot(7)
+    case.settle()
+    case.drain()
+
+    # rst_n restores every entry: entries 0 to 3 and 7 are selected while
+    # only 4 to 6 have been written since
+    case.phase(5)
+    write_entries(case, {index: STALE_ENTRY for index in range(8)})
+    case.wait_apb()
+    case.mark(0xF)
+    case.run(20)
+    case.reset(RESET_CLK, 7.5)
+    case.run(235)
+    clear_after_reset(case)
+    case.shot(actions=[(10, lambda: (case.configure(visits=1), case.write(CTRL, 1)))])
+    write_rates(case, 48, [0, 64 * 4095 + 63, 64 * 150, 64 * 250, 64 * 350, 64 * 450, 64 * 4094 + 63,
+                           64 * 99 + 63])
+    case.wait_apb()
+    case.shot(actions=[(10, lambda: [case.write(BREAKPOINT + 4 * index, breakpoint_word(*entry))
+                                     for index, entry in ((4, (100, 6, 1)), (5, (200, 7, 2)),
+                                                          (6, (300, 8, 3)))])])
+    case.shot(48)
+    case.shot(49)
+    case.settle()
+    case.drain()
+    for partition in range(PARTITIONS):
+        case.read_context(partition, 48, banks=(1,))
+    case.wait_apb()
+
+    # rst_n released in mid-cycle: a shot marker sampled at the first edge
+    # after the release is not seen, one sampled at the third edge is, and a
+    # short shot after it counts in every partition
+    case.phase(6)
+    write_entries(case, {index: STALE_ENTRY for index in range(8)})
+    case.wait_apb()
+    case.mark(0xF)
+    case.run(100)
+    case.reset_from_clk()
+    case.run(4)
+    case.mark(0xF)
+    case.run(1)
+    case.mark(0xF)
+    case.run(99)
+    case.mark(0xF)
+    case.run(255)
+    case.mark(0xF)
+    case.run(100)
+    case.read(SHOT_ERROR_COUNT)
+    case.write(SHOT_ERROR_COUNT, 0)
+    case.run(155)
+    case.settle()
+    case.shot(actions=[(10, lambda: (case.configure(visits=1), case.write(CTRL, 1)))])
+
+    # lookup compares one below each threshold, entries 4 to 6 selected while
+    # still at reset; thresholds end in 8 so that bit 3 of the rate decides
+    case.phase(7)
+    rates = [64 * rate + 63 for rate in (103, 199, 295, 391, 423, 439, 450, 4087)]
+    for row in (50, 51, 52):
+        write_rates(case, row, rates)
+    case.wait_apb()
+    case.shot(actions=[(10, lambda: [case.write(BREAKPOINT + 4 * index, breakpoint_word(*entry))
+                                     for index, entry in ((1, (104, 3, 2)), (2, (200, 4, 3)),
+                                                          (3, (296, 5, 4)), (7, (392, 9, 4)))])])
+    case.shot(50)
+    case.shot(51, actions=[(10, lambda: case.write(BREAKPOINT + 16, breakpoint_word(424, 6, 1)))])
+    case.shot(52, actions=[(10, lambda: case.write(BREAKPOINT + 20, breakpoint_word(440, 7, 2)))])
+    case.shot(53)
+    case.settle()
+    case.drain()
+    for row in (50, 51, 52):
+        for partition in range(PARTITIONS):
+            case.read_context(partition, row, banks=(1,))
+    case.wait_apb()
+    case.shot(actions=[(20, case.read_counters)])
+    case.apb_idle()
+
+
 CASES = {
     'workload':     (case_workload, 11),
     'rows':         (case_rows, 12),
@@ -1275,6 +1438,7 @@ CASES = {
     'regs':         (case_regs, 19),
     'resets':       (case_resets, 20),
     'apb_reset':    (case_apb_reset, 21),
+    'corners':      (case_corners, 22),
 }
 
 
