@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# ci.sh : landing checks of both levels
+# ---------------------------------------------------------------------------
+# Each check runs to its end and is counted; the last line gives the totals.
+# The function checks of signoff run beside the layout flow.
+
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+check() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), log $logs/$name.log"
+        tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# ---------------------------------------------------------------------------
+# Model and cases
+# ---------------------------------------------------------------------------
+check model python3 -m pytest -q model
+check cases bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out build/ci/cases > /dev/null && diff -r -q tests/cases build/ci/cases'
+check lock signoff lock
+
+# ---------------------------------------------------------------------------
+# Function checks beside the flow
+# ---------------------------------------------------------------------------
+function_checks=lock,design,bench,coverage,mutants
+( taskset -c 11-14 signoff run signoff/dpu_part.toml --only $function_checks -j 4 --out build/ci/function_part \
+      > "$logs/function_part.log" 2>&1
+  echo $? > "$logs/function_part.status"
+  taskset -c 11-14 signoff run signoff/dpu_top.toml --only $function_checks -j 4 --out build/ci/function_top \
+      > "$logs/function_top.log" 2>&1
+  echo $? > "$logs/function_top.status" ) &
+function_job=$!
+
+# ---------------------------------------------------------------------------
+# Partition flow through detailed routing, then its checks
+# ---------------------------------------------------------------------------
+check part_flow make part-final part-extract part-views CPUS=0-9 THREADS=8
+check part_flow_check make part-flow-check CPUS=0-9 THREADS=8
+check part_floorplan make part-check CPUS=0-9 THREADS=8
+check part_early make part-early CPUS=0-9 THREADS=8
+check part_equiv make part-equiv CPUS=0-9 THREADS=8
+check part_scan make scan-sim LEVEL=part SCAN_STAGE=final CPUS=0-9
+
+# ---------------------------------------------------------------------------
+# Top flow through detailed routing, then its checks
+# ---------------------------------------------------------------------------
+check top_flow make top-final top-spef CPUS=0-9 THREADS=8
+check top_flow_check make top-flow-check CPUS=0-9 THREADS=8
+check top_floorplan make top-check CPUS=0-9 THREADS=8
+check top_early make top-early CPUS=0-9 THREADS=8
+check top_equiv make top-equiv CPUS=0-9 THREADS=8
+check top_scan make scan-sim LEVEL=top SCAN_STAGE=final CPUS=0-9
+check xcheck make xcheck CPUS=0-9
+
+# ---------------------------------------------------------------------------
+# Function verdicts
+# ---------------------------------------------------------------------------
+wait $function_job
+for level in part top; do
+    check function_$level bash -c "cat $logs/function_$level.log; test \"\$(cat $logs/function_$level.status)\" = 0 && grep -qE '^SIGNOFF (PARTIAL|PASS)' $logs/function_$level.log"
+done
+
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
