@@ -68,3 +68,19 @@ STREAM = $(PINNED) klayout -zz
 # passes only on the checker's exit code 0.
 EQUIVALENCE        = EQUIV_THREADS=$(THREADS) $(PINNED) tools/equiv.sh
 EQUIVALENCE_BUDGET = 3600
+
+# ---------------------------------------------------------------------------
+# Simulation (poppy)
+# ---------------------------------------------------------------------------
+# Four-state, compile and run in one step; exit 1 on $error. The flops of
+# a netlist get one unit of clock-to-output delay, so that the delta cycles
+# of clock buffers and clock gates never race the data.
+SIM_THREADS     ?= 4
+KIT_SIM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+KIT_SIM_MODELS  := -DFUNCTIONAL $(KIT_SIM_DIR)/primitives.v $(KIT_SIM_DIR)/sky130_fd_sc_hd.v
+SRAM_SIM_MODEL  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SIM_RTL_DELAY   := -DUNIT_DELAY=
+SIM_GATE_DELAY  := -DUNIT_DELAY=\#1
+
+# $(call simulate,BENCH TOP,SOURCES AND OPTIONS,LOG)
+simulate = $(PINNED) poppy sim --threads $(SIM_THREADS) --seed 1 --top $(1) $(2) > $(3) 2>&1
