@@ -1,0 +1,88 @@
+# ---------------------------------------------------------------------------
+# checks.mk : own checks of both levels and the landing target
+# ---------------------------------------------------------------------------
+
+CHECKS := $(BUILD)/checks
+
+# ---------------------------------------------------------------------------
+# Four-state reset check
+# ---------------------------------------------------------------------------
+# Control outputs must be 0 or 1 from the release of each reset on. The
+# bench's last line is XCHECK PASS; any other end fails.
+define xcheck_run
+	@mkdir -p $(dir $(3))
+	@$(call simulate,$(1),$(2),$(3)); status=$$?; grep -E '^(xcheck|XCHECK)' $(3); \
+	 test $$status -eq 0 && test "$$(grep -E '^XCHECK (PASS|FAIL)' $(3) | tail -1)" = "XCHECK PASS"
+endef
+
+xcheck:
+	$(call xcheck_run,dpu_part_xcheck_tb,$(KIT_SIM_MODELS) $(SIM_RTL_DELAY) -f $(part_FILE_LIST) tests/xcheck/dpu_part_xcheck_tb.sv,$(CHECKS)/xcheck/part.log)
+	$(call xcheck_run,dpu_xcheck_tb,$(KIT_SIM_MODELS) $(SIM_RTL_DELAY) $(SRAM_SIM_MODEL) -f $(TOP_FILE_LIST) tests/xcheck/dpu_xcheck_tb.sv,$(CHECKS)/xcheck/top.log)
+
+# The same benches on the synthesized netlists, where an unknown condition
+# spreads as it would in the gates
+xcheck-netlist: $(BUILD)/part/synth/dpu_part.v $(BUILD)/top/synth/dpu_top.v
+	$(call xcheck_run,dpu_part_xcheck_tb,$(KIT_SIM_MODELS) $(SIM_GATE_DELAY) $(BUILD)/part/synth/dpu_part.v tests/xcheck/dpu_part_xcheck_tb.sv,$(CHECKS)/xcheck/part_netlist.log)
+	$(call xcheck_run,dpu_xcheck_tb,$(KIT_SIM_MODELS) $(SIM_GATE_DELAY) $(SRAM_SIM_MODEL) $(BUILD)/part/synth/dpu_part.v $(BUILD)/top/synth/dpu_top.v tests/xcheck/dpu_xcheck_tb.sv,$(CHECKS)/xcheck/top_netlist.log)
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation
+# ---------------------------------------------------------------------------
+# SCAN_STAGE picks the database (placed or final). At the top the
+# partitions are filled in with the partition's own netlist.
+SCAN_STAGE      ?= placed
+SCAN_PART_STAGE ?= final
+SCAN_DIR        := $(CHECKS)/scan/$(LEVEL)
+
+scan_netlist = SCAN_DATABASE=$(1) SCAN_NETLIST=$(2) $(LAYOUT) tests/scan/write_netlist.tcl > $(2).log 2>&1 \
+	|| { tail -20 $(2).log; exit 1; }
+
+scan_part_netlists := $(SCAN_DIR)/dpu_part.v
+scan_part_trace    := --top dpu_part
+scan_part_defines  :=
+scan_top_netlists  := $(SCAN_DIR)/dpu_part.v $(SCAN_DIR)/dpu_top.v
+scan_top_trace     := --sub dpu_part --top dpu_top --through clk:u_part0,u_part1,u_part2,u_part3
+scan_top_defines   := -DSCAN_TOP $(SRAM_SIM_MODEL)
+
+scan-sim: $(BUILD)/$(LEVEL)/$(SCAN_STAGE).odb $(if $(filter top,$(LEVEL)),$(BUILD)/part/$(SCAN_PART_STAGE).odb)
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/*.v $(SCAN_DIR)/chains.f
+	@$(if $(filter top,$(LEVEL)),$(call scan_netlist,$(BUILD)/part/$(SCAN_PART_STAGE).odb,$(SCAN_DIR)/dpu_part.v))
+	@$(call scan_netlist,$<,$(SCAN_DIR)/dpu_$(LEVEL).v)
+	@python3 tests/scan/scan_chains.py $(addprefix --netlist ,$(scan_$(LEVEL)_netlists)) $(scan_$(LEVEL)_trace) \
+	 --spares 'spare_*' --not-last '*stage1_q*' \
+	 --plusargs $(SCAN_DIR)/chains.f --report $(SCAN_DIR)/chains.txt --order $(SCAN_DIR)/order.txt
+	@$(call simulate,dpu_scan_tb,$(KIT_SIM_MODELS) $(SIM_GATE_DELAY) $(scan_$(LEVEL)_defines) $(scan_$(LEVEL)_netlists) tests/scan/dpu_scan_tb.sv -f $(SCAN_DIR)/chains.f,$(SCAN_DIR)/sim.log); \
+	 status=$$?; grep -E '^(scan|SCAN)' $(SCAN_DIR)/sim.log; \
+	 test $$status -eq 0 && test "$$(grep -E '^SCAN (PASS|FAIL)' $(SCAN_DIR)/sim.log | tail -1)" = "SCAN PASS"
+
+.PHONY: xcheck xcheck-netlist scan-sim
+
+# ---------------------------------------------------------------------------
+# Flow check on the last database
+# ---------------------------------------------------------------------------
+# Constraints, placement, supplies, routing and slack of the routed level,
+# judged against signoff/pending.
+part-flow-check: $(BUILD)/part/final.odb $(part_SPEFS)
+	@FLOW_SETTINGS=$(part_SETTINGS) FLOW_SDC=$(part_SDC) FLOW_THREADS=$(THREADS) \
+	 FLOW_INPUT=$(BUILD)/part/final.odb FLOW_OPEN=flow/open_design.tcl FLOW_CLOCK_TREE_BUILT=1 \
+	 FLOW_SPEF_DIR=$(BUILD)/part/spef \
+	 $(LAYOUT) flow/check_flow.tcl > $(BUILD)/part/reports/check_flow.log 2>&1 \
+	 || { tail -20 $(BUILD)/part/reports/check_flow.log; exit 1; }
+	python3 tests/flow_check.py --level dpu_part --log $(BUILD)/part/reports/check_flow.log \
+	 --drc $(BUILD)/part/reports/detail_route_drc.rpt --routed
+
+# ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+# doc/figures/dpu_top.png is committed from this rule's output.
+picture: $(BUILD)/top/final.gds
+	$(STREAM) -r flow/picture.py -rd gds=$< -rd png=doc/figures/dpu_top.png -rd width=900
+
+# ---------------------------------------------------------------------------
+# Landing checks
+# ---------------------------------------------------------------------------
+ci:
+	bash tests/ci.sh
+
+.PHONY: part-flow-check picture ci
