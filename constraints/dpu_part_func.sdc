@@ -55,9 +55,16 @@ set_input_delay {*}$outside -min 0.0 $config_inputs
 set context_inputs [get_ports {ctx_load_valid ctx_load_data[*]}]
 set_input_delay {*}$outside -max 5.0 $context_inputs
 set_input_delay {*}$outside -min 0.0 $context_inputs
-set context_outputs [get_ports {ctx_row_start ctx_row_addr[*] ctx_store_valid ctx_store_data[*] ctx_store_peak[*]}]
+set context_outputs [get_ports {ctx_store_valid ctx_store_data[*] ctx_store_peak[*]}]
 set_output_delay {*}$outside -max 5.0 $context_outputs
 set_output_delay {*}$outside -min 0.0 $context_outputs
+
+# The row marker drives the lane's whole swap schedule in the next cycle, so
+# it gets 6.5 ns of the period outside and leaves the partition straight
+# from its register.
+set row_outputs [get_ports {ctx_row_start ctx_row_addr[*]}]
+set_output_delay {*}$outside -max 6.5 $row_outputs
+set_output_delay {*}$outside -min 0.0 $row_outputs
 
 # Status, north edge
 set status_outputs [get_ports {status_row_ignored status_shot_error}]
@@ -74,8 +81,8 @@ set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 5.0 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 # The chains leave the top on its west edge, 2.3 mm from partition 3's
-# scan_out on its east edge, so scan_out keeps 2.5 ns inside the partition
+# scan_out on its east edge, so scan_out keeps 2.26 ns inside the partition
 # and gives the rest of the period to the top's wire.
 set test_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max 6.759 $test_outputs
+set_output_delay {*}$outside -max 7.0 $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs

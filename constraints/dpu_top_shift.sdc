@@ -67,8 +67,8 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set clk_budget  [expr {0.40 * $clk_period}]
 
-# Test ports of the clk chains and the clk reset, west and south edges
-set clk_test_inputs [get_ports {scan_en test_mode rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# Test ports of the clk chains, west edge
+set clk_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$clk_outside -max $clk_budget $clk_test_inputs
 set_input_delay {*}$clk_outside -min 0.0 $clk_test_inputs
 set clk_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
@@ -89,8 +89,8 @@ set_output_delay {*}$clk_outside -min 0.0 $clk_data_outputs
 set pclk_outside [at_mean_arrival pclk]
 set pclk_budget  [expr {0.40 * $pclk_period}]
 
-# Test ports of the pclk chain and the pclk reset, west edge
-set pclk_test_inputs [get_ports {presetn scan_in[8]}]
+# Test port of the pclk chain, west edge
+set pclk_test_inputs [get_ports {scan_in[8]}]
 set_input_delay {*}$pclk_outside -max $pclk_budget $pclk_test_inputs
 set_input_delay {*}$pclk_outside -min 0.0 $pclk_test_inputs
 set pclk_test_outputs [get_ports {scan_out[8]}]
@@ -109,11 +109,21 @@ set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
 # Crossings between clk and pclk
 # ---------------------------------------------------------------------------
 # Chains never mix the two clocks, and the tester gives them no fixed phase.
-# Functional paths between the domains, and the reset of each domain that
-# test_mode routes into the other, are bounded as in functional mode and
-# have no hold relation.
+# Functional paths between the domains are bounded as in functional mode
+# and have no hold relation.
 set crossing_bound 9.259
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# ---------------------------------------------------------------------------
+# Asynchronous resets
+# ---------------------------------------------------------------------------
+# The tester holds rst_n and presetn steady while it shifts. test_mode
+# takes each past its synchronizers to the registers of its own domain and
+# into the other domain's reset view, so each is bounded like a crossing
+# and has no hold relation, as in functional mode.
+set reset_inputs [get_ports {rst_n presetn}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

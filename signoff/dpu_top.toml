@@ -78,10 +78,23 @@ from   = ["u_regs.err_q", "u_regs.rdata_q"]
 reason = "response words, held from before the acknowledge rises until the request falls"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["depth_data[42]", "depth_data[43]", "depth_data[44]", "depth_data[45]", "depth_data[46]", "depth_data[47]"]
+reason = "reserved bits of the depth record, 0 by the functional specification, section 6.2"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "byte offset of the word-aligned APB address, which the registers do not decode"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_part0/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped to scan twins and stitched into chains in layout"
+reason = "flops are swapped to scan twins and stitched into chains in layout; each clk chain's top segment ends on u_part0's scan input, which only shift reads"

@@ -59,6 +59,11 @@ set delays       [$recorder eval {set delays}]
 interp delete $recorder
 puts "budgets: period $period ns, margins $setup_margin and $hold_margin ns, [llength $delays] port delays"
 
+# An SDC name pattern as a Tcl one: brackets are bus indices, not sets
+proc sdc_pattern {pattern} {
+    string map {[ \\[ ] \\]} $pattern
+}
+
 # The budget of a port on one side: the last delay whose pattern matches
 proc budget_of {port direction side} {
     set found ""
@@ -66,7 +71,7 @@ proc budget_of {port direction side} {
         lassign $entry entry_direction entry_side value patterns
         if {$entry_direction ne $direction || $entry_side ne $side} continue
         foreach pattern $patterns {
-            if {[string match $pattern $port]} {
+            if {[string match [sdc_pattern $pattern] $port]} {
                 set found $value
             }
         }
@@ -76,7 +81,7 @@ proc budget_of {port direction side} {
 
 proc is_constant {port} {
     foreach pattern $::constants {
-        if {[string match $pattern $port]} {
+        if {[string match [sdc_pattern $pattern] $port]} {
             return 1
         }
     }
@@ -88,30 +93,54 @@ proc is_constant {port} {
 # ---------------------------------------------------------------------------
 # The boundary is taken at the partition's own cell on each port: the
 # input's loads inside it, and the output's driver inside it. The
-# partition's short wire to its pin so counts against the top.
+# partition's short wire to its pin so counts against the top. The run has
+# one corner loaded, so pin properties are that corner's.
+proc pin_time {pin property} {
+    set value [get_property $pin $property]
+    if {$value eq "" || abs($value) >= 1e6} {
+        return ""
+    }
+    return $value
+}
+
+# Latest (max) or earliest (min) arrival over both edges
 proc arrival {pin side} {
     set times {}
     foreach edge {rise fall} {
-        set value [get_property $pin arrival_${side}_$edge]
-        if {$value ne "" && abs($value) < 1e6} {
+        set value [pin_time $pin arrival_${side}_$edge]
+        if {$value ne ""} {
             lappend times $value
         }
     }
     if {![llength $times]} {
         return ""
     }
-    return [expr {$side eq "max" ? max(0, [tcl::mathfunc::max {*}$times]) + 0 * 0 : [tcl::mathfunc::min {*}$times]}]
+    return [tcl::mathfunc::$side {*}$times]
 }
 
-# Required time at the driver for the paths into the top's loads alone
+# Leaf pins on a net, with the loads inside any other partition it reaches
+proc leaf_pins {net} {
+    set pins {}
+    foreach pin [get_pins -of_objects $net] {
+        if {[$pin is_leaf]} {
+            lappend pins $pin
+        } elseif {[get_property $pin direction] eq "input"} {
+            lappend pins {*}[leaf_pins [get_nets [get_full_name $pin]]]
+        }
+    }
+    return $pins
+}
+
+# Required time at the driver, for the paths into the top's loads alone:
+# the driver's arrival plus the slack of each load on the same edge
 proc required_from_loads {driver loads side} {
     set required {}
     foreach edge {rise fall} {
-        set at_driver [get_property $driver arrival_${side}_$edge]
-        if {$at_driver eq "" || abs($at_driver) >= 1e6} continue
+        set at_driver [pin_time $driver arrival_${side}_$edge]
+        if {$at_driver eq ""} continue
         foreach load $loads {
-            set slack [get_property $load slack_${side}_$edge]
-            if {$slack eq "" || abs($slack) >= 1e6} continue
+            set slack [pin_time $load slack_${side}_$edge]
+            if {$slack eq ""} continue
             lappend required [expr {$side eq "max" ? $at_driver + $slack : $at_driver - $slack}]
         }
     }
@@ -121,121 +150,136 @@ proc required_from_loads {driver loads side} {
     return [expr {$side eq "max" ? [tcl::mathfunc::min {*}$required] : [tcl::mathfunc::max {*}$required]}]
 }
 
-# Mean clock arrival at the instance's registers, midway between early and
-# late, as the partition's SDC counts it
+# Mean clock arrival at the instance's registers, early and late. The
+# partition's SDC counts its budgets from a register at the mean, whose
+# late arrival launches and whose early arrival captures for setup, and
+# the other way round for hold, so each side is held to the matching mean.
 proc mean_arrival {instance} {
-    set total 0.0
+    set early_total 0.0
+    set late_total 0.0
     set count 0
     foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-        set name [get_full_name $pin]
-        if {![string match $instance/* $name]} continue
-        set early [get_property $pin arrival_min_rise]
-        set late  [get_property $pin arrival_max_rise]
+        if {![string match $instance/* [get_full_name $pin]]} continue
+        set early [pin_time $pin arrival_min_rise]
+        set late  [pin_time $pin arrival_max_rise]
         if {$early eq "" || $late eq ""} continue
-        set total [expr {$total + ($early + $late) / 2}]
+        set early_total [expr {$early_total + $early}]
+        set late_total  [expr {$late_total + $late}]
         incr count
     }
     if {!$count} {
         return ""
     }
-    return [expr {$total / $count}]
+    return [list [expr {$early_total / $count}] [expr {$late_total / $count}]]
+}
+
+# What the top uses of a port's budget on one side, "unused" for an input
+# that nothing inside reads, or "" if untimed. Inputs: the latest arrival
+# after the late mean (max), the earliest after the early mean (min).
+# Outputs: the time from the pin to the top's register, counted back from
+# the next edge at the early mean less the setup margin (max), and how far
+# the top's hold need stands before the late mean plus the hold margin
+# (min), which is the outside's own minimum delay.
+proc top_use {instance port direction side means} {
+    lassign $means early late
+    set inside_net [get_nets -quiet $instance/$port]
+    if {![llength $inside_net]} {
+        return ""
+    }
+    set inside [get_pins -of_objects $inside_net]
+    if {$direction eq "input"} {
+        set times {}
+        set loads 0
+        foreach pin $inside {
+            if {[get_property $pin direction] ne "input"} continue
+            incr loads
+            set time [arrival $pin $side]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+        if {!$loads} {
+            return unused
+        }
+        if {![llength $times]} {
+            return ""
+        }
+        set mean [expr {$side eq "max" ? $late : $early}]
+        return [expr {[tcl::mathfunc::$side {*}$times] - $mean}]
+    }
+    set driver ""
+    foreach pin $inside {
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        }
+    }
+    if {$driver eq ""} {
+        return ""
+    }
+    set loads {}
+    foreach pin [leaf_pins [get_nets -of_objects [get_pins $instance/$port]]] {
+        if {![string match $instance/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+            lappend loads $pin
+        }
+    }
+    set required [required_from_loads $driver $loads $side]
+    if {$required eq ""} {
+        return ""
+    }
+    if {$side eq "max"} {
+        return [expr {$::period + $early - $::setup_margin - $required}]
+    }
+    return [expr {$late + $::hold_margin - $required}]
 }
 
 # ---------------------------------------------------------------------------
 # Check each instance
 # ---------------------------------------------------------------------------
-# Inputs: the top's latest arrival after the mean may use up the budget,
-# and its earliest may not come before the mean. Outputs: the top's path
-# from the pin to its register may use up the budget, counted back from
-# the next edge less the setup margin, and its hold need may not pass the
-# mean plus the hold margin.
+# A max budget holds while the top uses no more than it, and a min budget
+# while the top's minimum delay is at least as long.
 set table [open $reports/budgets_$mode.txt w]
-puts $table [format "%-8s %-22s %-4s %-4s %8s %8s %8s %s" instance port dir side budget used spare status]
+puts $table [format "%-8s %-6s %-22s %-4s %-4s %8s %8s %8s %s" instance corner port dir side budget used spare status]
 set violations 0
 set untimed 0
+set unused 0
 set checked 0
 
 foreach corner $timing_corners {
     foreach instance $partition_names {
-        set mean [mean_arrival $instance]
-        if {$mean eq ""} {
+        set means [mean_arrival $instance]
+        if {$means eq ""} {
             fail "$instance: no clocked registers found"
             continue
         }
-        puts "budgets: $instance at $corner, mean clock arrival [format %.3f $mean] ns"
+        puts [format "budgets: %s at %s, mean clock arrival %.3f ns early, %.3f ns late" $instance $corner {*}$means]
         foreach hier_pin [get_pins $instance/*] {
-            set port [get_name [get_property $hier_pin lib_pin_name]]
-            set port [lindex [split [get_full_name $hier_pin] /] end]
+            set port [string range [get_full_name $hier_pin] [string length $instance/] end]
             set direction [get_property $hier_pin direction]
             if {$port eq "clk" || [is_constant $port]} continue
-            set inside {}
-            set outside {}
-            foreach pin [get_pins -of_objects [get_nets -of_objects $hier_pin]] {
-                if {[string match $instance/* [get_full_name $pin]]} {
-                    lappend inside $pin
-                }
-            }
             foreach side {max min} {
-                if {$corner eq [lindex $timing_corners 0] && $side eq "min"} continue
-                if {$corner ne [lindex $timing_corners 0] && $side eq "max"} continue
                 set budget [budget_of $port $direction $side]
                 if {$budget eq ""} {
                     fail "$instance/$port: no $side budget in $part_sdc"
                     continue
                 }
-                if {$direction eq "input"} {
-                    set times [lmap pin $inside {
-                        set time [arrival $pin $side]
-                        if {$time eq ""} continue
-                        set time
-                    }]
-                    if {![llength $times]} {
-                        set used ""
-                    } elseif {$side eq "max"} {
-                        set used [expr {[tcl::mathfunc::max {*}$times] - $mean}]
-                    } else {
-                        set used [expr {[tcl::mathfunc::min {*}$times] - $mean}]
-                    }
-                } else {
-                    set driver [lindex [lmap pin $inside {
-                        if {[get_property $pin direction] ne "output"} continue
-                        set pin
-                    }] 0]
-                    set loads {}
-                    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $instance/$port]] -hierarchical] {}
-                    set top_net [get_nets -of_objects $hier_pin -top_net]
-                    set required ""
-                    if {$driver ne ""} {
-                        set loads [lmap pin [get_pins -of_objects $top_net] {
-                            if {[string match $instance/* [get_full_name $pin]] || [get_property $pin direction] ne "input"} continue
-                            set pin
-                        }]
-                        set required [required_from_loads $driver $loads $side]
-                    }
-                    if {$required eq ""} {
-                        set used ""
-                    } elseif {$side eq "max"} {
-                        set used [expr {$period + $mean - $setup_margin - $required}]
-                    } else {
-                        set used [expr {$mean + $hold_margin - $required}]
-                    }
+                set used [top_use $instance $port $direction $side $means]
+                if {$used eq "unused"} {
+                    incr unused
+                    puts $table [format "%-8s %-6s %-22s %-4s %-4s %8.3f %8s %8s %s" $instance $corner $port \
+                        [string range $direction 0 2] $side $budget - - unused]
+                    continue
                 }
                 if {$used eq ""} {
                     incr untimed
-                    set status untimed
                     fail "$instance/$port: no timed path at $corner ($side)"
-                    puts $table [format "%-8s %-22s %-4s %-4s %8.3f %8s %8s %s" $instance $port \
-                        [string range $direction 0 2] $side $budget - - $status]
+                    puts $table [format "%-8s %-6s %-22s %-4s %-4s %8.3f %8s %8s %s" $instance $corner $port \
+                        [string range $direction 0 2] $side $budget - - untimed]
                     continue
                 }
-                # A max budget holds while the top uses no more than it; a
-                # min budget of 0 holds while the top's earliest stays at
-                # or after the mean (inputs) or needs no data before it
-                # (outputs).
                 if {$side eq "max"} {
                     set spare [expr {$budget - $used}]
                 } else {
-                    set spare [expr {$direction eq "input" ? $used - $budget : $budget - $used}]
+                    set spare [expr {$used - $budget}]
                 }
                 incr checked
                 set status ok
@@ -244,7 +288,7 @@ foreach corner $timing_corners {
                     incr violations
                     fail "$instance/$port: $side budget $budget ns, top uses [format %.3f $used] ns at $corner"
                 }
-                puts $table [format "%-8s %-22s %-4s %-4s %8.3f %8.3f %8.3f %s" $instance $port \
+                puts $table [format "%-8s %-6s %-22s %-4s %-4s %8.3f %8.3f %8.3f %s" $instance $corner $port \
                     [string range $direction 0 2] $side $budget $used $spare $status]
             }
         }
@@ -252,7 +296,7 @@ foreach corner $timing_corners {
 }
 close $table
 
-puts "budgets: $checked port checks, $violations violated, $untimed untimed ($reports/budgets_$mode.txt)"
+puts "budgets: $checked port checks, $violations violated, $untimed untimed, $unused inputs unread inside ($reports/budgets_$mode.txt)"
 if {[llength $failures]} {
     puts "budgets: FAIL, [llength $failures] failures"
     exit 1

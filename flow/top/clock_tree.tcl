@@ -102,8 +102,8 @@ report_figures clock_tree_built
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-# scan_en reaches every scan flop and clock gate. It is constant in both
-# modes, so its net is buffered like a case port.
+# scan_en reaches every scan flop and clock gate, and each mode holds it by
+# case analysis, which would leave its port net unbuffered.
 repair_design -case_ports
 
 # Setup repair may otherwise retime the tree for near misses, which moves

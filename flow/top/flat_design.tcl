@@ -45,7 +45,7 @@ set part_spef   $::env(FLAT_PART_SPEF_ROOT)
 set reports     $::env(FLOW_REPORTS)
 file mkdir $reports
 
-foreach path [concat $netlists $::env(FLAT_SDC) $::env(FLAT_MACRO_LIBS)] {
+foreach path [concat $netlists $::env(FLAT_SDC) $::env(FLAT_MACRO_LIBS) $::env(FLAT_MACRO_LEFS)] {
     require_file $path
 }
 foreach corner $timing_corners {
@@ -57,8 +57,9 @@ stop_if_failed
 # ---------------------------------------------------------------------------
 # Libraries and netlists
 # ---------------------------------------------------------------------------
-# The partition is read as its netlist, so no view of it is loaded. The
-# SRAM has a typical view only, read at every corner.
+# The partition is read as its netlist, and the hierarchy is kept so that
+# each copy takes its own parasitics, so no view of it is loaded. The SRAM
+# has a typical view only, read at every corner.
 define_corners {*}$timing_corners
 foreach corner $timing_corners {
     read_liberty -corner $corner [lindex [dict get $kit_corners $corner] 0]
@@ -66,10 +67,15 @@ foreach corner $timing_corners {
         read_liberty -corner $corner $lib
     }
 }
+read_lef $kit_tech_lef
+read_lef $kit_cell_lef
+foreach lef $::env(FLAT_MACRO_LEFS) {
+    read_lef $lef
+}
 foreach path $netlists {
     read_verilog $path
 }
-link_design $design_name
+link_design -hier $design_name
 
 foreach name $partition_names {
     set cell [get_cells -quiet $name]
@@ -122,9 +128,43 @@ set counts [regexp -all -inline {Found (\d+) (unannotated|partially unannotated)
 if {[llength $counts] != 6} {
     fail "annotation report not understood: $annotation_report"
 }
-foreach {line count kind} $counts {
-    if {$count > 0} {
-        fail "$count $kind drivers ($annotation_report)"
+
+# A driver whose net reaches no load has no wire to extract (an unused
+# carry output, say). Every other driver must be annotated in full.
+proc has_load {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $pin_name]
+        return [expr {[llength $pin] && [get_property $pin direction] eq "output"}]
     }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+        return 0
+    }
+    foreach other [get_pins -of_objects $net] {
+        if {[$other is_leaf] && [get_property $other direction] eq "input"} {
+            return 1
+        }
+    }
+    return [llength [get_ports -quiet -of_objects $net]]
+}
+
+set loaded 0
+set unloaded 0
+foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    if {[has_load $name]} {
+        incr loaded
+        if {$loaded <= 10} {
+            puts "flat: no parasitics on $name"
+        }
+    } else {
+        incr unloaded
+    }
+}
+puts "flat: $unloaded drivers without loads left unannotated"
+if {$loaded} {
+    fail "$loaded loaded drivers without full parasitics ($annotation_report)"
 }
 stop_if_failed

@@ -3,17 +3,47 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] flat_design.tcl]
+source [file join [file dirname [info script]] flat_checks.tcl]
 
 # ---------------------------------------------------------------------------
 # Constraints as read
 # ---------------------------------------------------------------------------
-# The mode's SDC must time every endpoint and bring the limits' margins.
+# The mode's SDC must time every endpoint. Each item that check_setup lists
+# fails unless settings name it, by the kind of its section.
 check_setup -verbose > $reports/flat_${mode}_check_setup.rpt
 set channel [open $reports/flat_${mode}_check_setup.rpt r]
-set check_text [string trim [read $channel]]
+set allowed {}
+set listed 0
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} {
+        set allowed {}
+        if {[string match "input port*missing set_input_delay" $section]} {
+            set allowed $flat_asynchronous_inputs
+        } elseif {[string match "unclocked register/latch pin*" $section]} {
+            set allowed $flat_unclocked_pins
+        } elseif {[string match "unconstrained endpoint*" $section]} {
+            set allowed $flat_unconstrained_endpoints
+        }
+        continue
+    }
+    set item [string trim $line]
+    if {$item eq ""} continue
+    set known 0
+    foreach pattern $allowed {
+        if {[string match $pattern $item]} {
+            set known 1
+        }
+    }
+    if {!$known} {
+        incr listed
+        if {$listed <= 10} {
+            puts "flat: check_setup lists $item"
+        }
+    }
+}
 close $channel
-if {$check_text ne ""} {
-    fail "check_setup reports problems ($reports/flat_${mode}_check_setup.rpt)"
+if {$listed} {
+    fail "check_setup lists $listed items that settings do not name ($reports/flat_${mode}_check_setup.rpt)"
 }
 
 # ---------------------------------------------------------------------------

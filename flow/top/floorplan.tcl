@@ -161,6 +161,13 @@ foreach row [list $sram_a_insts $sram_b_insts] {
     add_blockage $channel_start [expr {$y1 + $driver_band}] $core_right $y2 1
 }
 
+# The port strip, the channels between the partitions and the side bands
+# beside them are closed to the global placer too. Logic placed there
+# reaches the context channel only through the channels' mouths; the port
+# and clock buffers that later steps add may still stand there.
+set part_band_top [expr {[lindex [box_of [lindex $part_insts 0]] 3] + [dbu $floorplan_partition_halo]}]
+add_blockage $margin_x $margin_y $core_right $part_band_top 1
+
 # The north band holds the waveform pipeline at its two ends and the
 # repeaters between them. Its middle is closed to the global placer, which
 # would otherwise fill it with logic of the context channel and send
@@ -193,9 +200,10 @@ proc region_boxes {band column} {
             lassign [box_of [lindex $row $column]] x1 y1 x2 y2
             set gap [expr {$column == 0 ? $x1 - $margin_x : $x1 - [lindex [box_of [lindex $row $column-1]] 2]}]
             set south [expr {$band eq "bank_a_corner" ? $part_top + $halo : $a_top + $halo}]
+            set bank_south [expr {max($south, $y1 - $halo - [dbu $::region_bank_depth])}]
             return [list \
-                [list [expr {$x1 - $gap + $halo}] $south [expr {$x1 - $halo}] [expr {$y1 + $driver_band}]] \
-                [list [expr {$x1 - $halo}] $south $x2 [expr {$y1 - $halo}]]]
+                [list [expr {$x1 - $gap + $halo}] $bank_south [expr {$x1 - $halo}] [expr {$y1 + $driver_band}]] \
+                [list [expr {$x1 - $halo}] $bank_south $x2 [expr {$y1 - $halo}]]]
         }
         context_west {
             return [list [list $margin_x [expr {$part_top + $halo}] [expr {$west_x + $end_width}] [expr {$a_y - $halo}]]]

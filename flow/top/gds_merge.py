@@ -70,32 +70,39 @@ if top_cell is None:
 # ---------------------------------------------------------------------------
 # Hardened blocks
 # ---------------------------------------------------------------------------
-# Each block's GDS replaces the cell that the DEF made for it. Its standard
-# cells are the kit's, so they map onto the cells already read and bring no
-# second copy; its own cells (vias and the block itself) come in as new
-# cells, renamed where a name is taken.
+# Each block's GDS replaces the cell that the DEF made for it. The GDS is
+# read into the same layout, where cells that the top already holds under
+# the same name (the kit's cells and the vias of the same technology) keep
+# their one copy; the DEF's cell for the block is set aside first, so that
+# the block comes in whole, and its instances are then moved over to it.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in block_gds.split():
     source = db.Layout()
     source.read(path)
     if len(source.top_cells()) != 1:
         fail(f"{path} has {len(source.top_cells())} top cells, expected one")
-    source_top = source.top_cells()[0]
-    target = layout.cell(source_top.name)
-    if target is None:
-        fail(f"the DEF places no {source_top.name}")
-    target.clear()
+    name = source.top_cells()[0].name
+    placeholder = layout.cell(name)
+    if placeholder is None:
+        fail(f"the DEF places no {name}")
+    placeholder.name = name + "_from_def"
 
-    mapping = db.CellMapping()
-    mapping.for_single_cell(layout, target.cell_index(), source, source_top.cell_index())
-    for index in source_top.called_cells():
-        cell = source.cell(index)
-        existing = layout.cell(cell.name)
-        if cell.name.startswith(KIT_CELL_PREFIX) and existing is not None:
-            cell.clear()
-            mapping.map(index, existing.cell_index())
-    mapping.create_missing_mapping(layout, source)
-    target.copy_tree_shapes(source_top, mapping)
-    print(f"gds_merge: {source_top.name} from {path}, {copy_pins(layout, target)} pin shapes copied to drawing")
+    layout.read(path, block_options)
+    block = layout.cell(name)
+    if block is None or block.is_empty():
+        fail(f"{name} came in empty from {path}")
+    moved = 0
+    for parent_index in list(placeholder.each_parent_cell()):
+        parent = layout.cell(parent_index)
+        for instance in [i for i in parent.each_inst() if i.cell_index == placeholder.cell_index()]:
+            instance.cell_index = block.cell_index()
+            moved += 1
+    if moved == 0 or not placeholder.is_top():
+        fail(f"{name} instances were not moved from the DEF's cell")
+    layout.delete_cell(placeholder.cell_index())
+    print(f"gds_merge: {name} from {path}, {moved} instances, {len(list(block.called_cells()))} cells below it, "
+          f"{copy_pins(layout, block)} pin shapes copied to drawing")
 
 # ---------------------------------------------------------------------------
 # Check

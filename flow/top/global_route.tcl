@@ -48,8 +48,13 @@ report_figures global_route_first
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
+# Sign-off holds the nets behind scan_en and test_mode to the slew limit in
+# every mode, while the mode's case analysis hides them from repair. Their
+# case analysis is lifted for the electrical repair and the SDC read again.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports $repair_case_ports]
+repair_design -slew_margin $groute_slew_margin
+read_sdc $stage_sdc
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
@@ -63,6 +68,17 @@ global_route -end_incremental
 repair_antennas $kit_diode_cell -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 global_connect
+
+# The diodes load their nets, and the long nets that antenna repair breaks
+# with buffers can pass the slew limit again, so slew is repaired once more.
+global_route -start_incremental
+unset_case_analysis [get_ports $repair_case_ports]
+repair_design -slew_margin $groute_slew_margin
+read_sdc $stage_sdc
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
 check_antennas -report_file $reports/global_route_antennas.rpt
 
 estimate_parasitics -global_routing

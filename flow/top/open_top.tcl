@@ -47,8 +47,11 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
     link_design $design_name
 }
 
-# Constraints and wire model
-read_sdc $::env(FLOW_SDC)
+# Constraints and wire model. A stage may name its own SDC in stage_sdc.
+if {![info exists stage_sdc]} {
+    set stage_sdc $::env(FLOW_SDC)
+}
+read_sdc $stage_sdc
 source $kit_rc_script
 set_dont_use $kit_dont_use
 

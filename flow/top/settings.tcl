@@ -20,11 +20,13 @@ set sram_row_b_pattern {*u_lane%d*u_bank_b*u_macro}
 # ---------------------------------------------------------------------------
 # Heights of the bands from south to north. The partitions and SRAM rows
 # take their heights from their LEFs, and the die follows from the sum.
+# The context channel holds about 550,000 um2 of cells once placed, twice
+# the first estimate, so it is 240 um tall rather than 140.
 set floorplan_margin_x      8.28
 set floorplan_margin_y      8.16
 set floorplan_side_band     56.0
 set floorplan_port_strip    21.76
-set floorplan_context       140.0
+set floorplan_context       240.0
 set floorplan_middle_gap    60.0
 set floorplan_north_band    130.0
 
@@ -68,18 +70,21 @@ set pin_corner_space     10.0
 # ---------------------------------------------------------------------------
 # Each entry: instance pattern, then the band it is held to. %d is the lane
 # and column index. Bank registers sit at their SRAM's south and west pins.
-# A cell joins the first entry that it matches.
+# A cell joins the first entry that it matches. The global placer closes a
+# region to every cell outside it, so the regions are kept to the groups
+# that must stand at their pins; the lanes, rangers and registers follow
+# their nets into the context channel.
 set region_table {
     bank_a      {u_rcu*u_lane%d*u_bank_a*} bank_a_corner
     bank_b      {u_rcu*u_lane%d*u_bank_b*} bank_b_corner
-    lane        {u_rcu*u_lane%d*}        context_column
-    apb         {u_apb*}                 context_west
-    fifo        {u_depth_fifo*}          context_east
     wave_west   {u_wave*west_stage*}     north_west
     wave_east   {u_wave*east_stage*}     north_east
 }
 set region_end_width   300.0
 set region_wave_width  100.0
+
+# Depth of the band under each SRAM that holds its bank registers
+set region_bank_depth  40.0
 
 # ---------------------------------------------------------------------------
 # Routing layers
@@ -156,6 +161,9 @@ set cts_trunk_lift     30.0
 # the extracted wires.
 set repair_hold_margin 0.05
 
+# Ports that each mode holds by case analysis
+set repair_case_ports  {scan_en test_mode}
+
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
@@ -171,6 +179,10 @@ set groute_layer_adjustments {
 }
 set groute_partition_layers {met1 met2 met3 met4}
 set groute_congestion_iterations 100
+
+# Share of the slew limit kept in hand on global routes, for the detailed
+# route's detours
+set groute_slew_margin 20
 
 # Antenna repair keeps a margin below the rules' ratios.
 set antenna_ratio_margin 30

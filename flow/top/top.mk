@@ -8,12 +8,13 @@ TOP_BUILD     := $(BUILD)/top
 TOP_NAME      := dpu_top
 TOP_FILE_LIST ?= rtl/files_top.f
 TOP_SDC       := constraints/dpu_top_func.sdc
+TOP_SHIFT_SDC := constraints/dpu_top_shift.sdc
 TOP_RESETS    := rst_n presetn
 TOP_SETTINGS  := flow/top/settings.tcl
 TOP_SIGNOFF   := signoff/dpu_top.toml
 TOP_NETLIST   ?= $(TOP_BUILD)/synth/$(TOP_NAME).v
 TOP_STAGES    := floorplan scan_swap tapcell pdn global_place scan_stitch \
-                 detail_place repair_timing placed clock_tree global_route \
+                 detail_place repair_timing placed clock_tree shift_repair global_route \
                  detail_route fill final
 TOP_DEF_STAGES := floorplan placed final
 TOP_COMMON    := flow/top/open_top.tcl flow/kit.tcl
@@ -49,7 +50,7 @@ $(SRAM_LEF) $(SRAM_LIB) &: flow/top/sram_views.tcl
 top-sram-views: $(SRAM_LEF) $(SRAM_LIB)
 
 # Environment of every layout step of the top
-TOP_LAYOUT_ENV = FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(THREADS) \
+TOP_LAYOUT_ENV = FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) FLOW_THREADS=$(THREADS) \
     FLOW_MACRO_LEFS='$(TOP_MACRO_LEFS)' FLOW_MACRO_LIBS='$(TOP_MACRO_LIBS)' \
     FLOW_FAST_MACRO_LIBS='$(TOP_FAST_MACRO_LIBS)' FLOW_TYPICAL_MACRO_LIBS='$(TOP_TYPICAL_MACRO_LIBS)' \
     FLOW_REPORTS=$(TOP_BUILD)/reports
@@ -81,7 +82,7 @@ top_stage_input = $(if $(filter 1,$(1)),$(TOP_NETLIST),$(TOP_BUILD)/$(word $(she
 
 define top_stage_rules
 $(TOP_BUILD)/$(1).sha256: $(2) $(TOP_MACRO_LEFS) $(TOP_ALL_MACRO_LIBS) FORCE
-	$$(call refresh_hash,$$@,$(2) flow/top/$(1).tcl $(TOP_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_MACRO_LEFS) $(TOP_ALL_MACRO_LIBS) $$(LAYOUT_INPUTS),$$(LAYOUT_OPTIONS))
+	$$(call refresh_hash,$$@,$(2) flow/top/$(1).tcl $(TOP_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_MACRO_LEFS) $(TOP_ALL_MACRO_LIBS) $$(LAYOUT_INPUTS),$$(LAYOUT_OPTIONS))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sha256
 	@echo "layout stage $(1) of $(TOP_NAME)"
@@ -102,7 +103,8 @@ $(foreach index,$(shell seq 1 $(words $(TOP_STAGES))),\
 # GDS and parasitics
 # ---------------------------------------------------------------------------
 # The stream carries the kit's cells, the SRAMs and the partition, each
-# from its own GDS.
+# from its own GDS. The LEFs are named in full, since the reader takes
+# relative paths from the DEF's folder.
 KIT_PLATFORM    := $(FLOW_HOME)/platforms/sky130hd
 KIT_CELL_GDS    := $(KIT_PLATFORM)/gds/sky130_fd_sc_hd.gds
 KIT_LAYOUT_TECH := $(KIT_PLATFORM)/sky130hd.lyt
@@ -113,8 +115,8 @@ TOP_SPEFS       := $(foreach corner,$(TOP_CORNERS),$(TOP_SPEF_DIR)/$(TOP_NAME)_$
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds_merge.py $(SRAM_GDS) $(PART_GDS) $(TOP_MACRO_LEFS)
 	@echo "GDS of $(TOP_NAME)"
 	@$(PINNED) klayout -b -r flow/top/gds_merge.py \
-	 -rd design_def=$(TOP_BUILD)/final.def -rd lefs='$(KIT_LEFS) $(TOP_MACRO_LEFS)' \
-	 -rd cells_gds=$(KIT_CELL_GDS) -rd macro_gds='$(SRAM_GDS)' -rd block_gds='$(PART_GDS)' \
+	 -rd design_def=$(TOP_BUILD)/final.def -rd lefs='$(abspath $(KIT_LEFS) $(TOP_MACRO_LEFS))' \
+	 -rd cells_gds=$(KIT_CELL_GDS) -rd macro_gds='$(abspath $(SRAM_GDS))' -rd block_gds='$(abspath $(PART_GDS))' \
 	 -rd tech=$(KIT_LAYOUT_TECH) -rd top=$(TOP_NAME) -rd gds=$@ > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	 || { tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 	@grep '^gds_merge' $(TOP_BUILD)/logs/gds.log
@@ -158,29 +160,28 @@ top-views: $(TOP_VIEWS_OUT)/$(TOP_NAME).lef $(TOP_VIEW_LIBS) $(TOP_BUILD)/final.
 # ---------------------------------------------------------------------------
 # Flat timing and partition budgets
 # ---------------------------------------------------------------------------
-# Both levels' netlists and SPEFs in one timer session. Each fails on
+# Both levels' netlists and SPEFs in one timing session. Each fails on
 # negative slack, a broken budget or any piece left unread.
-TIMER    = $(PINNED) sta -no_splash -exit
 FLAT_ENV = FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_THREADS=$(THREADS) FLOW_REPORTS=$(TOP_BUILD)/reports \
     FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_PART_NETLIST=$(PART_NETLIST) \
     FLAT_TOP_SPEF_ROOT=$(TOP_SPEF_DIR)/$(TOP_NAME) FLAT_PART_SPEF_ROOT=$(PART_SPEF_ROOT) \
-    FLAT_MACRO_LIBS='$(SRAM_LIB)'
+    FLAT_MACRO_LIBS='$(SRAM_LIB)' FLAT_MACRO_LEFS='$(SRAM_LEF)'
 FLAT_MODES   := func shift
 BUDGET_SDC   := constraints/dpu_part_func.sdc
 
 flat-timing: $(TOP_SPEFS)
 	@status=0; for mode in $(FLAT_MODES); do \
 	   $(FLAT_ENV) FLAT_MODE=$$mode FLAT_SDC=constraints/$(TOP_NAME)_$$mode.sdc \
-	   $(TIMER) flow/top/flat_timing.tcl > $(TOP_BUILD)/logs/flat_$$mode.log 2>&1 || status=1; \
-	   grep -E '^(flat|FAIL)' $(TOP_BUILD)/logs/flat_$$mode.log; \
+	   $(LAYOUT) flow/top/flat_timing.tcl > $(TOP_BUILD)/logs/flat_$$mode.log 2>&1 || status=1; \
+	   grep -E '^(flat|FAIL|Error)' $(TOP_BUILD)/logs/flat_$$mode.log; \
 	 done; exit $$status
 
 budgets: $(TOP_SPEFS)
 	@status=0; for corner in slow fast; do \
 	   $(FLAT_ENV) FLAT_MODE=func FLAT_CORNERS=$$corner FLAT_SDC=constraints/$(TOP_NAME)_func.sdc \
 	   FLAT_PART_SDC=$(BUDGET_SDC) FLOW_REPORTS=$(TOP_BUILD)/reports/budgets_$$corner \
-	   $(TIMER) flow/top/budgets.tcl > $(TOP_BUILD)/logs/budgets_$$corner.log 2>&1 || status=1; \
-	   grep -E '^(budgets|FAIL)' $(TOP_BUILD)/logs/budgets_$$corner.log; \
+	   $(LAYOUT) flow/top/budgets.tcl > $(TOP_BUILD)/logs/budgets_$$corner.log 2>&1 || status=1; \
+	   grep -E '^(budgets|FAIL|Error)' $(TOP_BUILD)/logs/budgets_$$corner.log; \
 	 done; exit $$status
 
 .PHONY: top-gds top-spef top-views flat-timing budgets
