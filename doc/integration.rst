@@ -37,7 +37,7 @@ they are derated by 10% at the other corners and their figures are estimates.
 2. Placement in the chip
 ========================
 
-The block is 3,060.38 x 1,697.28 um. The front-end buses enter on the south
+The block is 3,060.38 x 1,787.04 um. The front-end buses enter on the south
 edge, each under the partition that it feeds, with ``clk`` and ``rst_n`` at
 the middle of that edge. The depth stream leaves on the east edge, the APB and
 test ports are on the west edge, and the waveform bus enters at the north end

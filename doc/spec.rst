@@ -525,26 +525,33 @@ from their contents.
 =================================  ==========  ========================================
 band                               height um   contents
 =================================  ==========  ========================================
-margin and port buffer strip       29.9        front-end port buffers
-partitions                         495.04      ``u_part0`` to ``u_part3``, 39.8 um apart
-context channel                    142.6       lanes, rangers, APB registers (west),
-                                               depth FIFO (east)
+margin and port buffer strip       29.92       front-end port buffers
+partitions                         486.88      ``u_part0`` to ``u_part3``, 39.8 um apart
+context channel                    240.46      lanes, rangers, APB registers (west),
+                                               depth FIFO (east), clock trunk
 SRAM row A                         416.54      bank A of each lane, orientation N
-middle gap                         59.6        bank B capture and data registers
+middle gap                         59.56       bank B capture and data registers
 SRAM row B                         416.54      bank B of each lane, orientation N
-north band and margin              137.1       waveform registers and repeaters
+north band and margin              137.14      waveform registers and repeaters
 =================================  ==========  ========================================
 
-The die is 3,060.38 x 1,697.28 um (5.19 mm2, 1.80 to 1), under the 7 mm2 limit.
+The die is 3,060.38 x 1,787.04 um (5.47 mm2, 1.71 to 1), under the 7 mm2 limit.
 The width is four partitions of 703.1 um, three channels of 39.8 um, two side
 bands of 56 um and the margins. The channel between partitions is 39.8 um so
 that the partitions' met2 pins fall on the top's met2 tracks (a pitch of
 742.9 um) while the channel stays under 40 um.
 
+The context channel holds most of the top's cells. At its planned 140 um the
+first global route overfilled 45% of the die, because the placed top cells
+took about 550,000 um2 against the plan's 230,000 um2 and spilled into the
+SRAM channels. At 240 um the channel's 700,000 um2 holds them at about 60%
+with the SRAM channels, the port strip and the north band closed to the
+placer except for the bank and waveform regions.
+
 10.2 Partition
 --------------
 
-The partition is 703.1 x 495.04 um. Its width follows from the top's pitch,
+The partition is 703.1 x 484.16 um. Its width follows from the top's pitch,
 and its height from the area of its standard cells, as scan flops, with taps at
 60% utilization. The front-end pins are on the south edge in bit order, under
 the top's front-end ports. The configuration, context and status pins and the
