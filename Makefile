@@ -191,6 +191,8 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 include flow/top/top.mk
+include eco/eco.mk
+include tests/checks.mk
 
 # ---------------------------------------------------------------------------
 # Targets for the level in LEVEL

@@ -1,0 +1,86 @@
+--- a/tests/gen_cases.py
++++ b/tests/gen_cases.py
+@@ -813,9 +813,59 @@
+     for partition in range(PARTITIONS):
+         case.read_context(partition, row, macropixels=(0, 7))
+     case.settle(3)
++
++    # hysteresis: a visit every shot keeps each rate at its written value,
++    # so each shot makes exactly one lookup on it
++    case.phase(5)
++    case.wait_apb()
++    write_entries(case, dict(enumerate(HYSTERESIS_BANDS)))
++    hysteresis_row = 54
++    for partition in range(PARTITIONS):
++        for macropixel in range(MACROPIXELS):
++            rate, entry = hysteresis_start(MACROPIXELS * partition + macropixel)
++            order = (HYSTERESIS_BANDS[entry] >> 16) & 0xF
++            window_field = (HYSTERESIS_BANDS[entry] >> 20) & 0x3
++            case.ctx_write(partition, 1, hysteresis_row, macropixel,
++                           dpu_model.pack_settings(rate, order, window_field, 8, 0, 0))
++    case.wait_apb()
++    case.klass(0, TABLE_TWO)
++    case.klass(1, TABLE_TWO)
++    case.klass(2, TABLE_DIM, TABLE_SIGNAL, 64 * 8 + 40, 0, 12)
++    case.klass(3, TABLE_TWO, TABLE_NINE, 64 * 8 + 30, 0, 2)
++    for _ in range(9):
++        case.shot(hysteresis_row)
++    case.all_classes(TABLE_ZERO)
++    case.shot(hysteresis_row + 1)
++    case.settle()
++    case.drain()
++    for partition in range(PARTITIONS):
++        case.read_context(partition, hysteresis_row, banks=(1,))
++    case.wait_apb()
+     case.apb_idle()
+ 
+ 
++# Rising thresholds whose entries alternate between flagging and not flagging
++# a constant count of two a sub-bin, with differing low bits so that the
++# margin compares see carries at many positions.
++HYSTERESIS_BANDS = [breakpoint_word(threshold, order, window) for threshold, order, window in
++                    ((0, 2, 1), (301, 3, 1), (614, 4, 2), (900, 5, 2), (1187, 6, 3), (1530, 7, 3),
++                     (1795, 8, 4), (2142, 9, 4))]
++
++
++def hysteresis_start(index):
++    # (rate, entry in force) of macropixel index 0 to 31: each breakpoint's
++    # rising and falling margin, one unit short of it and at it, then the
++    # extremes and the breakpoint itself from either side
++    threshold = [entry & 0xFFF for entry in HYSTERESIS_BANDS]
++    if index < 28:
++        entry = 1 + index // 4
++        return [(68 * threshold[entry] - 1, entry - 1),
++                (68 * threshold[entry], entry - 1),
++                (60 * threshold[entry], entry),
++                (60 * threshold[entry] - 1, entry)][index % 4]
++    return [(64 * 4095 + 63, 0), (0, 7), (64 * threshold[4], 3), (64 * threshold[4] - 1, 4)][index - 28]
++
++
+ def case_init(case):
+     # DR-5 and DR-6
+     case.phase(1)
+--- a/tb/dpu_top_tb.sv
++++ b/tb/dpu_top_tb.sv
+@@ -58,6 +58,7 @@
+   logic [63:0] expect_words  [0:EXPECT_WORDS-1];
+ 
+   string test_name;
++  string case_folder;
+   bit    trace;
+   int    error_limit;
+   real   clk_period;
+@@ -171,9 +172,11 @@
+     trace = $test$plusargs("trace");
+     if (!$value$plusargs("max_errors=%d", error_limit))
+       error_limit = 8;
++    if (!$value$plusargs("cases=%s", case_folder))
++      case_folder = "tests/cases";
+ 
+-    $readmemh({"tests/cases/", test_name, ".prog.hex"}, program_words);
+-    $readmemh({"tests/cases/", test_name, ".expect.hex"}, expect_words);
++    $readmemh({case_folder, "/", test_name, ".prog.hex"}, program_words);
++    $readmemh({case_folder, "/", test_name, ".expect.hex"}, expect_words);
+     if (program_words[0] !== PROGRAM_MAGIC || expect_words[0] !== EXPECT_MAGIC) begin
+       $display("BENCH FAIL: case %s has no valid program or expectation file", test_name);
+       $error("bench failed");
