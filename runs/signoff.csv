@@ -15,3 +15,20 @@ dpu_part,setup_slack_ns,0.234476
 dpu_part,synth_cells,15843
 dpu_part,timed_endpoints,17142
 dpu_part,wire_length_um,769554
+dpu_top,bench_cycles,20224
+dpu_top,bench_subbins_per_cycle,128
+dpu_top,bench_workload_end_ns,178020
+dpu_top,bench_workload_start_ns,7340
+dpu_top,cell_area_um2,375770
+dpu_top,core_area_um2,5.38975e+06
+dpu_top,die_area_um2,5.46902e+06
+dpu_top,excepted_endpoints,1586
+dpu_top,exceptions,16
+dpu_top,hold_slack_ns,0.10155
+dpu_top,max_delays_ns,9.259
+dpu_top,period_ns,9.259
+dpu_top,power_mw,173.339
+dpu_top,setup_slack_ns,0.241164
+dpu_top,synth_cells,16486
+dpu_top,timed_endpoints,34880
+dpu_top,wire_length_um,2.38989e+06

@@ -304,9 +304,10 @@ verdict supply_pins [expr {[dict get $supply_layers $kit_power_net] eq {met4 met
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
-# Repair puts buffers and inverter pairs on the chains, bufinv among them.
+# Repair puts buffers and inverter pairs on the chains, bufinv and bufbuf
+# among them.
 proc is_buffer {inst} {
-    foreach pattern [concat $::kit_buffer_cells $::kit_inverter_cells sky130_fd_sc_hd__bufinv_*] {
+    foreach pattern [concat $::kit_buffer_cells $::kit_inverter_cells sky130_fd_sc_hd__bufinv_* sky130_fd_sc_hd__bufbuf_*] {
         if {[string match $pattern [[$inst getMaster] getName]]} {
             return 1
         }

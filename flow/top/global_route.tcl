@@ -36,6 +36,7 @@ foreach layer_name $groute_partition_layers {
     }
 }
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+source [file join [file dirname [info script]] budget_timing.tcl]
 
 # ---------------------------------------------------------------------------
 # Routes
@@ -55,7 +56,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports $repair_case_ports]
 repair_design -slew_margin $groute_slew_margin
 read_sdc $stage_sdc
+time_budgets
 repair_timing -setup -setup_margin $repair_setup_margin
+untime_budgets
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 check_placement -verbose

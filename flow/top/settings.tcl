@@ -7,9 +7,10 @@ set design_name dpu_top
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
-set partition_master dpu_part
-set partition_names  {u_part0 u_part1 u_part2 u_part3}
-set sram_master      sky130_sram_2kbyte_1rw1r_32x512_8
+set partition_master    dpu_part
+set partition_names     {u_part0 u_part1 u_part2 u_part3}
+set partition_clock_pin clk
+set sram_master         sky130_sram_2kbyte_1rw1r_32x512_8
 
 # Bank A of lane k sits in row A above partition k, and bank B in row B.
 set sram_row_a_pattern {*u_lane%d*u_bank_a*u_macro}
@@ -192,3 +193,14 @@ set antenna_ratio_margin 30
 # ---------------------------------------------------------------------------
 set droute_iterations 64
 set droute_seed       1
+
+# ---------------------------------------------------------------------------
+# Repair on extracted wires
+# ---------------------------------------------------------------------------
+# Share of the slew limit kept in hand, for the difference between the
+# flow's extraction and sign-off's
+set eco_slew_margin  10
+
+# Setup slack aimed for on the routed wires, with the partitions' ports
+# timed at their budgets
+set eco_setup_margin 0.10

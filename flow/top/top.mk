@@ -12,12 +12,13 @@ TOP_SHIFT_SDC := constraints/dpu_top_shift.sdc
 TOP_RESETS    := rst_n presetn
 TOP_SETTINGS  := flow/top/settings.tcl
 TOP_SIGNOFF   := signoff/dpu_top.toml
+BUDGET_SDC    := constraints/dpu_part_func.sdc
 TOP_NETLIST   ?= $(TOP_BUILD)/synth/$(TOP_NAME).v
 TOP_STAGES    := floorplan scan_swap tapcell pdn global_place scan_stitch \
                  detail_place repair_timing placed clock_tree shift_repair global_route \
-                 detail_route fill final
+                 detail_route eco_repair fill final
 TOP_DEF_STAGES := floorplan placed final
-TOP_COMMON    := flow/top/open_top.tcl flow/kit.tcl
+TOP_COMMON    := flow/top/open_top.tcl flow/kit.tcl flow/top/part_budgets.tcl flow/top/budget_timing.tcl $(BUDGET_SDC)
 
 # ---------------------------------------------------------------------------
 # Macro views
@@ -53,7 +54,7 @@ top-sram-views: $(SRAM_LEF) $(SRAM_LIB)
 TOP_LAYOUT_ENV = FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) FLOW_THREADS=$(THREADS) \
     FLOW_MACRO_LEFS='$(TOP_MACRO_LEFS)' FLOW_MACRO_LIBS='$(TOP_MACRO_LIBS)' \
     FLOW_FAST_MACRO_LIBS='$(TOP_FAST_MACRO_LIBS)' FLOW_TYPICAL_MACRO_LIBS='$(TOP_TYPICAL_MACRO_LIBS)' \
-    FLOW_REPORTS=$(TOP_BUILD)/reports
+    FLOW_PART_SDC=$(BUDGET_SDC) FLOW_REPORTS=$(TOP_BUILD)/reports
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -167,7 +168,6 @@ FLAT_ENV = FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_THREADS=$(THREADS) FLOW_REPORTS=$(
     FLAT_TOP_SPEF_ROOT=$(TOP_SPEF_DIR)/$(TOP_NAME) FLAT_PART_SPEF_ROOT=$(PART_SPEF_ROOT) \
     FLAT_MACRO_LIBS='$(SRAM_LIB)' FLAT_MACRO_LEFS='$(SRAM_LEF)'
 FLAT_MODES   := func shift
-BUDGET_SDC   := constraints/dpu_part_func.sdc
 
 flat-timing: $(TOP_SPEFS)
 	@status=0; for mode in $(FLAT_MODES); do \

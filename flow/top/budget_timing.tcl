@@ -1,0 +1,77 @@
+# ---------------------------------------------------------------------------
+# budget_timing.tcl : partition ports timed at their port budgets
+# ---------------------------------------------------------------------------
+# The partitions' views give their actual times at their ports, often well
+# inside their budgets, so the top's paths into and out of them can meet
+# timing while using more than the budgets leave the top. The chains from
+# u_part3's east edge across the die to the west scan_out pins, and the
+# reset from the west end to u_part3, did so. For setup repair, each
+# partition port is therefore also timed at its budget, counted from the
+# partition's clock pin and the insertion delay of its own tree: an output
+# starts at the early insertion plus the period less the setup margin and
+# its budget, and an input must arrive by the late insertion plus its
+# budget. Against the flat budget check this is about 0.25 ns pessimistic,
+# the spread between early and late clock arrival at the partition.
+
+source [file join [file dirname [info script]] part_budgets.tcl]
+read_part_budgets $::env(FLOW_PART_SDC)
+
+# Insertion delay of the partition's tree from its slow view, at the
+# smallest clock slew: min_clock_tree_path or max_clock_tree_path
+proc view_insertion {lib_path timing_type} {
+    set channel [open $lib_path r]
+    set text [read $channel]
+    close $channel
+    set start [string first $timing_type $text]
+    if {$start < 0 || ![regexp -start $start {values\("\s*([0-9.eE+-]+)} $text -> insertion]} {
+        error "budget_timing: no $timing_type in $lib_path"
+    }
+    return $insertion
+}
+
+set part_lib [lsearch -inline -glob $::env(FLOW_MACRO_LIBS) *${partition_master}_slow.lib]
+set part_early_insertion [view_insertion $part_lib min_clock_tree_path]
+set part_late_insertion  [view_insertion $part_lib max_clock_tree_path]
+puts "budget_timing: partition insertion delay $part_early_insertion to $part_late_insertion ns"
+
+set budget_outputs {}
+set budget_inputs  {}
+foreach instance $partition_names {
+    set clock_pin [get_pins $instance/$partition_clock_pin]
+    foreach pin [get_pins $instance/*] {
+        set port [string range [get_full_name $pin] [string length $instance/] end]
+        set direction [get_property $pin direction]
+        if {$port eq $partition_clock_pin || [is_constant $port]} continue
+        set budget [budget_of $port $direction max]
+        if {$budget eq ""} {
+            error "budget_timing: no $direction budget for $port"
+        }
+        if {$direction eq "output"} {
+            set delay [expr {$part_early_insertion + $budget_period - $budget_setup_margin - $budget}]
+            lappend budget_outputs [list $pin $clock_pin $delay]
+        } else {
+            set delay [expr {$budget_period - $budget_setup_margin - $budget - $part_late_insertion}]
+            lappend budget_inputs [list $pin $clock_pin $delay]
+        }
+    }
+}
+
+proc time_budgets {} {
+    foreach entry $::budget_outputs {
+        lassign $entry pin clock_pin delay
+        set_input_delay -clock clk -reference_pin $clock_pin -max $delay $pin
+    }
+    foreach entry $::budget_inputs {
+        lassign $entry pin clock_pin delay
+        set_output_delay -clock clk -reference_pin $clock_pin -max $delay $pin
+    }
+}
+
+proc untime_budgets {} {
+    foreach entry $::budget_outputs {
+        unset_input_delay -clock clk -max [lindex $entry 0]
+    }
+    foreach entry $::budget_inputs {
+        unset_output_delay -clock clk -max [lindex $entry 0]
+    }
+}
