@@ -192,6 +192,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 include flow/top/top.mk
 include eco/eco.mk
+include eco/top_eco.mk
 include tests/checks.mk
 
 # ---------------------------------------------------------------------------
@@ -206,7 +207,7 @@ extract:   $(LEVEL)-extract
 gds:       $(LEVEL)-gds
 views:     $(LEVEL)-views
 equiv:     $(LEVEL)-equiv
-signoff:   $(LEVEL)-signoff
+signoff:   signoff-all
 clean:     $(LEVEL)-clean
 $(foreach stage,$($(LEVEL)_STAGES),$(eval $(stage): $(LEVEL)-$(stage)))
 

@@ -594,12 +594,25 @@ from its timing view.
 ``pclk`` enters on the west edge and clocks only the APB slave, whose tree is
 local to the west end of the context channel.
 
-The port budgets of the partition hold in all four placed instances. They are
-4.5 ns outside for the front-end inputs and 5.0 ns outside for the other
-inputs and outputs, counted from the mean clock arrival at the partition's
-registers. The scan outputs in ``func`` are the exception: their chain
-continues 2.3 mm to the top's west edge, so the partition keeps 2.5 ns for them
-inside and gives 6.76 ns to the top.
+The port budgets of the partition hold in all four placed instances. They
+count from the mean clock arrival at the partition's registers and are given
+below as the time left outside the partition.
+
+=============================  ========  =======================================
+ports                          outside   reason
+=============================  ========  =======================================
+front-end inputs               4.5 ns    the top adds only its port buffers
+other inputs and outputs       5.0 ns    54% of the period, the plan's share
+``ctx_row_start``,             6.5 ns    they start the lane's swap schedule,
+``ctx_row_addr``                         whose address registers for bank B
+                                         stand at least 760 um north
+``scan_out`` in ``func``       7.0 ns    the chains end on the top's west edge,
+                                         about 3 mm from partition 3's east edge
+=============================  ========  =======================================
+
+The top's repair times the partition's pins at these budgets rather than at
+the partition's own clock-to-output, so that a path that the real partition
+would meet cannot use the partition's share.
 
 12. Power
 =========

@@ -73,11 +73,48 @@ cause and fix of each run that decided something.
      - n/a
      - 0
      - SIGNOFF PASS, 27 checks
+   * - R06
+     - part
+     - ECO on the routed partition, extracted
+     - -0.497 (sign-off)
+     - n/a
+     - +0.070 (fast)
+     - n/a
+     - 0
+     - 13.0% of cells changed; not signed off (see R06 record)
+   * - R07
+     - top
+     - detailed route, first whole sign-off
+     - +0.847
+     - 0
+     - +0.084 (fast)
+     - 4,648 edges over adjusted, none over raw
+     - 0
+     - SIGNOFF FAIL: structure, equiv, rtl, lvs, drc, electrical, record; die 5.47 mm2 after the channel grew to 240 um
+   * - R08
+     - part
+     - sign-off, whole, on the new row-marker and scan budgets
+     - +0.234
+     - 0
+     - +0.066 (fast)
+     - n/a
+     - 0
+     - SIGNOFF PASS, 27 checks; 208,812 um2
+   * - R09
+     - top
+     - sign-off, whole, after budget-timed repair and the post-route repair stage
+     - +0.241
+     - 0
+     - +0.102 (fast)
+     - none over raw capacity
+     - 0
+     - SIGNOFF PASS, 30 checks; 375,770 um2 of cells; 5.47 mm2
 
 2. RTL freeze
 =============
 
-The partition's RTL is frozen at R05, with an outline of 703.1 x 486.88 um
-(0.342 mm2). The top's RTL and outline are stated here once the top signs off.
-After freeze an RTL change needs a reason from a report, a review or a failing
-test.
+The RTL is frozen from commit 9293fcf, at which both levels sign off (R08
+and R09). The partition's outline is 703.1 x 484.16 um (0.340 mm2) and the
+top's die is 3,060.38 x 1,787.04 um (5.469 mm2). After freeze an RTL change
+needs a reason from a report, a review or a failing test, and the planned ECO
+stands as patches in ``eco/`` that leave the frozen sources as they are.

@@ -1,5 +1,5 @@
 # SEXTANS-DPU top: sign-off configuration
-include = "signoff/dpu_top.limits.toml"
+include = ["signoff/dpu_top.limits.toml", "signoff/dpu_top_sources.toml"]
 design  = "designs/dpu_top.json"
 
 # The partition's views come from its own flow; part_views names the folder.

@@ -70,7 +70,7 @@ part-flow-check: $(BUILD)/part/final.odb $(part_SPEFS)
 	 $(LAYOUT) flow/check_flow.tcl > $(BUILD)/part/reports/check_flow.log 2>&1 \
 	 || { tail -20 $(BUILD)/part/reports/check_flow.log; exit 1; }
 	python3 tests/flow_check.py --level dpu_part --log $(BUILD)/part/reports/check_flow.log \
-	 --drc $(BUILD)/part/reports/detail_route_drc.rpt --routed
+	 --drc $(BUILD)/part/reports/detail_route_drc.rpt --routed --config signoff/dpu_part.toml
 
 # ---------------------------------------------------------------------------
 # Layout picture
@@ -86,3 +86,21 @@ ci:
 	bash tests/ci.sh
 
 .PHONY: part-flow-check picture ci
+
+top-flow-check: $(TOP_BUILD)/final.odb $(TOP_SPEFS)
+	@$(TOP_LAYOUT_ENV) FLOW_INPUT=$(TOP_BUILD)/final.odb FLOW_OPEN=flow/top/open_top.tcl \
+	 FLOW_CLOCK_TREE_BUILT=1 FLOW_SPEF_DIR=$(TOP_SPEF_DIR) FLOW_REPORTS=$(TOP_BUILD)/reports \
+	 $(LAYOUT) flow/check_flow.tcl > $(TOP_BUILD)/reports/check_flow.log 2>&1 \
+	 || { tail -20 $(TOP_BUILD)/reports/check_flow.log; exit 1; }
+	python3 tests/flow_check.py --level dpu_top --log $(TOP_BUILD)/reports/check_flow.log \
+	 --drc $(TOP_BUILD)/reports/detail_route_drc.rpt --routed --config signoff/dpu_top.toml
+
+# ---------------------------------------------------------------------------
+# Hand-off and whole sign-off
+# ---------------------------------------------------------------------------
+handoff: part-views top-views
+
+signoff-all:
+	bash tests/signoff_all.sh
+
+.PHONY: top-flow-check handoff signoff-all

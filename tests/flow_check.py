@@ -6,6 +6,7 @@ import argparse
 import pathlib
 import re
 import sys
+import tomllib
 
 
 def read_pending(path):
@@ -21,11 +22,30 @@ def read_pending(path):
     return keys
 
 
-def read_figures(log):
+def read_unread_inputs(config):
+    # Inputs that the sign-off configuration allows to drive nothing are
+    # endpoints of no path, so the timer lists them as unconstrained.
+    if config is None:
+        return set()
+    allowed = set()
+    for entry in tomllib.loads(config.read_text()).get('allow', []):
+        if entry.get('what') == 'unread_input':
+            allowed.update(entry.get('names', []))
+    return allowed
+
+
+def read_figures(log, unread):
     figures = {}
     unmatched = []
     unconstrained = 0
+    listing = False
     for line in log.read_text(errors='replace').splitlines():
+        if listing and line.startswith('  ') and line.strip():
+            if line.strip() in unread:
+                print(f'flow_check: {line.strip()} drives nothing, as the configuration allows')
+                unconstrained -= 1
+            continue
+        listing = False
         match = re.match(r'check_flow (\S+)\s+(\S+)$', line)
         if match:
             try:
@@ -36,6 +56,7 @@ def read_figures(log):
         match = re.search(r'There (?:is|are) (\d+) unconstrained endpoints?', line)
         if match:
             unconstrained += int(match.group(1))
+            listing = True
             continue
         if re.search(r'\[WARNING STA-\d+\].*(not found|matched nothing|no .* matched)', line):
             unmatched.append(line.strip())
@@ -58,13 +79,14 @@ def main():
     parser.add_argument('--drc', required=True, type=pathlib.Path)
     parser.add_argument('--pending', default='signoff/pending', type=pathlib.Path)
     parser.add_argument('--routed', action='store_true')
+    parser.add_argument('--config', type=pathlib.Path)
     arguments = parser.parse_args()
 
     if not arguments.log.exists():
         print(f'flow_check: missing {arguments.log}')
         print('0 passed, 1 failed')
         return 1
-    figures, unmatched = read_figures(arguments.log)
+    figures, unmatched = read_figures(arguments.log, read_unread_inputs(arguments.config))
     for line in unmatched:
         print(f'flow_check: {line}')
 

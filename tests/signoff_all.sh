@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# signoff_all.sh : rebuild and sign off every level, ECO included
+# ---------------------------------------------------------------------------
+# Whole sign-off runs go one at a time; the project's own checks follow the
+# level that they read. The last line gives the totals.
+
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/signoff_all
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+cores=${CPUS:-0-13}
+jobs=${JOBS:-14}
+
+check() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), log $logs/$name.log"
+        tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# A whole run passes only on SIGNOFF PASS
+whole() {
+    local name=$1
+    local config=$2
+    check "$name" bash -c "taskset -c $cores signoff run $config -j $jobs | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
+}
+
+# ---------------------------------------------------------------------------
+# Partition
+# ---------------------------------------------------------------------------
+check part_build make part-final part-extract part-gds part-views CPUS="$cores" THREADS=8
+check part_flow_check make part-flow-check CPUS="$cores" THREADS=8
+check part_equiv make part-equiv CPUS="$cores" THREADS=8
+check part_scan make scan-sim LEVEL=part SCAN_STAGE=final CPUS="$cores"
+whole part_signoff signoff/dpu_part.toml
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+check top_build make top-final top-spef top-gds top-views CPUS="$cores" THREADS=8
+check top_flow_check make top-flow-check CPUS="$cores" THREADS=8
+check top_check make top-check CPUS="$cores" THREADS=8
+check top_scan make scan-sim LEVEL=top SCAN_STAGE=final CPUS="$cores"
+check flat_timing make flat-timing CPUS="$cores" THREADS=8
+check budgets make budgets CPUS="$cores" THREADS=8
+check xcheck make xcheck xcheck-netlist CPUS="$cores"
+whole top_signoff signoff/dpu_top.toml
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+check eco_build make part-eco part-eco-extract part-eco-gds part-eco-views part-eco-equiv CPUS="$cores" THREADS=8
+whole part_eco_signoff signoff/dpu_part_eco.toml
+check top_eco_build make top-eco CPUS="$cores" THREADS=8
+whole top_eco_signoff signoff/dpu_top_eco.toml
+
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
