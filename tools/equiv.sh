@@ -6,6 +6,9 @@
 #   EQUIV_TOP, EQUIV_FILE_LIST, EQUIV_NETLIST, EQUIV_LIBS, EQUIV_CLOCKS,
 #   EQUIV_CONSTANTS (name=value ...), EQUIV_REMOVED_PORTS, EQUIV_WORK,
 #   EQUIV_SPARES, EQUIV_THREADS, EQUIV_BUDGET_S
+# and, where a level holds black boxes (both optional):
+#   EQUIV_BLACKBOXES (module names),
+#   EQUIV_REWIRED_PINS (instance.pin=source ..., source a port or instance.pin)
 # Only the checker's exit code 0 passes; every other ending fails.
 set -euo pipefail
 
@@ -17,16 +20,25 @@ work=$(realpath -m "$EQUIV_WORK")
 rm -rf "$work"
 mkdir -p "$work/in"
 
+# The job runs in its own folder, so its libraries need absolute paths.
+libs=()
+for lib in $EQUIV_LIBS; do
+    libs+=("$(realpath -s "$lib")")
+done
+
 # ---------------------------------------------------------------------------
 # Reference from the RTL
 # ---------------------------------------------------------------------------
 # Ports that layout adds or rewires (the scan outputs) leave the reference.
 ref_options=(--top "$EQUIV_TOP" -f "$EQUIV_FILE_LIST" --threads "$EQUIV_THREADS")
-for lib in $EQUIV_LIBS; do
+for lib in "${libs[@]}"; do
     ref_options+=(--lib "$lib")
 done
 for port in $EQUIV_REMOVED_PORTS; do
     ref_options+=(--remove-port "$port")
+done
+for module in ${EQUIV_BLACKBOXES:-}; do
+    ref_options+=(--blackbox "$module")
 done
 gatesyn ref "${ref_options[@]}" --findings "$work/in/findings.txt" \
     -o "$work/in/reference.v" > "$work/reference.log" 2>&1 \
@@ -40,8 +52,13 @@ gatesyn ref "${ref_options[@]}" --findings "$work/in/findings.txt" \
 # nets reach nothing else: such a group cannot change any output, and the
 # checker would take its flops for unmatched registers. A spare that an ECO
 # has wired in stays.
+# A black-box pin in EQUIV_REWIRED_PINS gets the connection that the RTL
+# gives it, in place of the netlist's. The caller must show that the box
+# ignores that pin in the compared mode, since the check no longer sees it.
+EQUIV_REWIRED_PINS=${EQUIV_REWIRED_PINS:-} \
 python3 - "$EQUIV_NETLIST" "$work/in/netlist.v" "$EQUIV_TOP" "${EQUIV_SPARES:-}" $EQUIV_REMOVED_PORTS <<'PYTHON'
 import fnmatch
+import os
 import re
 import sys
 
@@ -80,6 +97,59 @@ for start, end in sorted(instances[name][0] for name in group):
 text = "".join(pieces) + text[position:]
 print(f"equiv.sh: {len(group)} unconnected spare cells left out of the netlist copy")
 
+# Rewired box pins
+def declared_width(name):
+    declaration = re.search(r"^\s*(?:input|output|inout|wire)\s+\[(\d+):(\d+)\]\s*"
+                            + re.escape(name) + r"\s*;", text, re.M)
+    return abs(int(declaration.group(1)) - int(declaration.group(2))) + 1 if declaration else 1
+
+def width(expression):
+    total = 0
+    for item in expression.strip().strip("{}").split(","):
+        item = item.strip()
+        constant = re.fullmatch(r"(\d+)'[bdho]\w+", item)
+        if constant:
+            total += int(constant.group(1))
+            continue
+        select = re.fullmatch(r"(\\\S+ |[^\s\[]+)\s*(?:\[(\d+)(?::(\d+))?\])?", item)
+        if select is None:
+            sys.exit(f"equiv.sh: cannot size {item!r}")
+        if select.group(3) is not None:
+            total += abs(int(select.group(2)) - int(select.group(3))) + 1
+        elif select.group(2) is not None:
+            total += 1
+        else:
+            total += declared_width(select.group(1).strip())
+    return total
+
+def pin_connection(instance, pin):
+    for match in instance_pattern.finditer(text):
+        if match.group(2).strip() == instance:
+            body_start = match.start(3)
+            for connection in re.finditer(r"\.(\w+)\(([^()]*)\)", match.group(3)):
+                if connection.group(1) == pin:
+                    return body_start + connection.start(2), body_start + connection.end(2)
+            sys.exit(f"equiv.sh: instance {instance} has no pin {pin}")
+    sys.exit(f"equiv.sh: no instance {instance} in {source}")
+
+for rule in os.environ["EQUIV_REWIRED_PINS"].split():
+    pin_name, _, wanted = rule.partition("=")
+    instance, _, pin = pin_name.rpartition(".")
+    if not instance or not wanted:
+        sys.exit(f"equiv.sh: rewired pin {rule!r} is not instance.pin=source")
+    start, end = pin_connection(instance, pin)
+    if re.fullmatch(r"\w+\.\w+", wanted):
+        source_start, source_end = pin_connection(*wanted.split("."))
+        replacement = text[source_start:source_end]
+    elif re.sub(r"\[.*$", "", wanted) in names:
+        replacement = wanted
+    else:
+        sys.exit(f"equiv.sh: rewired pin source {wanted} is neither a port nor instance.pin")
+    if width(replacement) != width(text[start:end]):
+        sys.exit(f"equiv.sh: {pin_name} has {width(text[start:end])} bits, {wanted} {width(replacement)}")
+    text = text[:start] + replacement + text[end:]
+    print(f"equiv.sh: {pin_name} takes {wanted} in the netlist copy")
+
 # Removed ports
 for port in ports:
     if port not in names:
@@ -112,7 +182,7 @@ for pair in $EQUIV_CONSTANTS; do
 done
 constant_map=$(IFS=,; echo "${constants[*]}")
 sed -e "s|@TOP@|$EQUIV_TOP|g" \
-    -e "s|@LIBS@|$(quote_list $EQUIV_LIBS)|" \
+    -e "s|@LIBS@|$(quote_list "${libs[@]}")|" \
     -e "s|@CLOCKS@|$(quote_list $EQUIV_CLOCKS)|" \
     -e "s|@CONSTANTS@|$constant_map|" \
     -e "s|@THREADS@|$EQUIV_THREADS|" \
