@@ -187,6 +187,34 @@ budgets: $(TOP_SPEFS)
 .PHONY: top-gds top-spef top-views flat-timing budgets
 
 # ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+# The partitions are black boxes on both sides and the SRAMs are compared
+# at their pins. Stitching drives u_part0.scan_in from the last flops of the
+# top segments, where the RTL has the scan_in ports, so the netlist copy
+# takes the RTL's connection there. That is sound only with scan_en at 0,
+# where a partition reads scan_in at its scan flops' data pins alone, as the
+# partition's own equivalence check proves. The links from each scan_out to
+# the next partition's scan_in keep chain k on chain k through repeaters, so
+# they are compared as they stand.
+TOP_EQUIV_NETLIST ?= $(TOP_BUILD)/final.v
+TOP_EQUIV_WORK    ?= $(TOP_BUILD)/equiv
+TOP_CLOCKS        := clk pclk
+TOP_HELD          := scan_en=0
+TOP_SCAN_OUTS     := scan_out
+TOP_BLACKBOXES    := dpu_part
+TOP_REWIRED_PINS  := u_part0.scan_in=scan_in[7:0]
+
+top-equiv: $(TOP_BUILD)/final.odb $(SRAM_LIB)
+	@EQUIV_TOP=$(TOP_NAME) EQUIV_FILE_LIST=$(TOP_FILE_LIST) EQUIV_NETLIST=$(TOP_EQUIV_NETLIST) \
+	 EQUIV_LIBS='$(KIT_SLOW_LIB) $(SRAM_LIB)' EQUIV_CLOCKS='$(TOP_CLOCKS)' EQUIV_CONSTANTS='$(TOP_HELD)' \
+	 EQUIV_REMOVED_PORTS='$(TOP_SCAN_OUTS)' EQUIV_BLACKBOXES='$(TOP_BLACKBOXES)' \
+	 EQUIV_REWIRED_PINS='$(TOP_REWIRED_PINS)' \
+	 EQUIV_WORK=$(TOP_EQUIV_WORK) EQUIV_BUDGET_S=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE)
+
+.PHONY: top-equiv
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 top-check: $(TOP_BUILD)/placed.odb
