@@ -108,7 +108,7 @@ it. A finding stays open until that run exists and passes.
      - sign-off ``electrical`` at every corner with the pins listed as macro-pin cases
 
 2. Review of the floorplan change
-================================
+=================================
 
 The first global route of the top overfilled 45% of the die, and the context
 channel was raised from 140 um to 240 um. The changed plan was reviewed in the

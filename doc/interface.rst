@@ -79,7 +79,61 @@ scan_out               out   8      east   40% of 40 ns in ``shift``
 The record layouts on ``ctx_store_data`` and ``ctx_load_data`` and their
 schedule are given in the functional specification, sections 4 and 5.3.
 
-3. Requests that meet
+3. Registers
+============
+
+3.1 APB
+-------
+
+The APB slave is APB3 in the ``pclk`` domain. ``paddr`` is a byte address and
+bits 1:0 are ignored. Every access crosses to the ``clk`` domain through a
+four-phase request and acknowledge handshake, so ``pready`` is low for several
+cycles. An address outside the map ends with PSLVERR, reads 0 and writes
+nothing.
+
+3.2 Register map
+----------------
+
+The registers are listed below. RW registers read back what was stored.
+
+======  ==================  ====  ======================================  =============
+offset  name                type  fields                                  reset
+======  ==================  ====  ======================================  =============
+0x000   ID                  RO    31:0 ``0x5344_5055``                    0x5344_5055
+0x004   CTRL                RW    0 ENABLE                                0
+0x008   STATUS              RO    0 INIT_DONE, 7:4 row loaded by lane     0
+0x00C   GATE_WIDTH          RW    5:0 ``Wg - 1``                          31
+0x010   FILTER_SHIFT        RW    2:0 ``k``                               3
+0x014   VISITS_PER_RESULT   RW    2:0 visits - 1                          0
+0x018   ROW_IGNORED_COUNT   RW    15:0 count, a write clears              0
+0x01C   SHOT_ERROR_COUNT    RW    15:0 count, a write clears              0
+0x020   DEPTH_DROP_COUNT    RW    15:0 count, a write clears              0
+0x024   CTX_ADDR            RW    2:0 macropixel, 8:3 row, 9 bank         0
+                                  (0 A, 1 B), 11:10 partition
+0x028   CTX_DATA            RW    31:0 SRAM word at CTX_ADDR              n/a
+0x040   BP0 to BP7          RW    11:0 T, 19:16 order, 21:20 window - 1   T 4095 (BP0: 0),
+to                                                                        order 2, window 1
+0x05C
+======  ==================  ====  ======================================  =============
+
+3.3 Register rules
+------------------
+
+* A write of ENABLE = 1 before INIT_DONE ends with PSLVERR and is not done.
+* A write of 7 to FILTER_SHIFT stores 6.
+* Writes to ID and STATUS are ignored and end without error.
+* ENABLE only decides whether row markers are accepted. Clearing it during a
+  visit leaves the loaded row running.
+* Writes to GATE_WIDTH, FILTER_SHIFT, BP0 to BP7 and CTRL are sent on the
+  configuration bus. A partition takes a new value at most 4 cycles after the
+  acknowledge. A change in the middle of a shot applies from the next used
+  sample, except that order and window follow section 3.4.
+* Error counters count the events of all four partitions and saturate at
+  65535. A write clears the counter. An event in the cycle of the clearing
+  write is lost.
+* Unused bits read 0.
+
+4. Requests that meet
 =====================
 
 The table below gives the outcome wherever two requests can meet on one
