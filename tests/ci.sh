@@ -41,10 +41,10 @@ check lock signoff lock
 # ---------------------------------------------------------------------------
 function_checks=lock,design,bench,coverage,mutants
 ( taskset -c 11-14 signoff run signoff/dpu_part.toml --only $function_checks -j 4 --out build/ci/function_part \
-      > "$logs/function_part.log" 2>&1
+      > "$logs/function_part_run.log" 2>&1
   echo $? > "$logs/function_part.status"
   taskset -c 11-14 signoff run signoff/dpu_top.toml --only $function_checks -j 4 --out build/ci/function_top \
-      > "$logs/function_top.log" 2>&1
+      > "$logs/function_top_run.log" 2>&1
   echo $? > "$logs/function_top.status" ) &
 function_job=$!
 
@@ -74,7 +74,7 @@ check xcheck make xcheck CPUS=0-9
 # ---------------------------------------------------------------------------
 wait $function_job
 for level in part top; do
-    check function_$level bash -c "cat $logs/function_$level.log; test \"\$(cat $logs/function_$level.status)\" = 0 && grep -qE '^SIGNOFF (PARTIAL|PASS)' $logs/function_$level.log"
+    check function_$level bash -c "cat $logs/function_${level}_run.log; test \"\$(cat $logs/function_$level.status)\" = 0 && grep -qE '^SIGNOFF (PARTIAL|PASS)' $logs/function_${level}_run.log"
 done
 
 if [ ${#failures[@]} -gt 0 ]; then
