@@ -129,68 +129,128 @@ flops, each entering a scan chain just ahead of a neighbouring flop.
 ``flow/eco/eco_patch.tcl`` then runs the round: fill removed, incremental
 global route opened, the patch applied, gates left without readers swept,
 the new cells placed by a global placement with every other cell locked and
-legalized, each new flop's clock joined to the nearest leaf (two new sinks
-at most a leaf), and two rounds of repair of the new cells on global routes.
+legalized, the new flops put on clock buffers of their own, and two rounds
+of repair of the new cells on global routes. After these rounds every new
+cell that drives an edge slower than 0.25 ns on a path with less than
+0.6 ns of slack is taken one drive up, and the new cells are legalized
+again. Detailed routing costs the new nets 0.4 to 1.0 ns, because they
+detour round the crowded lookup, and the repair on extracted wires declines
+to size the copied gates of the smallest drive, so this sizing is done
+while the new cells can still be placed and routed afresh.
 Every net whose pins changed loses its wires. ``flow/eco/eco_route.tcl``
 routes them, repairs antennas and lays fill. ``flow/eco/eco_repair.tcl``
 extracts each corner, repairs setup and hold of the new cells once more,
-routes the changed nets and fills again, because the new nets detour round
-the crowded lookup and lost 0.4 to 1.0 ns between global and detailed
-routing. On the final layout this last repair changed only 8 nets (from
--0.816 to -0.819 ns at the slow corner). Throughout, every cell of the
+routes the changed nets and fills again. Throughout, every cell of the
 signed-off layout is locked and kept from sizing. The final database,
 extraction, GDS and views reuse the frozen flow's scripts unchanged.
+
+The 44 new flops are gathered by their places into 11 groups (a few rounds
+of k-means from one seed for every four flops, which gave groups of 2 to
+6), and each group gets a ``clkbuf_8`` (``eco_clkbuf_0`` to
+``eco_clkbuf_10``) at its center. Each buffer is fed from the net that
+feeds the signed-off leaf buffer nearest to it, so it stands at the level
+of the leaves. Three earlier ways were measured and dropped, since each
+broke the clock slew limit of 150 ps at the typical corner (108.7 ps before
+the ECO). With each new flop on the leaf of its nearest signed-off flop,
+two new sinks at most a leaf, the slew reached 166 ps on the 26 pins of one
+leaf, whose new sink stood 210 um from the leaf buffer. With one new flop a
+leaf, taken shortest stub first, the lookup's leaves ran out and 19 flops
+got stubs of 77 to 339 um. Six groups of 2 to 12 flops spread over 100 um
+and more, and gave 214 ps on 21 pins.
 
 3.2 Results
 -----------
 
-The figures below come from the sign-off of ``signoff/dpu_part_eco.toml``
-with ``--only lock,frozen,parasitics,clocks,slack,electrical,power,ir`` on
-the final layout, and from the flow's own extraction (slow corner with the
-maximum RC rules, fast corner with the minimum). The layout before the ECO
-is the one that ``make part-final`` builds at this commit, with the current
-port budgets. Its sign-off figures were not taken here; run R05 gives them
-for the layout before those budgets.
+The figures below come from the whole sign-off of
+``signoff/dpu_part_eco.toml`` with ``--record`` on the final layout (run
+R06) and from the flow's own extraction (slow corner with the maximum RC
+rules, fast corner with the minimum). The figures before the ECO are those
+of the partition's own sign-off of ``build/part/final.def`` at this commit.
 
 ==========================================  ==============  ==============
 figure                                      before the ECO  after the ECO
 ==========================================  ==============  ==============
 synthesized cells                           15,843          17,179
 registers                                   3,421           3,465
-setup slack, flow extraction, slow          +0.076 ns       -0.819 ns
-hold slack, flow extraction, fast           +0.071 ns       +0.077 ns
-setup slack, sign-off, ss_100C_1v60         not run         -0.497 ns
-hold slack, sign-off, ff_n40C_1v95          not run         +0.070 ns
-clock slew, sign-off, tt_025C_1v80          not run         166 ps (limit 150)
-power, workload run, typical corner         not run         21.3 mW
-static drop                                 not run         0.010%
+setup slack, flow extraction, slow          +0.076 ns       +0.004 ns
+hold slack, flow extraction, fast           +0.071 ns       +0.087 ns
+setup slack, sign-off, ss_100C_1v60         +0.234 ns       +0.204 ns
+hold slack, sign-off, ff_n40C_1v95          +0.066 ns       +0.071 ns
+clock slew, sign-off, tt_025C_1v80          108.7 ps        133.1 ps
+port skew, sign-off, ss_100C_1v60           0.071 ns        0.104 ns
+power, workload run, typical corner         20.7 mW         21.4 mW
+static drop                                 0.010%          0.010%
 ==========================================  ==============  ==============
 
 The sign-off's comparison with the signed-off DEF counted the cells below.
-The partition holds 17,834 cells besides taps and fill.
+The partition held 17,834 cells besides taps and fill before the ECO, and
+holds 19,476 after it.
 
 =======================================  =======  ==========
 cells                                    count    share
 =======================================  =======  ==========
-added (gates, 44 flops, repair buffers)  1,886    10.6%
+added (gates, flops, buffers, repair)    1,972    11.1%
 removed (old lookup cones)               332      1.9%
 resized                                  0        0%
 moved                                    0        0%
 spares rewired in place                  94       0.5%
-changed in all                           2,312    13.0%
+changed in all                           2,398    13.4%
 =======================================  =======  ==========
 
 The cone patch copied 1,669 gates, of which 94 went on spares (30 inverters,
 31 NAND2, 23 NOR2, 6 XOR2 and 4 full adders). None of the 16 spare flops lay
 within 40 um of a new register's place, because the spares stand on a grid
 over the whole spread of the lookup's cells, so the 44 registers are new
-cells. Repair added 170 buffers, 79 rebuilt gates and 61 other repair
-cells. 4,641 nets were routed again. Detailed routing ended without
-violations, and the antenna check found none.
+cells. The added cells are 1,575 copied gates, 44 flops, 11 clock buffers
+and 342 repair and antenna cells (buffers, rebuilt gates, hold cells and
+diodes). The sizing ahead of detailed routing took 26 new cells one drive
+up. 4,836 nets were routed again. Detailed routing ended without violations, and the antenna
+check found none.
 
 Pins, pin order, ports and outline are unchanged, and no signed-off cell
-moved. The removed cells and the clock tree's 44 new sinks are listed under
-``except`` in ``signoff/dpu_part_eco.toml``.
+moved. The removed cells, the new flops and the new clock buffers are listed
+under ``except`` in ``signoff/dpu_part_eco.toml``.
+
+3.3 Changed-cell share
+----------------------
+
+The ECO changes about an eighth of the partition's cells, far more than a
+usual ECO, because the change is mostly new arithmetic. The copied gates
+are counted below by the registers that they feed (gates of the patched
+netlist, each counted once, in the first row that reaches it).
+
+=======================================================  ================================  =====
+registers fed                                            logic                             gates
+=======================================================  ================================  =====
+``rise_q``, ``fall_q``, ``above_q``                      margin and threshold compares     925
+``rate_ahead_q``, ``order_ahead_q``, ``window_ahead_q``  next macropixel's inputs          332
+``match_q``                                              entries holding order and window  71
+``next_order_q``, ``next_window_q``                      entry in force, step, write data  341
+all                                                                                        1,669
+=======================================================  ================================  =====
+
+The rising and falling margins need 14 compares of 20 bits beside the 7
+threshold compares, because each entry's successor is found in the same
+cycle, before the entry in force is known. The old lookup had 7 compares of
+12 bits and a population count, which the sweep removed with the rest of
+its cone (332 cells).
+
+Two ways to copy less were checked. The context registers cannot leave the
+changed set, because their write data is the lookup's new result, and no
+net of the layout marks the lookup's old outputs (synthesis keeps names
+only on register outputs), so the cut cannot be made at the lookup's
+ports. Reuse of signed-off logic was measured by simulating the patched
+netlist and the signed-off layout's netlist with the same 256 random words
+on every register output and input. 125 of the 1,669 copied gates drive a
+net equal to one of the layout, and taking those nets from the layout would
+leave 1,529 gates to copy (8% fewer). A trial of that reuse took nets from
+the old population count and the rate monitors, outside the lookup's free
+area, and its netlist was not proved equivalent (the equivalence check
+ended undecided, exit 2), so the copy takes nothing from the layout. A
+smaller patch would need a lookup that compares the rate only with the two
+thresholds in play, after selecting them by the entry in force. That is a
+change of the RTL and its verification, not of the layout, and was not
+made.
 
 4. Verification
 ===============
@@ -206,9 +266,8 @@ model unit tests (``make eco-model``)  64 passed, 7 of them new: margins up and 
 bench, twelve runs                     15 of 15 items passed (sign-off ``bench``)
 bench, frozen RTL, new cases           run for ``rate`` and ``corners``; both fail
 equivalence (``make part-eco-equiv``)  equivalent, exit 0, with ``scan_en`` held at 0
-scan chains (traced)                   8 chains, 3,465 flops
-sign-off, partial, final layout        lock, frozen, parasitics, electrical, power and ir
-                                       pass; slack and clocks fail
+mutants (sign-off)                     28 of 30 caught (85% needed), control 19 of 20
+sign-off, whole, final layout          SIGNOFF PASS, 28 checks passed (run R06)
 =====================================  ===================================================
 
 The ``rate`` case gained a fifth phase. A visit every shot keeps each rate at
@@ -219,36 +278,44 @@ under thresholds whose low bits give the margin compares carries at many
 positions. The other cases keep their programs, and their expectations are
 written again by the patched model.
 
-A whole sign-off ran on an earlier layout of the same RTL, before the
-frozen, parasitic, power and clock faults were mended. Its function checks
-passed: bench, coverage, mutants (two survivors in the new margin compare,
-which the fifth phase of ``rate`` was then widened for), gatesim, equiv, rtl,
-structure and crossings, as did placement, grid, routing, antenna, lvs, drc,
-corners, sdc, constrained and exceptions. A whole sign-off of the final
-layout was not run, because a whole sign-off of the top held the machine,
-so the widened case has not been through the mutant check.
+The widened case went through the mutant check in the whole sign-off. Three
+mutants survived, listed below. Survivors 8 and 107 lie in logic that the
+ECO did not change (the partition's own sign-off had survivor 107 and
+another of the same kind). Survivor 23 lies in the new rising-margin
+compare and is an open item.
+
+========  ===============================  ==============================================
+mutant    place                            change
+========  ===============================  ==============================================
+8         ``dpu_part_config``, line 70     ``g_entry[6].order_q`` never reset
+23        ``dpu_breakpoint_lookup``,       bit 3 of the carry term ``second & third``
+          line 70                          stuck at 0, in ``rise``
+107       ``dpu_shot_control``, line 251   ``bin_update_q`` never reset
+========  ===============================  ==============================================
 
 5. Open items
 =============
 
-The ECO is not signed off. Its misses are listed below.
+The ECO is signed off. The items below remain.
 
-==============================  ============  ===========================================
-check                           figure        cause
-==============================  ============  ===========================================
-slack, setup, ss_100C_1v60      -0.497 ns     two endpoints, ``rate_ahead_q[12]`` to
-                                              ``rise_q[3]`` and ``fall_q[3]``: copied
-                                              gates of the smallest drive on long ECO
-                                              nets, which repair would not size
-clocks, slew, tt_025C_1v80      166 ps        26 clock pins on the leaves that took the
-                                              new flops, two new sinks on a leaf
-record                          not run       ``runs/signoff.csv`` needs a row for
-                                              ``dpu_part-eco`` from a run with
-                                              ``--record``
-==============================  ============  ===========================================
+Survivor 23 changes the rising compare only where bit 3 of ``R/4`` and bit
+3 of the threshold are both 0, and then moves the margin by 16 units of
+``R/4``. No phase of ``rate`` holds a rate within that distance of
+``68 T`` with both bits clear. A macropixel with such a rate and threshold
+must be added to the fifth phase of ``rate`` (its expectations written
+again by the patched model), and the mutant check run again.
 
-Sizing every copied gate of the smallest drive one step up before repair was
-tried and broke the routing (2,886 extraction faults), so it is not part of
-the flow. The next steps are a sizing of the cells on the two failing paths
-alone, one new flop at most on a clock leaf, and the whole sign-off with
-``--record``.
+The skew at the port registers rose from 0.071 to 0.104 ns (limit 0.3 ns),
+and the skew over all registers is 0.172 ns (0.191 ns before). The new
+clock buffers load the three tree nets that feed them, whose slew at the
+typical corner rose to 204 to 217 ps (158 to 168 ps before the ECO).
+Sign-off measures the slew at register clock pins only, where it is
+133.1 ps at most. Nets inside the signed-off tree reached 196 ps before the
+ECO too. The project's own measurement of the slew at every pin of the
+clock tree was not run on this layout.
+
+The model unit tests were run again on the patched sources (64 passed).
+The scan chains were traced on an earlier layout of this ECO (8 chains,
+3,465 flops) and not on this one. The new clock buffers take no scan
+connection, and the chains' order is set by the cone patch, which did not
+change.

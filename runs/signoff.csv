@@ -15,6 +15,22 @@ dpu_part,setup_slack_ns,0.234476
 dpu_part,synth_cells,15843
 dpu_part,timed_endpoints,17142
 dpu_part,wire_length_um,769554
+dpu_part-eco,bench_cycles,20224
+dpu_part-eco,bench_subbins_per_cycle,128
+dpu_part-eco,bench_workload_end_ns,178020
+dpu_part-eco,bench_workload_start_ns,7340
+dpu_part-eco,cell_area_um2,219469
+dpu_part-eco,core_area_um2,328305
+dpu_part-eco,die_area_um2,340413
+dpu_part-eco,excepted_endpoints,0
+dpu_part-eco,exceptions,4
+dpu_part-eco,hold_slack_ns,0.070805
+dpu_part-eco,period_ns,9.259
+dpu_part-eco,power_mw,21.3924
+dpu_part-eco,setup_slack_ns,0.203728
+dpu_part-eco,synth_cells,17179
+dpu_part-eco,timed_endpoints,17318
+dpu_part-eco,wire_length_um,878311
 dpu_top,bench_cycles,20224
 dpu_top,bench_subbins_per_cycle,128
 dpu_top,bench_workload_end_ns,178020

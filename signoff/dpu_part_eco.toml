@@ -77,7 +77,8 @@ reason = "the configuration bus is 32 bits wide for every entry, and no partitio
 [frozen]
 start  = "build/part/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_lookup.rate_ahead_q*", "u_lookup.order_ahead_q*", "u_lookup.window_ahead_q*",
+except = ["eco_clkbuf_*",
+          "u_lookup.rate_ahead_q*", "u_lookup.order_ahead_q*", "u_lookup.window_ahead_q*",
           "u_lookup.rise_q*", "u_lookup.fall_q*", "u_lookup.match_q*",
           "_14938_", "_16118_", "_16120_", "_16121_", "_16122_", "_16123_",
           "_16124_", "_16125_", "_16126_", "_16127_", "_16128_", "_16129_",
@@ -133,7 +134,7 @@ except = ["u_lookup.rate_ahead_q*", "u_lookup.order_ahead_q*", "u_lookup.window_
           "_19465_", "_19466_", "_19467_", "_19468_", "_19469_", "_19470_",
           "_19471_", "_19472_", "_19473_", "_19474_", "_19475_", "_19476_",
           "_19477_", "_19478_", "_19479_", "_19480_", "_19481_", "_19482_",
-          "_19483_", "_19484_", "_19485_", "_19486_", "_19487_", "rebuffer730",
-          "rebuffer1025", "remap2106",
+          "_19483_", "_19484_", "_19485_", "_19486_", "_19487_", "rebuffer1025",
+          "rebuffer730", "remap2106",
          ]
-reason = "the ECO adds the lookup's new registers to the clock tree's leaves, and removes the gates of the old lookup cones that it left without readers (listed by name, as flow/eco/eco_patch.tcl records them)"
+reason = "the ECO adds the lookup's new registers to the clock tree on leaf buffers of their own (eco_clkbuf_*), and removes the gates of the old lookup cones that it left without readers (listed by name, as flow/eco/eco_patch.tcl records them)"

@@ -265,29 +265,105 @@ proc place_new_cells {} {
     global_connect
 }
 
-# Each added flop takes its clock from the nearest flop on the ungated
-# clock once it is placed, two at most on one leaf, so that no leaf gets a
-# long stub or many new sinks.
-proc join_nearest_clocks {} {
-    array set taken {}
+# The added flops get leaf buffers of their own, one for every four or so
+# placed near each other. Each buffer is fed from the net that feeds the
+# nearest signed-off leaf buffer, so it stands at the leaves' level of the
+# tree. Two new flops on a signed-off leaf, a stub of up to 340 um with one
+# a leaf, and groups of eight spread over 100 um each broke the clock slew
+# limit at the typical corner.
+set eco_clock_group_size 4
+set eco_clock_buffer     sky130_fd_sc_hd__clkbuf_8
+
+proc join_clock_groups {} {
+    # Signed-off leaf buffers of the ungated clock and the nets feeding them
+    array set leaf_input {}
+    foreach sink_name $::eco_clock_sinks {
+        set sink [$::block findInst $sink_name]
+        if {$sink eq "NULL"} {
+            error "eco: no clock sink $sink_name"
+        }
+        set leaf [[$sink findITerm CLK] getNet]
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+                set leaf_input([$buffer getName]) [[$buffer findITerm A] getNet]
+            }
+        }
+    }
+
+    # Groups by a few rounds of k-means from evenly spread seeds
+    set flops {}
     foreach name $::eco_added_registers {
         set inst [$::block findInst $name]
         lassign [$inst getLocation] x y
-        set best ""
-        set best_distance 0
-        foreach sink_name $::eco_clock_sinks {
-            set sink [$::block findInst $sink_name]
-            set net [[$sink findITerm CLK] getNet]
-            if {[info exists taken($net)] && $taken($net) >= 2} continue
-            lassign [$sink getLocation] sink_x sink_y
-            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+        lappend flops [list [expr {$x + $y}] $inst $x $y]
+    }
+    set flops [lsort -integer -index 0 $flops]
+    set count [llength $flops]
+    set groups [expr {($count + $::eco_clock_group_size - 1) / $::eco_clock_group_size}]
+    set centers {}
+    for {set group 0} {$group < $groups} {incr group} {
+        set seed [lindex $flops [expr {($group * $count + $count / 2) / $groups}]]
+        lappend centers [lrange $seed 2 3]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        array unset member
+        foreach flop $flops {
+            lassign $flop key inst x y
+            set best 0
+            set best_distance -1
+            for {set group 0} {$group < $groups} {incr group} {
+                lassign [lindex $centers $group] center_x center_y
+                set distance [expr {abs($center_x - $x) + abs($center_y - $y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $group
+                    set best_distance $distance
+                }
+            }
+            lappend member($best) $flop
+        }
+        set moved {}
+        for {set group 0} {$group < $groups} {incr group} {
+            if {![info exists member($group)]} {
+                lappend moved [lindex $centers $group]
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach flop $member($group) {
+                set sum_x [expr {$sum_x + [lindex $flop 2]}]
+                set sum_y [expr {$sum_y + [lindex $flop 3]}]
+            }
+            set size [llength $member($group)]
+            lappend moved [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+        }
+        set centers $moved
+    }
+
+    # One buffer a group, at its center
+    for {set group 0} {$group < $groups} {incr group} {
+        if {![info exists member($group)]} continue
+        lassign [lindex $centers $group] x y
+        set feed ""
+        set feed_distance -1
+        foreach leaf_name [array names leaf_input] {
+            lassign [[$::block findInst $leaf_name] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$feed_distance < 0 || $distance < $feed_distance} {
+                set feed $leaf_input($leaf_name)
+                set feed_distance $distance
             }
         }
-        eco_connect $inst CLK $best
-        incr taken($best)
+        set buffer [eco_inst_create $::eco_clock_buffer eco_clkbuf_$group $x $y]
+        set net [eco_net_create eco_clknet_$group]
+        $net setSigType CLOCK
+        eco_connect $buffer A $feed
+        eco_connect $buffer X $net
+        foreach flop $member($group) {
+            eco_connect [lindex $flop 1] CLK $net
+        }
+        puts [format "eco: eco_clkbuf_%d on %s, %d flops, %.1f um from its feed" $group [$feed getName] \
+            [llength $member($group)] [ord::dbu_to_microns $feed_distance]]
     }
 }
 
@@ -301,7 +377,8 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 lock_start_cells LOCKED
 global_placement -skip_initial_place -timing_driven -density $eco_place_density
 place_new_cells
-join_nearest_clocks
+join_clock_groups
+place_new_cells
 estimate_parasitics -placement
 report_figures eco_placed
 puts "eco: [destroy_changed_wires] nets to route again"
@@ -332,6 +409,77 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     puts "eco: round $round, [destroy_changed_wires] nets to route again"
     global_route -end_incremental
 }
+
+# ---------------------------------------------------------------------------
+# Sizing ahead of detailed routing
+# ---------------------------------------------------------------------------
+# Detailed routing loses 0.4 to 1.0 ns on the new nets, which detour round
+# the crowded lookup, and repair then declines to size the copied gates of
+# the smallest drive, since it prices area against period. Each new cell
+# that drives a slow edge on a path within the expected loss goes one drive
+# up now, worst paths first, while the new cells can still be placed and
+# routed afresh.
+set eco_sizing_margin 0.60
+set eco_sizing_slews  {0.25 0.18}
+
+proc next_drive {master_name} {
+    if {![regexp {^(.*)_(\d+)$} $master_name -> base drive]} {
+        return ""
+    }
+    foreach larger {1 2 4 6 8 12 16} {
+        if {$larger <= $drive} continue
+        set candidate ${base}_$larger
+        if {[$::db findMaster $candidate] eq "NULL"} continue
+        set usable 1
+        foreach pattern $::kit_dont_use {
+            if {[string match $pattern $candidate]} {
+                set usable 0
+            }
+        }
+        if {$usable} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+proc size_failing_paths {margin slew_limits} {
+    set total 0
+    set round 0
+    foreach slew_limit $slew_limits {
+        incr round
+        array unset sized
+        array set sized {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 8 \
+                          -slack_max $margin -sort_by_slack] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                if {[get_property $pin slew_max] < $slew_limit} continue
+                set cell [get_cells -of_objects $pin]
+                set inst [sta::sta_to_db_inst $cell]
+                set name [$inst getName]
+                if {[info exists ::kept_before($name)] || [info exists sized($name)]} continue
+                set larger [next_drive [[$inst getMaster] getName]]
+                if {$larger eq ""} continue
+                replace_cell $cell $larger
+                set sized($name) $larger
+            }
+        }
+        set count [array size sized]
+        incr total $count
+        puts "eco: sizing round $round, $count cells, worst slack [format %.3f [sta::worst_slack -max]] ns"
+    }
+    return $total
+}
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+puts "eco: [size_failing_paths $eco_sizing_margin $eco_sizing_slews] cells sized"
+place_new_cells
+puts "eco: sizing, [destroy_changed_wires] nets to route again"
+global_route -end_incremental
+
 lock_start_cells PLACED
 foreach {name kept} [array get kept_before] {
     [$block findInst $name] setDoNotTouch $kept
