@@ -167,3 +167,63 @@ run. The findings and their outcomes are below.
      - The drop check takes its sources at the strap ends on the die edge
        (``signoff/dpu_top_sources.toml``, written from the final DEF).
      - sign-off ``ir`` of the top (R10)
+
+3. Second review of the plan
+============================
+
+A second reading of the plan and the requirements raised the cases below.
+None of them has a directed test yet, and none was run on the design in the
+session that recorded them. Each is given with its status against the
+specification as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - id
+     - case
+     - severity
+     - status
+   * - DR-16
+     - The gate is centred on a 64-sub-bin tracker bin and is at most 64
+       sub-bins wide, so an echo near a bin edge is cut in half, and with a
+       32-sub-bin gate an echo at sub-bin 70 fills bin 1 on every visit
+       while the gate (80 to 111) never reaches it.
+     - high
+     - open: the specification (3.2, 3.5) has this behaviour; a fix changes
+       the gate placement and the context fields
+   * - DR-17
+     - The guard cycles blank sub-bins 0 to 63 of a visit's first shot for
+       the gate and the tracker, while the background covers both shots'
+       outside sub-bins, so a gate near the shot's start is over-corrected
+       and its target lost.
+     - high
+     - open: the specification (2.3, 3.6, 6.1) scales the background by the
+       full outside width
+   * - DR-18
+     - The outgoing row's last 12 cycles would count in the new row's rate.
+     - medium
+     - handled: the window count is cleared after cycle 243 and the first
+       shot of a visit makes no update (specification 3.3). Open beside it:
+       with one shot a visit the rate never updates.
+   * - DR-19
+     - A reset of one domain during an APB transfer corrupts the other
+       domain's sampled fields: ``rst_n`` clearing the read data, or
+       ``presetn`` clearing the request fields just before the ``clk`` side
+       takes them.
+     - medium
+     - handled for the read data, which has no reset (R09); open for the
+       request fields, whose reset can turn a write into a read of ``ID``
+       that has no effect, so the write is lost rather than corrupted
+   * - DR-20
+     - Sums that saturate one at a time give a depth wrong by metres.
+     - medium
+     - handled: a cycle that would take any sum past its limit changes none
+       of them (specification 3.6), so the ratio stays that of the sums
+       before saturation
+   * - DR-21
+     - The trailing coincidence window flags only the end of an echo when
+       order and window are high, so the centroid of a still target moves
+       with the ambient settings.
+     - medium
+     - open: the specification (3.1) defines the trailing window

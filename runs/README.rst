@@ -75,13 +75,13 @@ cause and fix of each run that decided something.
      - SIGNOFF PASS, 27 checks
    * - R06
      - part
-     - ECO on the routed partition, extracted
-     - -0.497 (sign-off)
-     - n/a
-     - +0.070 (fast)
+     - ECO on the routed partition, whole sign-off
+     - +0.204
+     - 0
+     - +0.071 (fast)
      - n/a
      - 0
-     - 13.0% of cells changed; not signed off (see R06 record)
+     - SIGNOFF PASS, 28 checks; 13.4% of cells changed (first layout: setup -0.497, clock slew 166 ps)
    * - R07
      - top
      - detailed route, first whole sign-off
