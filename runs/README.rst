@@ -109,6 +109,24 @@ cause and fix of each run that decided something.
      - none over raw capacity
      - 0
      - SIGNOFF PASS, 30 checks; 375,770 um2 of cells; 5.47 mm2
+   * - R10
+     - top
+     - sign-off ``power`` and ``ir``, fed at the strap ends
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop 0.367% VDD, 0.338% VSS
+   * - R11
+     - top
+     - ECO partition merged, reset-path repair stage, whole sign-off
+     - +0.241
+     - 0
+     - +0.102 (fast)
+     - n/a
+     - 0
+     - SIGNOFF PASS, 31 checks; 5 cells resized, 1 moved
 
 2. RTL freeze
 =============
