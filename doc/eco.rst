@@ -252,6 +252,51 @@ thresholds in play, after selecting them by the entry in force. That is a
 change of the RTL and its verification, not of the layout, and was not
 made.
 
+3.4 Top
+-------
+
+The top keeps its RTL, synthesis and floorplan. Its sign-off after the ECO,
+``signoff/dpu_top_eco.toml``, reads the partition's views from
+``build/part_eco/views`` and the partition's RTL, testbench and cases from
+the patched copy (``designs/dpu_top_eco.json``), with the top's locked
+limits. Its targets are listed below (``eco/top_eco.mk``).
+
+========================  ==========================================================
+target                    action
+========================  ==========================================================
+``top-eco``               reset path repair on ``build/top/final.odb``, final
+                          database, DEF and netlist, SPEF of each corner, and the
+                          GDS merged with the ECO'd partition's GDS, all in
+                          ``build/top_eco``
+``top-eco-flat-timing``   flat timing of both levels in each mode, on the ECO's top
+                          and partition
+``top-eco-budgets``       the partition's port budgets in each of the four instances
+``top-eco-signoff``       sign-off of ``signoff/dpu_top_eco.toml``
+========================  ==========================================================
+
+Flat timing found one change at the top. In shift mode ``rst_n`` reaches the
+partitions' registers through the test-mode multiplexer and must do so within
+one clk period. The ECO's nets loaded the partition's own reset tree, and the
+path missed by 63 ps (``u_part1``) on the signed-off top. Neither level's own
+sign-off sees this path whole. ``flow/eco/top_reset_repair.tcl`` therefore
+sizes every single-drive buffer from ``rst_n`` through the multiplexer to a
+partition's reset pin up to ``buf_2`` (five cells, one of them moved a row),
+routes the eight changed nets again and lays fill again. The results are
+below (run R11).
+
+==============================  ===============  ================
+figure                          before the ECO   after the ECO
+==============================  ===============  ================
+flat setup, func, slow          +0.076 ns        +0.004 ns
+flat setup, shift, slow         +0.040 ns        +0.046 ns
+flat hold, fast                 +0.039 ns        +0.061 ns
+budgets, four instances         pass             pass
+top cells resized, moved        n/a              5, 1 of 30,257
+==============================  ===============  ================
+
+The worst functional path after the ECO lies inside the partition. The
+top's frozen check passes with the five buffers listed under ``except``.
+
 4. Verification
 ===============
 
@@ -319,3 +364,9 @@ The scan chains were traced on an earlier layout of this ECO (8 chains,
 3,465 flops) and not on this one. The new clock buffers take no scan
 connection, and the chains' order is set by the cone patch, which did not
 change.
+
+The top's bench, run on the patched partition RTL, leaves four survivors in
+the patched modules (``dpu_breakpoint_lookup.sv`` lines 76 and 188, the
+reset of ``window_q`` in ``dpu_part_config.sv`` and one control mutant in
+``dpu_gate_tracker.sv``); its mutant check passes at 90%. Each wants a
+directed case of its own, as survivor 23 does.

@@ -51,7 +51,8 @@ removal slack through these cells, at the fast corner, went from 0.693 to
 The table below compares the top as signed off with the ECO stage, both
 around the same ECO'd partition, from ``flow/top/flat_timing.tcl`` and
 ``flow/top/budgets.tcl`` (``make top-eco-flat-timing top-eco-budgets``
-after the stage). The first column is the signed-off design before the
+after the stage), and the same scripts on the signed-off top's netlist and
+SPEF before it. The first column is the signed-off design before the
 partition ECO (``make flat-timing budgets``).
 
 =================================  ===============  ================  ================
