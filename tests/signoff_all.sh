@@ -65,6 +65,8 @@ whole top_signoff signoff/dpu_top.toml
 check eco_build make part-eco part-eco-extract part-eco-gds part-eco-views part-eco-equiv CPUS="$cores" THREADS=8
 whole part_eco_signoff signoff/dpu_part_eco.toml
 check top_eco_build make top-eco CPUS="$cores" THREADS=8
+check top_eco_flat_timing make top-eco-flat-timing CPUS="$cores" THREADS=8
+check top_eco_budgets make top-eco-budgets CPUS="$cores" THREADS=8
 whole top_eco_signoff signoff/dpu_top_eco.toml
 
 if [ ${#failures[@]} -gt 0 ]; then
