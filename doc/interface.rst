@@ -102,7 +102,7 @@ offset  name                type  fields                                  reset
 0x000   ID                  RO    31:0 ``0x5344_5055``                    0x5344_5055
 0x004   CTRL                RW    0 ENABLE                                0
 0x008   STATUS              RO    0 INIT_DONE, 7:4 row loaded by lane     0
-0x00C   GATE_WIDTH          RW    5:0 ``Wg - 1``                          31
+0x00C   GATE_WIDTH          RW    6:0 ``Wg - 1``, 63 to 127               95
 0x010   FILTER_SHIFT        RW    2:0 ``k``                               3
 0x014   VISITS_PER_RESULT   RW    2:0 visits - 1                          0
 0x018   ROW_IGNORED_COUNT   RW    15:0 count, a write clears              0
@@ -121,6 +121,8 @@ to                                                                        order 
 
 * A write of ENABLE = 1 before INIT_DONE ends with PSLVERR and is not done.
 * A write of 7 to FILTER_SHIFT stores 6.
+* A write of a value below 63 to GATE_WIDTH stores 63, so the gate is never
+  narrower than a coarse bin.
 * Writes to ID and STATUS are ignored and end without error.
 * ENABLE only decides whether row markers are accepted. Clearing it during a
   visit leaves the loaded row running.
@@ -143,7 +145,7 @@ address or resource.
 case                                 outcome
 ===================================  ==========================================
 row marker and APB context access    order free; an access that goes second
-reach a lane within two cycles       waits until the swap ends (edge 19)
+reach a lane within two cycles       waits until the swap ends (edge 20)
 APB context access during a swap     waits until the swap ends, then is done
 APB context access to the row that   PSLVERR, no effect, after any swap in
 the lane holds                       progress has ended

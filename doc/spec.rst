@@ -78,6 +78,12 @@ them). Samples that are not used have
 no effect on any unit. The first used sample of a visit is the one in cycle 16
 after the marker cycle.
 
+The guard span is sub-bins 0 to 63 of a shot (cycles 0 to 15). In the first
+shot of a visit it is never used, while the later shots of the visit use it.
+Sections 3.3, 3.5 and 3.6 keep the guard span out of the background and the
+rate, and give the gate and the background the same shots, so that a target
+near the sensor is not lost to the guard time.
+
 3. Partition units
 ==================
 
@@ -89,13 +95,18 @@ partition.
 ----------------------
 
 The filter has an order ``N`` (4 bits) and a window ``W`` (1 to 4 sub-bins).
-Sub-bin ``t`` is flagged when
+Sub-bin ``t`` is flagged when some run of ``W`` consecutive sub-bins that
+holds ``t`` reaches the order, that is when for some ``a`` with
+``t - W + 1 <= a <= t``
 
-    ``count[t] + count[t-1] + ... + count[t-W+1] >= N``
+    ``count[a] + count[a+1] + ... + count[a+W-1] >= N``
 
-where counts of sub-bins before the shot's first sub-bin, and counts of
-samples that are not used, are taken as 0. The sum runs across the cycle
-boundary. ``N`` = 0 flags every sub-bin, and ``N`` above 9 flags none, whatever
+where counts of sub-bins outside the shot (before its first or after its
+last sub-bin), and counts of samples that are not used, are taken as 0. The
+runs cross the cycle boundary. Every sub-bin of a coincident run is flagged,
+not only its last, so the centroid of an echo does not move when the order and
+window change. Because a run can end up to three sub-bins later, the flags of
+a cycle are formed one cycle after its sample, from the next sample's counts. ``N`` = 0 flags every sub-bin, and ``N`` above 9 flags none, whatever
 the sum. The flagged count of sub-bin ``t`` is ``count[t]`` when
 it is flagged and 0 otherwise.
 
@@ -106,35 +117,61 @@ those loaded with the context for the first shot of a visit.
 3.2 Ranging gate
 ----------------
 
-The gate width ``Wg`` (1 to 64 sub-bins) is global (``GATE_WIDTH``). Each
+The gate width ``Wg`` (64 to 128 sub-bins) is global (``GATE_WIDTH``). Each
 macropixel has a gate bin ``G`` (0 to 15), the coarse bin that its gate is
-centred on. The gate start is
+centred on. The gate spans the whole of bin ``G`` and ``(Wg - 64) / 2``
+sub-bins on each side, so an echo anywhere in the bin lies wholly inside it
+when the echo is no longer than that margin. Its start is
 
-    ``S = 64 G + 32 - floor(Wg / 2)``
+    ``S0 = 64 G + 32 - floor(Wg / 2)``
 
-and the gate holds sub-bins ``S <= t < S + Wg``. For every ``G`` and ``Wg``
-this gives ``0 <= S`` and ``S + Wg <= 1024``. The offset of a sub-bin in the
-gate is ``o = t - S`` (0 to ``Wg - 1``).
+moved to stay inside the shot and out of the guard span:
+
+=========  ====================
+``G``      ``S``
+=========  ====================
+0          0
+1          64
+2 to 14    ``S0``
+15         ``1024 - Wg``
+=========  ====================
+
+The gate holds sub-bins ``S <= t < S + Wg``, so only the gate of ``G`` = 0
+overlaps the guard span, and that gate holds all of it. The offset of a
+sub-bin in the gate is ``o = t - S`` (0 to ``Wg - 1``). Every gate lies within
+bins ``G - 1`` to ``G + 1``.
 
 3.3 Rate monitor
 ----------------
 
-The count window of shot ``n`` is cycles 244 to 255 of shot ``n-1`` followed
-by cycles 0 to 243 of shot ``n``, 256 cycles in all. The window count is the
-sum of the raw counts (not the flagged counts) of the used sub-bins outside
-the gate, saturating at 4095.
+The count window of a macropixel is 11 of the 16 coarse bins of section 3.5
+(176 cycles, 704 sub-bins) in every shot. With ``E`` the three bins
+``G - 1`` to ``G + 1``, taken as bins 0 to 2 for ``G`` = 0 and as bins 13 to 15
+for ``G`` = 15, the window holds the first 11 bins of bins 1 to 14 that are
+not in ``E``. So it lies after the guard span, before the lookup and outside
+the gate, and has the same length for every gate position.
 
-The window count is cleared after cycle 243 of every shot, so the counts of an
-outgoing row's last 12 cycles are discarded. At the end of cycle 243 the
-filtered rate ``R`` (unsigned, 12 integer and
-6 fraction bits) is updated from the window count ``X``:
+=========  ==========================================
+``G``      window bins
+=========  ==========================================
+0, 1       3 to 13
+2 to 13    1 to 14 except ``G - 1`` to ``G + 1``
+14, 15     1 to 11
+=========  ==========================================
+
+The window count is the sum of the raw counts (not the flagged counts) of the
+used sub-bins in the window, saturating at 4095. It is cleared at every shot
+start, so a shot counts only its own samples and an outgoing row leaves
+nothing in the next row's count. At the end of cycle 243 the filtered rate
+``R`` (unsigned, 12 integer and 6 fraction bits) is updated from the window
+count ``X``:
 
     ``D = 64 X - R``  (signed)
 
     ``R := R + (D >>> k)``  (arithmetic shift, rounding towards minus infinity)
 
-where ``k`` is ``FILTER_SHIFT`` (0 to 6). The update is skipped in the first
-shot of a visit, because its window is not complete. The new rate takes effect
+where ``k`` is ``FILTER_SHIFT`` (0 to 6). The update is made in every shot,
+the first of a visit included. The new rate takes effect
 in cycle 245, and only in a shot that reaches cycle 245, because the update is
 pipelined. Because ``R`` has 6
 fraction bits and ``k`` is at most 6, a constant input ``X`` brings ``R`` to
@@ -155,7 +192,7 @@ the shot does not reach keeps its order and window. Its order and window
 apply from the first sub-bin of the next shot. The lookup also runs in the first
 shot of a visit, on the loaded rate. Between an accepted row marker
 and the end of the context load the lookup does not run, which the schedule
-of section 5.3 meets because loads end at cycle 13.
+of section 5.3 meets because loads end at cycle 14.
 
 3.5 Gate tracker
 ----------------
@@ -170,6 +207,14 @@ the peak when its new value is strictly greater than the peak value, and the
 peak value follows the peak bin's own updates. In a visit that has no used
 sample the peak is therefore the loaded gate bin.
 
+At the start of a visit's second shot (the first shot start after an accepted
+row marker, unless it is itself an accepted row marker) all bins and the peak
+value are cleared and ``P`` is set to the gate bin in force, before the first
+sample of that shot is added. The bins of a visit of two or more shots
+therefore hold only shots in which every bin is used, so bin 0 is not
+underweighted by the guard time. A visit of one shot keeps its only shot, in
+which bin 0 is empty.
+
 3.6 Moment accumulator
 ----------------------
 
@@ -179,7 +224,13 @@ For each used sub-bin the accumulator adds
 * the flagged count times its offset ``o`` to the moment sum ``M`` when the
   sub-bin is in the gate,
 * the flagged count to the background sum ``B`` when the sub-bin is outside
-  the gate.
+  the gate and outside the guard span (``t >= 64``).
+
+In the first shot of a visit a macropixel with ``G`` = 0 adds nothing to any
+of the three sums, because the guard time blanks part of its gate. The gate
+and the background thus always see the same shots, and the background covers
+the ``O`` sub-bins of section 6.1 in each of them. A visit of one shot gives
+such a macropixel no sums.
 
 ``C`` saturates at 511, ``M`` at 32767 and ``B`` at 4095. When the sums of a
 cycle would take any of the three beyond its limit, none of them changes in
@@ -231,7 +282,7 @@ SAT 0 (``0x0848_0000``). The default partial-sum word is 0.
 The row context unit has four lanes, lane ``k`` serving partition ``k`` and
 its two banks. Each lane has a row-loaded flag and the number of the loaded
 row. Both are cleared by ``rst_n``. The flag is set when the first swap
-starts (edge 3).
+starts (edge 4).
 
 5.2 Results
 -----------
@@ -252,23 +303,25 @@ record on ``ctx_store_peak``.
 -----------------
 
 The schedule counts clock edges from the edge that samples the row marker at
-the partition's input (edge 1). The restore ends at edge 14, two cycles before
-the first used sample is processed.
+the partition's input (edge 1). The partition waits one cycle for the
+coincidence filter's delay, so that the last sample before the marker is in
+the outgoing records. The restore ends at edge 15, two cycles before the
+flags of the first used sample are formed.
 
 =========  ================================================================
 edge       action
 =========  ================================================================
 1          partition samples the row marker
-2          partition presents ``ctx_row_start`` and ``ctx_row_addr``
-3 to 10    partition presents outgoing record ``m`` (``ctx_store_valid``);
+3          partition presents ``ctx_row_start`` and ``ctx_row_addr``
+4 to 11    partition presents outgoing record ``m`` (``ctx_store_valid``);
            lane presents the SRAM read address of macropixel ``m``
-4 to 11    lane captures outgoing record ``m``
-5 to 12    lane captures the read words (or, for the loaded row, the
+5 to 12    lane captures outgoing record ``m``
+6 to 13    lane captures the read words (or, for the loaded row, the
            processed outgoing record) and presents them on ``ctx_load_*``
-6 to 13    partition samples incoming record ``m``
-7 to 14    macropixel ``m`` uses its new context
-11 to 18   lane presents the write address and data of the processed
-           outgoing records, which the SRAMs take at edges 12 to 19
+7 to 14    partition samples incoming record ``m``
+8 to 15    macropixel ``m`` uses its new context
+12 to 19   lane presents the write address and data of the processed
+           outgoing records, which the SRAMs take at edges 13 to 20
 =========  ================================================================
 
 The outgoing record of macropixel ``m`` holds every used sample up to the
@@ -302,7 +355,7 @@ counted.
 
 ``CTX_ADDR`` selects partition, bank, row and macropixel, and a read or write of
 ``CTX_DATA`` reads or writes that SRAM word through port 0. An access waits
-while its lane swaps (a swap starts at edge 2 and ends after edge 19) and is
+while its lane swaps (a swap starts at edge 3 and ends after edge 20) and is
 then done in one SRAM cycle. The lane registers the request before it
 arbitrates, so the order of an access and a row marker that reach the lane
 within two cycles of each other is free. Either order gives a consistent
@@ -323,8 +376,10 @@ work and the finished record waiting for the link. A due record that finds the
 queue full is dropped and counted in ``DEPTH_DROP_COUNT``. The ranger takes
 ``GATE_WIDTH`` when it starts a record, so the width should change only while
 no result waits. The ranger takes
-one record at a time. With ``Wg`` the gate width, ``O = 1024 - Wg``,
-``H = Wg (Wg - 1) / 2`` and ``B = 16 BG``:
+one record at a time. With ``Wg`` the gate width, ``O`` the number of
+sub-bins that count toward the background (``1024 - Wg`` for ``G`` = 0 and
+``960 - Wg`` otherwise, section 3.6), ``H = Wg (Wg - 1) / 2`` and
+``B = 16 BG``:
 
     ``den = C O - B Wg``
 
@@ -438,7 +493,12 @@ A reset of the ``pclk`` domain alone ends the current APB transfer without a
 response. A request that the ``clk`` side has not yet seen is never done. A
 request that it has seen is done in full, but its acknowledge is withheld and
 no acknowledge is raised until the request is low, so a stale acknowledge never
-answers a new access. The ``clk`` domain's operation is not affected.
+answers a new access. The ``clk`` domain's operation is not affected. The
+request's address, direction and write data stand in registers without a
+reset that load only while no request is raised, so a ``pclk`` reset that
+falls after the ``clk`` side has seen the request cannot change the access
+that it does. For the same reason the read data that the ``clk`` side returns
+has no reset.
 
 The ``clk`` domain leaves reset at the second rising edge of ``clk`` after
 ``rst_n`` rises, so the first input that it takes is sampled at the third
