@@ -121,8 +121,9 @@ to                                                                        order 
 
 * A write of ENABLE = 1 before INIT_DONE ends with PSLVERR and is not done.
 * A write of 7 to FILTER_SHIFT stores 6.
-* A write of a value below 63 to GATE_WIDTH stores 63, so the gate is never
-  narrower than a coarse bin.
+* A write whose bits 6:0 are below 63 to GATE_WIDTH stores 63, so the gate is
+  never narrower than a coarse bin. The stored value is what the
+  configuration bus sends to the partitions.
 * Writes to ID and STATUS are ignored and end without error.
 * ENABLE only decides whether row markers are accepted. Clearing it during a
   visit leaves the loaded row running.

@@ -106,9 +106,14 @@ last sub-bin), and counts of samples that are not used, are taken as 0. The
 runs cross the cycle boundary. Every sub-bin of a coincident run is flagged,
 not only its last, so the centroid of an echo does not move when the order and
 window change. Because a run can end up to three sub-bins later, the flags of
-a cycle are formed one cycle after its sample, from the next sample's counts. ``N`` = 0 flags every sub-bin, and ``N`` above 9 flags none, whatever
-the sum. The flagged count of sub-bin ``t`` is ``count[t]`` when
-it is flagged and 0 otherwise.
+a cycle are formed one cycle after its sample, from the next sample's counts.
+A sample's flags take the order, window, gate and first-shot state of the
+shot in which it was sampled, also for cycle 255, whose flags are formed in
+the next shot's first cycle.
+
+``N`` = 0 flags every sub-bin, and ``N`` above 9 flags none, whatever the sum.
+The flagged count of sub-bin ``t`` is ``count[t]`` when it is flagged and 0
+otherwise.
 
 Order and window change only at a shot boundary. The values in force for a
 shot are those that the breakpoint lookup produced in the previous shot, or
@@ -213,7 +218,10 @@ value are cleared and ``P`` is set to the gate bin in force, before the first
 sample of that shot is added. The bins of a visit of two or more shots
 therefore hold only shots in which every bin is used, so bin 0 is not
 underweighted by the guard time. A visit of one shot keeps its only shot, in
-which bin 0 is empty.
+which bin 0 is empty. A second shot that starts within the 16 cycles after
+the marker (a short first shot, counted as an error in section 2.2) clears
+nothing more than the context load does, and its unused cycles stay out of
+every sum as in section 2.3.
 
 3.6 Moment accumulator
 ----------------------
