@@ -15,6 +15,7 @@ SUBBINS_PER_CYCLE     = 4
 SHOT_CYCLES           = 256
 SHOT_SUBBINS          = SHOT_CYCLES * SUBBINS_PER_CYCLE
 GUARD_CYCLES          = 16
+GUARD_SUBBINS         = GUARD_CYCLES * SUBBINS_PER_CYCLE
 COUNT_LIMIT           = 9
 ORDER_LIMIT           = 9
 RATE_UPDATE_CYCLE     = 243
@@ -23,11 +24,13 @@ LOOKUP_FIRST_CYCLE    = 248
 WINDOW_COUNT_LIMIT    = 4095
 RATE_FRACTION_BITS    = 6
 RATE_MASK             = (1 << 18) - 1
+RATE_WINDOW_BINS      = 11
 FILTER_SHIFT_LIMIT    = 6
 BREAKPOINTS           = 8
 TRACKER_BINS          = 16
 TRACKER_BIN_CYCLES    = 16
 TRACKER_LIMIT         = 255
+BIN_SUBBINS           = TRACKER_BIN_CYCLES * SUBBINS_PER_CYCLE
 COUNT_SUM_LIMIT       = 511
 MOMENT_SUM_LIMIT      = 32767
 BACKGROUND_SUM_LIMIT  = 4095
@@ -56,7 +59,9 @@ ADDRESS_CTX_DATA          = 0x028
 ADDRESS_BREAKPOINT        = 0x040
 
 ID_VALUE                 = 0x5344_5055
-GATE_WIDTH_RESET         = 31
+GATE_WIDTH_RESET         = 95
+GATE_WIDTH_MASK          = 0x7F
+GATE_WIDTH_FLOOR         = 63
 FILTER_SHIFT_RESET       = 3
 BREAKPOINT_MASK          = 0x003F_0FFF
 BREAKPOINT_RESET         = (4095 << 0) | (2 << 16) | (1 << 20)
@@ -146,30 +151,60 @@ def clip_count(count):
     return COUNT_LIMIT if count > COUNT_LIMIT else count
 
 
-def coincidence_flags(counts, history, order, window):
-    # history holds the three sub-bins before the cycle, oldest first, 0 before the shot
-    sequence = [clip_count(value) for value in history] + [clip_count(value) for value in counts]
+def coincidence_flags(counts, history, following, order, window):
+    # history holds the three sub-bins before the cycle and following the three
+    # after it, oldest first, 0 outside the shot or where a sample is not used
+    sequence = ([clip_count(value) for value in history] + [clip_count(value) for value in counts]
+                + [clip_count(value) for value in following])
     flags = []
     for subbin in range(SUBBINS_PER_CYCLE):
-        last = 3 + subbin
-        total = sum(sequence[last - window + 1 : last + 1])
-        flags.append(order <= ORDER_LIMIT and total >= order)
+        subbin_index = 3 + subbin
+        reached = False
+        for first in range(subbin_index - window + 1, subbin_index + 1):
+            if sum(sequence[first : first + window]) >= order:
+                reached = True
+        flags.append(order <= ORDER_LIMIT and reached)
     return flags
 
 
-OUTSIDE_GATE = (None,) * SUBBINS_PER_CYCLE
+def word_counts(word):
+    return tuple(clip_count((word >> (4 * subbin)) & 0xF) for subbin in range(SUBBINS_PER_CYCLE))
+
+
+NO_COUNTS = (0, 0, 0)
 
 
 @functools.lru_cache(maxsize=1 << 20)
-def filter_cycle(word, history, order, window):
-    counts = tuple(clip_count((word >> (4 * subbin)) & 0xF) for subbin in range(SUBBINS_PER_CYCLE))
-    flags = coincidence_flags(counts, history, order, window)
+def filter_cycle(word, history, following, order, window):
+    counts = word_counts(word)
+    flags = coincidence_flags(counts, history, following, order, window)
     flagged = tuple(counts[subbin] if flags[subbin] else 0 for subbin in range(SUBBINS_PER_CYCLE))
     return counts, flagged, sum(counts), sum(flagged)
 
 
 def gate_start(gate_bin, gate_width):
-    return 64 * gate_bin + 32 - gate_width // 2
+    if gate_bin == 0:
+        return 0
+    if gate_bin == 1:
+        return BIN_SUBBINS
+    if gate_bin == TRACKER_BINS - 1:
+        return SHOT_SUBBINS - gate_width
+    return BIN_SUBBINS * gate_bin + BIN_SUBBINS // 2 - gate_width // 2
+
+
+def background_width(gate_bin, gate_width):
+    if gate_bin == 0:
+        return SHOT_SUBBINS - gate_width
+    return SHOT_SUBBINS - GUARD_SUBBINS - gate_width
+
+
+@functools.lru_cache(maxsize=TRACKER_BINS)
+def rate_window(gate_bin):
+    # bins G - 1 to G + 1, moved to 0 to 2 or 13 to 15 at the ends, stay out
+    centre = min(max(gate_bin, 1), TRACKER_BINS - 2)
+    candidates = [index for index in range(1, TRACKER_BINS - 1) if abs(index - centre) > 1]
+    chosen = candidates[:RATE_WINDOW_BINS]
+    return tuple(index in chosen for index in range(TRACKER_BINS))
 
 
 def rate_update(rate, window_count, shift):
@@ -192,8 +227,25 @@ def tracker_update(bins, peak_bin, peak_value, bin_index, addition):
     return peak_bin, peak_value
 
 
+GUARD = 'guard'
+
+
+def subbin_places(first_subbin, start, gate_width):
+    # a gate offset, None for background, or GUARD for neither
+    places = []
+    for subbin in range(first_subbin, first_subbin + SUBBINS_PER_CYCLE):
+        offset = subbin - start
+        if 0 <= offset < gate_width:
+            places.append(offset)
+        elif subbin < GUARD_SUBBINS:
+            places.append(GUARD)
+        else:
+            places.append(None)
+    return tuple(places)
+
+
 def accumulate_cycle(sums, flagged, inside):
-    # sums = (count, moment, background, saturated); inside[s] is the gate offset or None
+    # sums = (count, moment, background, saturated); inside[s] is a place of subbin_places
     count_sum, moment_sum, background_sum, saturated = sums
     if saturated:
         return sums
@@ -204,7 +256,7 @@ def accumulate_cycle(sums, flagged, inside):
         offset = inside[subbin]
         if offset is None:
             background_next += flagged[subbin]
-        else:
+        elif offset != GUARD:
             count_next += flagged[subbin]
             moment_next += flagged[subbin] * offset
     if (count_next > COUNT_SUM_LIMIT
@@ -215,7 +267,7 @@ def accumulate_cycle(sums, flagged, inside):
 
 
 def ranger(count_sum, moment_sum, background_field, gate_bin, gate_width):
-    outside_width = SHOT_SUBBINS - gate_width
+    outside_width = background_width(gate_bin, gate_width)
     offset_sum = gate_width * (gate_width - 1) // 2
     background = background_field << BACKGROUND_UNIT_SHIFT
     start = gate_start(gate_bin, gate_width)
@@ -252,6 +304,7 @@ class Partition:
         self.first_shot = False
         self.last_accepted = None
         self.tracker_clear_pending = False
+        self.pending = None
 
         self.rate = [0] * MACROPIXELS
         self.pending_rate = None
@@ -266,7 +319,7 @@ class Partition:
         self.moment_sum = [0] * MACROPIXELS
         self.background_sum = [0] * MACROPIXELS
         self.window_count = [0] * MACROPIXELS
-        self.history = [(0, 0, 0)] * MACROPIXELS
+        self.history = [NO_COUNTS] * MACROPIXELS
         self.bins = [[0] * TRACKER_BINS for _ in range(MACROPIXELS)]
         self.peak_bin = [0] * MACROPIXELS
         self.peak_value = [0] * MACROPIXELS
@@ -275,7 +328,8 @@ class Partition:
     def start_shot(self):
         self.cycle = 0
         self.first_shot = False
-        self.history = [(0, 0, 0)] * MACROPIXELS
+        self.history = [NO_COUNTS] * MACROPIXELS
+        self.window_count = [0] * MACROPIXELS
         self.order = list(self.next_order)
         self.window = list(self.next_window)
 
@@ -283,18 +337,24 @@ class Partition:
         shot_error = False
         row_ignored = False
         accepted = False
+        new_shot = False
 
         if shot:
             if self.synced and self.cycle != SHOT_CYCLES - 1:
                 shot_error = True
             self.synced = True
-            self.start_shot()
+            new_shot = True
         elif self.synced:
             if self.cycle == SHOT_CYCLES - 1:
                 shot_error = True
-                self.start_shot()
+                new_shot = True
             else:
                 self.cycle += 1
+
+        # the last sample of a shot sees no counts after it
+        if new_shot:
+            self.flush(None)
+            self.start_shot()
 
         if row:
             if not shot:
@@ -305,6 +365,14 @@ class Partition:
             else:
                 accepted = True
                 self.last_accepted = now
+
+        # a visit's second shot starts the tracker afresh
+        if new_shot and not accepted and self.tracker_clear_pending:
+            self.tracker_clear_pending = False
+            for macropixel in range(MACROPIXELS):
+                self.bins[macropixel] = [0] * TRACKER_BINS
+                self.peak_bin[macropixel] = self.gate_bin[macropixel]
+                self.peak_value[macropixel] = 0
         return accepted, shot_error, row_ignored
 
     # context
@@ -345,50 +413,51 @@ class Partition:
 
     def process(self, data, gate_width, now):
         if not self.used(now):
-            self.history = [(0, 0, 0)] * MACROPIXELS
+            self.flush(None)
+            self.history = [NO_COUNTS] * MACROPIXELS
             return
+        self.flush(data)
 
-        if self.tracker_clear_pending:
-            self.tracker_clear_pending = False
-            for macropixel in range(MACROPIXELS):
-                self.bins[macropixel] = [0] * TRACKER_BINS
-                self.peak_bin[macropixel] = self.gate_bin[macropixel]
-                self.peak_value[macropixel] = 0
-
-        first_subbin = SUBBINS_PER_CYCLE * self.cycle
         tracker_bin = self.cycle // TRACKER_BIN_CYCLES
         for macropixel in range(MACROPIXELS):
             word = (data >> (16 * macropixel)) & 0xFFFF
+            if word and rate_window(self.gate_bin[macropixel])[tracker_bin]:
+                self.window_count[macropixel] = min(WINDOW_COUNT_LIMIT,
+                                                    self.window_count[macropixel] + sum(word_counts(word)))
+        self.pending = (data, self.cycle, gate_width)
+
+    def flush(self, following_data):
+        # The flags of a cycle wait for the next sample's counts, so each
+        # sample reaches the tracker and the sums one step later.
+        if self.pending is None:
+            return
+        data, cycle, gate_width = self.pending
+        self.pending = None
+        first_subbin = SUBBINS_PER_CYCLE * cycle
+        tracker_bin = cycle // TRACKER_BIN_CYCLES
+        for macropixel in range(MACROPIXELS):
+            word = (data >> (16 * macropixel)) & 0xFFFF
             history = self.history[macropixel]
+            if following_data is None:
+                following = NO_COUNTS
+            else:
+                following = word_counts((following_data >> (16 * macropixel)) & 0xFFFF)[:3]
             if word == 0:
-                self.history[macropixel] = (0, 0, 0)
+                self.history[macropixel] = NO_COUNTS
                 continue
 
             counts, flagged, counts_total, flagged_total = filter_cycle(
-                word, history, self.order[macropixel], self.window[macropixel])
+                word, history, following, self.order[macropixel], self.window[macropixel])
             self.history[macropixel] = counts[1:]
-
-            start = gate_start(self.gate_bin[macropixel], gate_width)
-            if first_subbin + SUBBINS_PER_CYCLE <= start or first_subbin >= start + gate_width:
-                inside = OUTSIDE_GATE
-                outside_raw = counts_total
-            else:
-                inside = []
-                outside_raw = 0
-                for subbin in range(SUBBINS_PER_CYCLE):
-                    offset = first_subbin + subbin - start
-                    if 0 <= offset < gate_width:
-                        inside.append(offset)
-                    else:
-                        inside.append(None)
-                        outside_raw += counts[subbin]
-
-            self.window_count[macropixel] = min(WINDOW_COUNT_LIMIT, self.window_count[macropixel] + outside_raw)
 
             self.peak_bin[macropixel], self.peak_value[macropixel] = tracker_update(
                 self.bins[macropixel], self.peak_bin[macropixel], self.peak_value[macropixel],
                 tracker_bin, flagged_total)
 
+            gate_bin = self.gate_bin[macropixel]
+            if gate_bin == 0 and self.first_shot:
+                continue
+            inside = subbin_places(first_subbin, gate_start(gate_bin, gate_width), gate_width)
             sums = (self.count_sum[macropixel], self.moment_sum[macropixel],
                     self.background_sum[macropixel], self.saturated[macropixel])
             (self.count_sum[macropixel], self.moment_sum[macropixel],
@@ -399,11 +468,9 @@ class Partition:
             return
         if self.cycle == RATE_UPDATE_CYCLE:
             self.pending_rate = None
-            if self.loaded and not self.first_shot:
+            if self.loaded:
                 self.pending_rate = [rate_update(self.rate[macropixel], self.window_count[macropixel], filter_shift)
                                      for macropixel in range(MACROPIXELS)]
-            for macropixel in range(MACROPIXELS):
-                self.window_count[macropixel] = 0
         elif self.cycle == RATE_APPLY_CYCLE:
             # an update reaches the rate only in a shot that gets this far
             if self.pending_rate is not None:
@@ -580,7 +647,7 @@ class DpuModel:
             self.enable = data & 1
             return False
         if address == ADDRESS_GATE_WIDTH:
-            self.gate_width_field = data & 0x3F
+            self.gate_width_field = max(GATE_WIDTH_FLOOR, data & GATE_WIDTH_MASK)
             return False
         if address == ADDRESS_FILTER_SHIFT:
             self.filter_shift = min(FILTER_SHIFT_LIMIT, data & 0x7)

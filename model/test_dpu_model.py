@@ -4,10 +4,10 @@
 
 import pytest
 
-from dpu_model import (DpuModel, accumulate_cycle, coincidence_flags, gate_start,
+from dpu_model import (GUARD, DpuModel, accumulate_cycle, coincidence_flags, gate_start,
                        lookup_index, pack_partial, pack_record, pack_settings, ranger,
-                       rate_update, tracker_update, unpack_partial, unpack_record,
-                       unpack_settings)
+                       rate_update, rate_window, subbin_places, tracker_update, unpack_partial,
+                       unpack_record, unpack_settings)
 
 # ---------------------------------------------------------------------------
 # Stimulus helpers
@@ -118,7 +118,7 @@ def test_rate_shift_rounds_towards_minus_infinity():
     assert rate_update(65, 1, 0) == 64
 
 
-def test_window_count_and_first_shot_skip():
+def test_window_count_updates_in_every_shot():
     model = enabled_model()
     assert model.apb_write(VISITS_PER_RESULT, 1) is False
     ambient = counts_word({(0, subbin): 1 for subbin in range(4)})
@@ -128,7 +128,48 @@ def test_window_count_and_first_shot_skip():
     run_shot(model, row=2)
     settings, error = ctx_read(model, 0, 1, 1, 0)
     assert error is False
-    assert settings & 0x3FFFF == (64 * 992) >> 3
+    first = (64 * 704) >> 3
+    assert settings & 0x3FFFF == first + ((64 * 704 - first) >> 3)
+
+
+@pytest.mark.parametrize('gate_bin, bins', [
+    (0, range(3, 14)), (1, range(3, 14)), (2, range(4, 15)), (8, [1, 2, 3, 4, 5, 6, 10, 11, 12, 13, 14]),
+    (13, range(1, 12)), (14, range(1, 12)), (15, range(1, 12)),
+])
+def test_rate_window_bins(gate_bin, bins):
+    assert [index for index in range(16) if rate_window(gate_bin)[index]] == list(bins)
+
+
+def test_rate_window_has_eleven_bins_outside_gate_and_guard():
+    for gate_bin in range(16):
+        window = [index for index in range(16) if rate_window(gate_bin)[index]]
+        assert len(window) == 11
+        assert 0 not in window and 15 not in window
+        assert not set(window) & {gate_bin - 1, gate_bin, gate_bin + 1}
+
+
+@pytest.mark.parametrize('gate_bin, counted', [(8, (1, 6, 10, 14)), (0, (3, 13)), (15, (1, 11))])
+def test_window_count_takes_only_window_bins(gate_bin, counted):
+    model = enabled_model()
+    assert model.apb_write(FILTER_SHIFT, 0) is False
+    assert ctx_write(model, 0, 1, 1, 0, pack_settings(0, 2, 1, gate_bin, 0, 0)) is False
+    samples = {16 * index + 3: counts_word({(0, 1): index + 1}) for index in range(16)}
+    run_shot(model, row=1, samples=samples)
+    run_shot(model, row=2)
+    window = [index for index in range(16) if rate_window(gate_bin)[index]]
+    assert set(counted) <= set(window)
+    expected = sum(min(9, index + 1) for index in window)
+    assert ctx_read(model, 0, 1, 1, 0)[0] & 0x3FFFF == 64 * expected
+
+
+def test_window_count_cleared_at_shot_start():
+    model = enabled_model()
+    assert model.apb_write(FILTER_SHIFT, 0) is False
+    assert model.apb_write(VISITS_PER_RESULT, 7) is False
+    run_shot(model, row=1, samples={40: counts_word({(0, 0): 5})}, length=200)
+    run_shot(model)
+    run_shot(model, row=2)
+    assert ctx_read(model, 0, 1, 1, 0)[0] & 0x3FFFF == 0
 
 
 def test_window_count_saturates():
@@ -171,29 +212,60 @@ def test_lookup_sets_order_for_next_shot():
 # ---------------------------------------------------------------------------
 
 def test_coincidence_across_cycle_boundary():
-    assert coincidence_flags([1, 0, 0, 0], [0, 0, 1], 2, 2) == [True, False, False, False]
-    assert coincidence_flags([1, 0, 0, 0], [0, 0, 1], 2, 1) == [False, False, False, False]
-    assert coincidence_flags([0, 0, 0, 1], [1, 1, 1], 3, 4) == [True, False, False, False]
-    assert coincidence_flags([1, 0, 0, 1], [1, 0, 0], 2, 4) == [True, False, False, True]
+    none = [0, 0, 0]
+    assert coincidence_flags([1, 0, 0, 0], [0, 0, 1], none, 2, 2) == [True, False, False, False]
+    assert coincidence_flags([1, 0, 0, 0], [0, 0, 1], none, 2, 1) == [False, False, False, False]
+    assert coincidence_flags([0, 0, 0, 1], [1, 1, 1], none, 3, 4) == [True, False, False, False]
+    assert coincidence_flags([1, 0, 0, 0], [0, 0, 1], none, 2, 4) == [True, True, True, False]
+    assert coincidence_flags([0, 0, 0, 1], none, [1, 0, 0], 2, 2) == [False, False, False, True]
+    assert coincidence_flags([0, 0, 0, 1], none, [1, 1, 0], 3, 3) == [False, False, False, True]
+    assert coincidence_flags([0, 0, 0, 1], none, [0, 0, 1], 2, 4) == [False, False, False, True]
+    assert coincidence_flags([0, 0, 0, 1], none, [0, 0, 1], 2, 3) == [False, False, False, False]
+
+
+def test_coincidence_flags_whole_run():
+    none = [0, 0, 0]
+    assert coincidence_flags([3, 3, 3, 0], none, none, 9, 3) == [True, True, True, False]
+    assert coincidence_flags([3, 3, 3, 0], none, none, 1, 1) == [True, True, True, False]
+    assert coincidence_flags([0, 1, 1, 1], none, none, 3, 4) == [True, True, True, True]
+    assert coincidence_flags([0, 1, 1, 1], none, none, 3, 3) == [False, True, True, True]
+    assert coincidence_flags([0, 0, 2, 0], [0, 0, 0], [0, 0, 0], 2, 2) == [False, True, True, True]
 
 
 def test_coincidence_order_limits():
-    assert coincidence_flags([0, 0, 0, 0], [0, 0, 0], 0, 1) == [True] * 4
-    assert coincidence_flags([15, 0, 0, 0], [0, 0, 0], 9, 1) == [True, False, False, False]
-    assert coincidence_flags([9, 9, 9, 9], [9, 9, 9], 10, 4) == [False] * 4
+    none = [0, 0, 0]
+    assert coincidence_flags([0, 0, 0, 0], none, none, 0, 1) == [True] * 4
+    assert coincidence_flags([15, 0, 0, 0], none, none, 9, 1) == [True, False, False, False]
+    assert coincidence_flags([9, 9, 9, 9], [9, 9, 9], [9, 9, 9], 10, 4) == [False] * 4
 
 
 def test_coincidence_across_shot_boundary():
+    # macropixel 0 has gate bin 15 and 1 and 2 gate bin 0; shot 2 of the visit
+    # ends and shot 3 starts with counts that would make runs across the marker
     model = enabled_model()
     assert model.apb_write(VISITS_PER_RESULT, 1) is False
     assert model.apb_write(GATE_WIDTH, 63) is False
-    for macropixel in (0, 1):
-        assert ctx_write(model, 0, 1, 1, macropixel, pack_settings(0, 2, 1, 0, 0, 0)) is False
-    run_shot(model, row=1, samples={255: counts_word({(0, 3): 1})})
-    run_shot(model, samples={0: counts_word({(0, 0): 1, (1, 3): 1}), 1: counts_word({(1, 0): 1})})
+    for macropixel, gate_bin in ((0, 15), (1, 0), (2, 0)):
+        assert ctx_write(model, 0, 1, 1, macropixel, pack_settings(0, 2, 1, gate_bin, 0, 0)) is False
+    run_shot(model, row=1)
+    run_shot(model, samples={255: counts_word({(0, 3): 1, (1, 3): 1}), 0: counts_word({(2, 3): 1}),
+                             1: counts_word({(2, 0): 1})})
+    run_shot(model, samples={0: counts_word({(0, 0): 1, (1, 0): 1})})
     run_shot(model, row=2)
     assert unpack_partial(ctx_read(model, 0, 0, 1, 0)[0]) == {'count': 0, 'moment': 0, 'background': 0}
-    assert unpack_partial(ctx_read(model, 0, 0, 1, 1)[0]) == {'count': 1, 'moment': 4, 'background': 0}
+    assert unpack_partial(ctx_read(model, 0, 0, 1, 1)[0]) == {'count': 0, 'moment': 0, 'background': 0}
+    assert unpack_partial(ctx_read(model, 0, 0, 1, 2)[0]) == {'count': 2, 'moment': 7, 'background': 0}
+
+
+def test_last_sample_before_row_marker_is_flagged():
+    model = enabled_model()
+    assert model.apb_write(VISITS_PER_RESULT, 1) is False
+    assert ctx_write(model, 0, 1, 1, 0, pack_settings(0, 2, 1, 15, 0, 0)) is False
+    run_shot(model, row=1, samples={255: counts_word({(0, 2): 1, (0, 3): 1})})
+    run_shot(model, row=2)
+    partial = unpack_partial(ctx_read(model, 0, 0, 1, 0)[0])
+    start = 1024 - 96
+    assert (partial['count'], partial['moment']) == (2, 1022 - start + 1023 - start)
 
 
 def test_guard_samples_do_not_feed_the_filter():
@@ -205,7 +277,7 @@ def test_guard_samples_do_not_feed_the_filter():
                                     17: counts_word({(0, 1): 1, (0, 2): 1})})
     run_shot(model, row=2)
     partial = unpack_partial(ctx_read(model, 0, 0, 1, 0)[0])
-    assert (partial['count'], partial['moment']) == (1, 6)
+    assert (partial['count'], partial['moment']) == (2, 11)
 
 
 def test_count_above_nine_taken_as_nine():
@@ -214,7 +286,7 @@ def test_count_above_nine_taken_as_nine():
     loud = counts_word({(0, subbin): 15 for subbin in range(4)})
     run_shot(model, row=1, samples={20: loud, 132: counts_word({(0, 0): 12})})
     run_shot(model, row=2)
-    assert ctx_read(model, 0, 0, 1, 0)[0] == 9 | 2 << 24
+    assert ctx_read(model, 0, 0, 1, 0)[0] == 9 | 9 * 32 << 9 | 2 << 24
 
 
 # ---------------------------------------------------------------------------
@@ -228,38 +300,58 @@ def subbin_samples(macropixel, subbins, count):
     return samples
 
 
-@pytest.mark.parametrize('gate_width, target, moment, ambient', [
-    (31, (528, 529, 559, 560), 30 * 9, (528, 600)),
-    (33, (527, 528, 560, 561), 32 * 9, (561, 600)),
-    (11, (538, 539, 549, 550), 10 * 9, (538, 600)),
+@pytest.mark.parametrize('gate_bin, gate_width', [
+    (8, 64), (8, 65), (8, 128), (2, 127), (14, 128), (14, 127), (1, 96), (0, 64), (15, 127),
 ])
-def test_gate_edges_for_odd_widths(gate_width, target, moment, ambient):
+def test_gate_edges(gate_bin, gate_width):
+    # nine counts just outside and just inside each end of the gate, in the
+    # second shot so that gate bin 0 counts too
     model = enabled_model()
     assert model.apb_write(VISITS_PER_RESULT, 1) is False
-    assert model.apb_write(FILTER_SHIFT, 0) is False
     assert model.apb_write(GATE_WIDTH, gate_width - 1) is False
-    samples = subbin_samples(0, target, 9)
-    for cycle, word in subbin_samples(1, ambient, 1).items():
-        samples[cycle] = samples.get(cycle, 0) | word
+    assert ctx_write(model, 0, 1, 1, 0, pack_settings(0, 2, 1, gate_bin, 0, 0)) is False
+    start = gate_start(gate_bin, gate_width)
+    targets = [subbin for subbin in (start - 1, start, start + gate_width - 1, start + gate_width)
+               if 0 <= subbin < 1024]
+    outside = [subbin for subbin in targets if not start <= subbin < start + gate_width and subbin >= 64]
     run_shot(model, row=1)
-    run_shot(model, samples=samples)
+    run_shot(model, samples=subbin_samples(0, targets, 9))
     run_shot(model, row=2)
-    assert ctx_read(model, 0, 0, 1, 0)[0] == 18 | moment << 9 | 1 << 24
-    assert ctx_read(model, 0, 1, 1, 0)[0] & 0x3FFFF == 64 * 18
-    assert ctx_read(model, 0, 1, 1, 1)[0] & 0x3FFFF == 64 * 2
+    assert ctx_read(model, 0, 0, 1, 0)[0] == 18 | 9 * (gate_width - 1) << 9 | (9 * len(outside)) >> 4 << 24
 
 
-def test_gate_start_in_shot_for_all_bins_and_widths():
-    for gate_bin in range(16):
-        for gate_width in range(1, 65):
-            start = gate_start(gate_bin, gate_width)
-            assert 0 <= start
-            assert start + gate_width <= 1024
-    assert gate_start(8, 32) == 528
+def test_gate_start_table():
     assert gate_start(0, 64) == 0
+    assert gate_start(0, 128) == 0
+    assert gate_start(1, 64) == 64
+    assert gate_start(1, 127) == 64
+    assert gate_start(2, 127) == 97
+    assert gate_start(8, 96) == 496
+    assert gate_start(8, 65) == 512
+    assert gate_start(14, 128) == 864
+    assert gate_start(15, 96) == 928
     assert gate_start(15, 64) == 960
-    assert gate_start(15, 1) == 992
-    assert gate_start(3, 63) == 193
+
+
+def test_gate_holds_its_bin_and_stays_in_shot():
+    for gate_bin in range(16):
+        for gate_width in range(64, 129):
+            start = gate_start(gate_bin, gate_width)
+            assert 0 <= start and start + gate_width <= 1024
+            assert start <= 64 * gate_bin and start + gate_width >= 64 * gate_bin + 64
+            assert start >= 64 * (gate_bin - 1) and start + gate_width <= 64 * (gate_bin + 2)
+            assert gate_bin == 0 or start >= 64
+            if 2 <= gate_bin <= 14:
+                assert start == 64 * gate_bin - (gate_width - 64) // 2
+
+
+def test_gate_width_write_below_floor_stores_floor():
+    model = DpuModel()
+    for written, stored in ((0, 63), (31, 63), (62, 63), (63, 63), (64, 64), (127, 127), (0x80, 63),
+                            (0xFF, 127), (0xFFFF_FFBF, 63)):
+        assert model.apb_write(GATE_WIDTH, written) is False
+        assert model.apb_read(GATE_WIDTH) == (stored, False)
+        assert model.gate_width == stored + 1
 
 
 # ---------------------------------------------------------------------------
@@ -297,6 +389,29 @@ def test_tracker_peak_becomes_gate_at_result():
     assert unpack_settings(ctx_read(model, 0, 1, 1, 1)[0])['gate_bin'] == 8
 
 
+def tracker_visit(shots, gate_bin=8):
+    # shot 1 has the larger echo in bin 5; later shots a smaller one in bin 9,
+    # and shot 3 one in bin 10 that outweighs either shot's bin 9 alone
+    model = enabled_model()
+    assert ctx_write(model, 0, 1, 1, 0, pack_settings(0, 2, 1, gate_bin, 0, 0)) is False
+    first = {16 * 5 + cycle: counts_word({(0, subbin): 3 for subbin in range(4)}) for cycle in range(3)}
+    second = {16 * 9: counts_word({(0, 0): 2, (0, 1): 2})}
+    third = {16 * 9: counts_word({(0, 0): 2, (0, 1): 2}), 16 * 10: counts_word({(0, 0): 3, (0, 1): 3})}
+    run_shot(model, row=1, samples=first)
+    for shot in shots:
+        run_shot(model, samples=second if shot == 2 else third if shot == 3 else {})
+    run_shot(model, row=2)
+    return unpack_settings(ctx_read(model, 0, 1, 1, 0)[0])['gate_bin']
+
+
+def test_tracker_second_shot_starts_afresh():
+    assert tracker_visit([]) == 5
+    assert tracker_visit([2]) == 9
+    assert tracker_visit([0]) == 8
+    assert tracker_visit([0], gate_bin=3) == 3
+    assert tracker_visit([2, 3]) == 9
+
+
 # ---------------------------------------------------------------------------
 # Moment accumulator
 # ---------------------------------------------------------------------------
@@ -310,6 +425,44 @@ def test_saturation_freezes_all_three_sums():
     assert accumulate_cycle((3, 0, 4095, 0), [1, 0, 1, 0], inside) == (3, 0, 4095, 1)
     assert accumulate_cycle((3, 0, 4094, 0), [1, 0, 1, 0], inside) == (4, 0, 4095, 0)
     assert accumulate_cycle((10, 20, 30, 1), [1, 1, 1, 1], inside) == (10, 20, 30, 1)
+    assert accumulate_cycle((0, 0, 0, 0), [1, 2, 4, 8], [GUARD, GUARD, None, 5]) == (8, 40, 4, 0)
+
+
+def test_subbin_places():
+    assert subbin_places(60, 64, 96) == (GUARD, GUARD, GUARD, GUARD)
+    assert subbin_places(64, 64, 96) == (0, 1, 2, 3)
+    assert subbin_places(60, 0, 62) == (60, 61, GUARD, GUARD)
+    assert subbin_places(156, 64, 96) == (92, 93, 94, 95)
+    assert subbin_places(160, 64, 96) == (None, None, None, None)
+    assert subbin_places(492, 496, 96) == (None, None, None, None)
+
+
+def test_background_leaves_out_guard_span():
+    model = enabled_model()
+    assert model.apb_write(VISITS_PER_RESULT, 1) is False
+    outside = counts_word({(0, subbin): 4 for subbin in range(4)})
+    run_shot(model, row=1)
+    run_shot(model, samples={5: outside, 20: outside, 21: outside})
+    run_shot(model, row=2)
+    assert ctx_read(model, 0, 0, 1, 0)[0] == 2 << 24
+
+
+def test_gate_bin_zero_first_shot_adds_nothing():
+    model = enabled_model()
+    assert model.apb_write(VISITS_PER_RESULT, 7) is False
+    for macropixel, gate_bin in ((0, 0), (1, 1)):
+        assert ctx_write(model, 0, 1, 1, macropixel, pack_settings(0, 2, 1, gate_bin, 0, 0)) is False
+    echo = counts_word({(0, 0): 4, (0, 1): 4, (1, 0): 4, (1, 1): 4})
+    outside = counts_word({(0, subbin): 8 for subbin in range(4)} | {(1, subbin): 8 for subbin in range(4)})
+    samples = {20: echo, 100: outside, 101: outside}
+    run_shot(model, row=1, samples=samples)
+    run_shot(model, row=2)
+    assert ctx_read(model, 0, 0, 1, 0)[0] == 0
+    assert ctx_read(model, 0, 0, 1, 1)[0] == 8 | 4 * (16 + 17) << 9 | 4 << 24
+    run_shot(model, row=1, samples=samples)
+    run_shot(model, samples=samples)
+    run_shot(model, row=2)
+    assert ctx_read(model, 0, 0, 1, 0)[0] == 8 | 4 * (80 + 81) << 9 | 4 << 24
 
 
 def test_saturated_sum_makes_result_due():
@@ -353,25 +506,35 @@ def test_background_rounds_down_at_every_swap():
 # ---------------------------------------------------------------------------
 
 def test_ranger_no_target():
-    assert ranger(0, 0, 0, 8, 32) == {'depth': 33792, 'confidence': 0, 'no_target': 1, 'clamped': 0}
-    assert ranger(1, 0, 2, 8, 32) == {'depth': 33792, 'confidence': 0, 'no_target': 1, 'clamped': 0}
+    assert ranger(0, 0, 0, 8, 96) == {'depth': 31744, 'confidence': 0, 'no_target': 1, 'clamped': 0}
+    assert ranger(1, 0, 2, 8, 96) == {'depth': 31744, 'confidence': 0, 'no_target': 1, 'clamped': 0}
+    assert ranger(1, 0, 1, 15, 64) == {'depth': 61440, 'confidence': 0, 'no_target': 1, 'clamped': 0}
 
 
 def test_ranger_negative_numerator_clamps_low():
-    assert ranger(10, 0, 1, 8, 32) == {'depth': 33792, 'confidence': 9, 'no_target': 0, 'clamped': 1}
+    assert ranger(10, 0, 1, 8, 96) == {'depth': 31744, 'confidence': 6, 'no_target': 0, 'clamped': 1}
 
 
 def test_ranger_clamps_high():
-    assert ranger(1, 32, 0, 8, 32) == {'depth': 35839, 'confidence': 0, 'no_target': 0, 'clamped': 1}
-    assert ranger(1, 31, 0, 8, 32) == {'depth': 33792 + 1984, 'confidence': 0, 'no_target': 0, 'clamped': 0}
+    assert ranger(1, 96, 0, 8, 96) == {'depth': 37887, 'confidence': 0, 'no_target': 0, 'clamped': 1}
+    assert ranger(1, 95, 0, 8, 96) == {'depth': 37824, 'confidence': 0, 'no_target': 0, 'clamped': 0}
 
 
 def test_ranger_exact_quotient():
-    assert ranger(4, 30, 0, 8, 32) == {'depth': 34272, 'confidence': 3, 'no_target': 0, 'clamped': 0}
-    assert ranger(100, 1600, 2, 8, 32) == {'depth': 34816, 'confidence': 95, 'no_target': 0, 'clamped': 0}
-    assert ranger(100, 1600, 10, 8, 32) == {'depth': 34817, 'confidence': 91, 'no_target': 0, 'clamped': 0}
-    assert ranger(511, 0, 0, 0, 1)['confidence'] == 255
-    assert ranger(1, 0, 0, 0, 1) == {'depth': 2048, 'confidence': 0, 'no_target': 0, 'clamped': 0}
+    assert ranger(4, 30, 0, 8, 96) == {'depth': 32224, 'confidence': 3, 'no_target': 0, 'clamped': 0}
+    assert ranger(100, 4800, 2, 8, 96) == {'depth': 34817, 'confidence': 81, 'no_target': 0, 'clamped': 0}
+    assert ranger(100, 4800, 2, 1, 96) == {'depth': 7169, 'confidence': 81, 'no_target': 0, 'clamped': 0}
+    assert ranger(511, 0, 0, 0, 64)['confidence'] == 255
+    assert ranger(1, 0, 0, 0, 64) == {'depth': 0, 'confidence': 0, 'no_target': 0, 'clamped': 0}
+
+
+def test_ranger_background_width_by_gate_bin():
+    # O is 1024 - Wg for gate bin 0 and 960 - Wg otherwise
+    assert ranger(100, 4800, 2, 0, 96) == {'depth': 3073, 'confidence': 87, 'no_target': 0, 'clamped': 0}
+    assert ranger(20, 0, 10, 0, 64)['confidence'] == (20 * 960 - 160 * 64) >> 10
+    assert ranger(20, 0, 10, 2, 64)['confidence'] == (20 * 896 - 160 * 64) >> 10
+    assert ranger(11, 0, 10, 0, 64)['no_target'] == 0
+    assert ranger(11, 0, 10, 2, 64)['no_target'] == 1
 
 
 # ---------------------------------------------------------------------------
@@ -439,7 +602,7 @@ def test_same_row_bypass_keeps_outgoing_context():
     run_shot(model, row=4, partitions=(0,), samples=target)
     run_shot(model, row=4, partitions=(0,), samples=target)
     run_shot(model, row=5, partitions=(0,))
-    assert ctx_read(model, 0, 0, 4, 3)[0] == (15 | 77 << 9 | 2 << 24)
+    assert ctx_read(model, 0, 0, 4, 3)[0] == (15 | 9 + 2 * 2 * (40 + 41) << 9 | 2 << 24)
     assert unpack_settings(ctx_read(model, 0, 1, 4, 3)[0])['visits'] == 2
 
 
@@ -493,7 +656,7 @@ def test_row_marker_at_sixteen_cycles_is_accepted():
 
 def test_register_reset_values():
     model = DpuModel()
-    expected = {0x000: 0x5344_5055, 0x004: 0, 0x008: 1, 0x00C: 31, 0x010: 3, 0x014: 0,
+    expected = {0x000: 0x5344_5055, 0x004: 0, 0x008: 1, 0x00C: 95, 0x010: 3, 0x014: 0,
                 0x018: 0, 0x01C: 0, 0x020: 0, 0x024: 0, 0x040: 0x0012_0000}
     for index in range(1, 8):
         expected[0x040 + 4 * index] = 0x0012_0FFF
@@ -532,12 +695,12 @@ def test_unmapped_address_is_refused():
         assert model.apb_write(address, 0xFFFF_FFFF) is True
         assert model.apb_read(address) == (0, True)
     assert model.apb_read(0x003) == (0x5344_5055, False)
-    assert model.apb_read(0x00D) == (31, False)
+    assert model.apb_read(0x00D) == (95, False)
 
 
 def test_unused_bits_read_zero():
     model = DpuModel()
-    for address, value in ((0x004, 0), (0x00C, 0x3F), (0x014, 0x7), (0x024, 0xFFF),
+    for address, value in ((0x004, 0), (0x00C, 0x7F), (0x014, 0x7), (0x024, 0xFFF),
                            (0x040, 0x003F_0FFF), (0x05C, 0x003F_0FFF)):
         assert model.apb_write(address, 0xFFFF_FFFE) is False
         assert model.apb_read(address) == (value & 0xFFFF_FFFE, False)

@@ -65,7 +65,7 @@ SHOT        = 256
 CLK_NS         = 9.259
 PCLK_NS        = 20.0
 APB_CYCLES     = 40            # one access, launch to end, in clk cycles
-CTX_WAIT       = 20            # a context access may wait for a swap
+CTX_WAIT       = 21            # a context access may wait for a swap
 CONFIG_SETTLE  = 6             # configuration reaches the partitions
 RECORD_SETTLE  = 400           # due records leave the depth stream
 QUEUE_CLEAR    = 256           # a lane's queue is empty again after 8 records of 32 cycles
@@ -587,7 +587,7 @@ class Case:
     # ------------------------------------------------------------------
     # common sequences
     # ------------------------------------------------------------------
-    def start(self, enable=True, visits=1, gate_width=32, shift=3, breakpoints=None):
+    def start(self, enable=True, visits=1, gate_width=96, shift=3, breakpoints=None):
         # Shot markers run from the first cycle; the first one after a reset
         # starts the shot counter and counts as no error.
         self.phase(1)
@@ -639,8 +639,11 @@ def bands(entries):
     return words
 
 
-AMBIENT_BANDS = bands([(0, 2, 2), (40, 3, 2), (120, 3, 3), (250, 4, 3), (420, 5, 3), (600, 6, 4), (900, 7, 4),
-                       (1500, 8, 4)])
+# Thresholds count firings in the 704 sub-bins of a shot's rate window. The
+# dark, dim, bright and glare tables give about 63, 269, 786 and 1852 there,
+# in bands 1, 3, 6 and 7.
+AMBIENT_BANDS = bands([(0, 2, 2), (28, 3, 2), (85, 3, 3), (177, 4, 3), (298, 5, 3), (426, 6, 4), (639, 7, 4),
+                       (1065, 8, 4)])
 
 
 # ---------------------------------------------------------------------------
@@ -648,7 +651,7 @@ AMBIENT_BANDS = bands([(0, 2, 2), (40, 3, 2), (120, 3, 3), (250, 4, 3), (420, 5,
 # ---------------------------------------------------------------------------
 
 def case_workload(case):
-    case.start(visits=1, gate_width=32, shift=2, breakpoints=AMBIENT_BANDS)
+    case.start(visits=1, gate_width=96, shift=2, breakpoints=AMBIENT_BANDS)
     case.ready(2, 200)
     case.phase(2)
     ambient_cycle = [TABLE_DIM, TABLE_DARK, TABLE_BRIGHT, TABLE_DIM]
@@ -680,7 +683,7 @@ def case_rows(case):
     # Visits start their signal inside the guard time, so that samples used
     # too early or a context restored late both change the results.
     breakpoints = bands([(0, 2, 2), (0, 3, 1), (4095, 3, 1)])
-    case.start(visits=1, gate_width=32, shift=2, breakpoints=breakpoints)
+    case.start(visits=1, gate_width=64, shift=2, breakpoints=breakpoints)
     case.ready(2, 160)
     case.phase(2)
     order = []
@@ -710,7 +713,7 @@ def case_rows(case):
 
 def case_moving(case):
     # DR-1: the target moves by one coarse bin between the visits of a result
-    case.start(visits=2, gate_width=32, shift=2, breakpoints=AMBIENT_BANDS)
+    case.start(visits=2, gate_width=64, shift=2, breakpoints=AMBIENT_BANDS)
     case.ready(2, 220)
     case.phase(2)
     rows = [10, 11, 12]
@@ -738,7 +741,7 @@ def case_moving(case):
 def case_ambient(case):
     # DR-2 and DR-3: rows alternate between bright and dark, and the order
     # follows the rate shot by shot
-    case.start(visits=1, gate_width=24, shift=1, breakpoints=AMBIENT_BANDS)
+    case.start(visits=1, gate_width=64, shift=1, breakpoints=AMBIENT_BANDS)
     case.ready(2, 230)
     case.phase(2)
     rows = [30, 31, 32, 33]
@@ -772,9 +775,9 @@ def case_ambient(case):
 def case_rate(case):
     # DR-8: constant window counts at the largest shift, with one breakpoint
     # one unit below the settled rate and one exactly at it
-    window_count = 1024 - 32
+    window_count = dpu_model.RATE_WINDOW_BINS * 64
     breakpoints = bands([(0, 2, 2), (window_count - 1, 4, 4), (window_count, 5, 4), (4095, 5, 4)])
-    case.start(visits=1, gate_width=32, shift=6, breakpoints=breakpoints)
+    case.start(visits=1, gate_width=96, shift=6, breakpoints=breakpoints)
     case.ready(0)
     case.phase(2)
     row = 50
@@ -1300,19 +1303,38 @@ def write_entries(case, entries):
         case.shot(actions=[(10, access)])
 
 
+def rate_before_update(rate, shift):
+    # The first shot of a visit updates the rate before its lookup, so a rate
+    # meant for that lookup is stored as the one that a shot without firings
+    # brings down to it.
+    loaded = rate
+    while loaded + ((-loaded) >> shift) < rate:
+        loaded += 1
+    assert loaded + ((-loaded) >> shift) == rate and loaded <= dpu_model.RATE_MASK
+    return loaded
+
+
 def write_rates(case, row, rates):
     for partition in range(PARTITIONS):
         for macropixel, rate in enumerate(rates):
             case.ctx_write(partition, 1, row, macropixel, dpu_model.pack_settings(rate, 2, 1, 8, 0, 0))
 
 
+def lookup_indices(case, row):
+    # indices that the lookup chose in the row's last visit, from its stored rates
+    thresholds = [entry & 0xFFF for entry in case.model.breakpoints]
+    return [[dpu_model.lookup_index(dpu_model.unpack_settings(
+                case.model.settings_bank[partition][row * MACROPIXELS + macropixel])['rate'], thresholds)
+             for macropixel in range(MACROPIXELS)] for partition in range(PARTITIONS)]
+
+
 def case_corners(case):
-    case.start(visits=1, gate_width=64, shift=5, breakpoints=bands([(0, 2, 1)]))
+    case.start(visits=1, gate_width=128, shift=5, breakpoints=bands([(0, 2, 1)]))
     case.ready(2, 200)
 
-    # nine counts at offsets 57 to 63 of a 64 sub-bin gate, and the rate at shift 5
+    # nine counts at offsets 121 to 127 of a 128 sub-bin gate, and the rate at shift 5
     case.phase(2)
-    case.all_classes(TABLE_DARK, TABLE_NINE, 64 * 8 + 57, 0, 7)
+    case.all_classes(TABLE_DARK, TABLE_NINE, dpu_model.gate_start(8, 128) + 121, 0, 7)
     case.shot(1)
     case.shots(2)
     case.all_classes(TABLE_ZERO)
@@ -1326,7 +1348,7 @@ def case_corners(case):
     # order 9 over windows of 3 and 4 sub-bins with counts of 0, 1 and 9, so
     # that a count of 9 two sub-bins back decides many flags
     case.phase(3)
-    case.shot(actions=[(20, lambda: (case.write(GATE_WIDTH, 31), case.write(FILTER_SHIFT, 3),
+    case.shot(actions=[(20, lambda: (case.write(GATE_WIDTH, 63), case.write(FILTER_SHIFT, 3),
                                      case.write(BREAKPOINT, breakpoint_word(0, 9, 3))))])
     case.table(TABLE_SPIKE, cumulative([0.6] + [0.3] * 8))
     case.all_classes(TABLE_ZERO, TABLE_SPIKE, 64 * 8 - 96, 0, 224)
@@ -1354,7 +1376,9 @@ def case_corners(case):
     case.drain()
 
     # rst_n restores every entry: entries 0 to 3 and 7 are selected while
-    # only 4 to 6 have been written since
+    # only 4 to 6 have been written since. Macropixel 1 fires 9 in every
+    # sub-bin, so that its window count holds its rate above entry 7's reset
+    # threshold, and macropixel 6 starts from the largest rate field.
     case.phase(5)
     write_entries(case, {index: STALE_ENTRY for index in range(8)})
     case.wait_apb()
@@ -1364,14 +1388,18 @@ def case_corners(case):
     case.run(235)
     clear_after_reset(case)
     case.shot(actions=[(10, lambda: (case.configure(visits=1), case.write(CTRL, 1)))])
-    write_rates(case, 48, [0, 64 * 4095 + 63, 64 * 150, 64 * 250, 64 * 350, 64 * 450, 64 * 4094 + 63,
-                           64 * 99 + 63])
+    shift = case.model.filter_shift
+    rates = [rate_before_update(rate, shift) for rate in (0, 64 * 150, 64 * 250, 64 * 350, 64 * 450, 64 * 99 + 63)]
+    write_rates(case, 48, rates[:1] + [64 * 4095 + 63] + rates[1:5] + [dpu_model.RATE_MASK] + rates[5:])
     case.wait_apb()
     case.shot(actions=[(10, lambda: [case.write(BREAKPOINT + 4 * index, breakpoint_word(*entry))
                                      for index, entry in ((4, (100, 6, 1)), (5, (200, 7, 2)),
                                                           (6, (300, 8, 3)))])])
+    case.all_classes(TABLE_ZERO, TABLE_NINE, -2000, 2000, 1024)
     case.shot(48)
+    case.all_classes(TABLE_ZERO)
     case.shot(49)
+    assert all(indices == [0, 7, 1, 2, 3, 3, 3, 0] for indices in lookup_indices(case, 48))
     case.settle()
     case.drain()
     for partition in range(PARTITIONS):
@@ -1405,7 +1433,8 @@ def case_corners(case):
     # lookup compares one below each threshold, entries 4 to 6 selected while
     # still at reset; thresholds end in 8 so that bit 3 of the rate decides
     case.phase(7)
-    rates = [64 * rate + 63 for rate in (103, 199, 295, 391, 423, 439, 450, 4087)]
+    targets = [64 * rate + 63 for rate in (103, 199, 295, 391, 423, 439, 450, 3583)]
+    rates = [rate_before_update(rate, case.model.filter_shift) for rate in targets]
     for row in (50, 51, 52):
         write_rates(case, row, rates)
     case.wait_apb()
@@ -1416,6 +1445,9 @@ def case_corners(case):
     case.shot(51, actions=[(10, lambda: case.write(BREAKPOINT + 16, breakpoint_word(424, 6, 1)))])
     case.shot(52, actions=[(10, lambda: case.write(BREAKPOINT + 20, breakpoint_word(440, 7, 2)))])
     case.shot(53)
+    for row in (50, 51, 52):
+        assert all(dpu_model.unpack_settings(case.model.settings_bank[partition][row * MACROPIXELS + macropixel])
+                   ['rate'] == targets[macropixel] for partition in range(PARTITIONS) for macropixel in range(8))
     case.settle()
     case.drain()
     for row in (50, 51, 52):
@@ -1424,6 +1456,157 @@ def case_corners(case):
     case.wait_apb()
     case.shot(actions=[(20, case.read_counters)])
     case.apb_idle()
+
+
+TABLE_THREE = 11
+TABLE_FOUR  = 12
+TABLE_FIVE  = 13
+TABLE_HALF  = 14
+
+
+def constant(count):
+    return [0] * count + [NEVER] * (9 - count)
+
+
+def review_visits(case, schedule):
+    # schedule: one entry a shot, (row mask, rows, classes) with classes a map
+    # of partition to class arguments taken before the shot
+    for row_mask, rows, classes in schedule:
+        for partition, arguments in classes.items():
+            case.klass(partition, *arguments)
+        case.mark(0xF, row_mask, rows)
+        case.run(SHOT - 1)
+
+
+def review_records(case, row, columns):
+    return [dpu_model.unpack_record(record) for record in case.model.records[case.review_start:]
+            if (record >> 24) & 63 == row and (record >> 30) & 31 in columns]
+
+
+def case_review(case):
+    # Directed stimuli of the second plan review: DR-16 gate around its bin,
+    # DR-17 gate bin 0 against the guard time, DR-18 rate window of each shot,
+    # DR-20 joint saturation and DR-21 whole coincident runs.
+    case.review_start = len(case.model.records)
+    case.start(visits=1, gate_width=128, shift=3, breakpoints=bands([(0, 1, 1)]))
+    case.ready(2, 220)
+    case.table(TABLE_THREE, constant(3))
+    case.table(TABLE_FOUR, constant(4))
+    case.table(TABLE_FIVE, constant(5))
+    case.table(TABLE_HALF, cumulative([0.5]))
+
+    # widest gate: partition 0 an echo across the edge of bins 1 and 2, partition 1
+    # 40 counts a shot in every other bin over half a count of ambient, partition 2
+    # a bright row before a dark one, partition 3 a target of 36 counts a shot
+    case.phase(2)
+    for macropixel in range(MACROPIXELS):
+        case.ctx_write(0, 1, 1, macropixel, dpu_model.pack_settings(0, 1, 0, 1 if macropixel < 4 else 2, 0, 0))
+        case.ctx_write(1, 1, 1, macropixel, dpu_model.pack_settings(0, 1, 0, (40 + 128 * macropixel) // 64, 0, 0))
+        case.ctx_write(2, 1, 2, macropixel, dpu_model.pack_settings(64 * 100, 1, 0, 8, 0, 0))
+    case.wait_apb()
+    quiet = (TABLE_ZERO,)
+    schedule = []
+    for shot in range(22):
+        rows = [0, 0, 0, 0]
+        row_mask = 0
+        classes = {}
+        if shot in (0, 1):
+            row_mask |= 1
+            rows[0] = 1 + shot
+            classes[0] = (TABLE_ZERO, TABLE_THREE, 126, 0, 4) if shot == 0 else quiet
+        if shot in (0, 2, 3, 5):
+            row_mask |= 2
+            rows[1] = 1 if shot in (0, 3) else 2
+            classes[1] = (TABLE_HALF, TABLE_FIVE, 40, 128, 8) if shot in (0, 3) else quiet
+        if shot in (0, 1, 2):
+            row_mask |= 4
+            rows[2] = 1 + shot
+            classes[2] = ((TABLE_FOUR,), (TABLE_ZERO, TABLE_ONE, 160, 0, 3), quiet)[shot]
+        if shot in (0, 20):
+            row_mask |= 8
+            rows[3] = 1 if shot == 0 else 2
+            classes[3] = (TABLE_ZERO, TABLE_NINE, 520, 8, 4) if shot == 0 else quiet
+        schedule.append((row_mask, tuple(rows), classes))
+    review_visits(case, schedule)
+    case.all_classes(TABLE_ZERO)
+    case.settle()
+    case.drain()
+    for record in review_records(case, 1, range(8)):
+        assert record['depth'] == 64 * 127 + 32 and record['no_target'] == 0
+    for record in review_records(case, 1, range(8, 16)):
+        assert record['no_target'] == 0 and record['gate_bin'] == (40 + 128 * (record['column'] - 8)) // 64
+    assert [dpu_model.unpack_settings(case.model.settings_bank[2][2 * 8 + macropixel])['rate']
+            for macropixel in range(8)] == [6400 + ((64 * 3 - 6400) >> 3)] * 8
+    for record in review_records(case, 1, range(24, 32)):
+        assert record['saturated'] == 1 and record['depth'] == 64 * (520 + 8 * (record['column'] - 24)) + 96
+    case.read_context(1, 1, banks=(1,))
+    case.read_context(2, 1, banks=(1,))
+    case.read_context(2, 2, banks=(1,))
+    case.wait_apb()
+
+    # narrowest gate, written below its floor: partition 0 an echo in bin 1 that
+    # the gate must move to, partition 1 a run of three counts of 3 at order 9
+    # window 3 and at order 1 window 1, partition 2 an echo in the guard span
+    # at gate bins 0 and 1, partition 3 two-shot visits of a bright and a dark row
+    case.phase(3)
+    case.shot(actions=[(20, lambda: case.write(GATE_WIDTH, 31))])
+    for macropixel in range(MACROPIXELS):
+        first = macropixel < 4
+        case.ctx_write(1, 1, 4, macropixel, dpu_model.pack_settings(0, 9 if first else 1, 2 if first else 0, 8, 0, 0))
+        case.ctx_write(2, 1, 4, macropixel, dpu_model.pack_settings(0, 1, 0, 0 if first else 1, 0, 0))
+        case.ctx_write(3, 1, 5, macropixel, dpu_model.pack_settings(64 * 100, 1, 0, 8, 0, 0))
+    case.wait_apb()
+    schedule = []
+    for shot in range(6):
+        rows = [0, 0, 0, 0]
+        row_mask = 0
+        classes = {}
+        if shot <= 4:
+            row_mask |= 1
+            rows[0] = 4 if shot < 4 else 5
+            if shot in (0, 4):
+                classes[0] = (TABLE_ZERO, TABLE_FIVE, 66, 8, 1) if shot == 0 else quiet
+        if shot in (0, 1):
+            row_mask |= 2
+            rows[1] = 4 + shot
+            classes[1] = (TABLE_ZERO, TABLE_THREE, 530, 0, 3) if shot == 0 else quiet
+        if shot in (0, 2):
+            row_mask |= 4
+            rows[2] = 4 if shot == 0 else 5
+            classes[2] = (TABLE_HALF, TABLE_FIVE, 20, 0, 4) if shot == 0 else quiet
+        if shot in (0, 2, 4):
+            row_mask |= 8
+            rows[3] = 4 + shot // 2
+            classes[3] = ((TABLE_FOUR,), (TABLE_ZERO, TABLE_ONE, 160, 0, 3), quiet)[shot // 2]
+        schedule.append((row_mask, tuple(rows), classes))
+    review_visits(case, schedule)
+    case.all_classes(TABLE_ZERO)
+    case.settle()
+    case.drain()
+    records = review_records(case, 4, range(8))
+    assert [record['no_target'] for record in records] == [1] * 8 + [0] * 24
+    for record in records[8:]:
+        assert record['gate_bin'] == 1 and record['depth'] == 64 * (66 + 8 * record['column'])
+    for record in review_records(case, 4, range(8, 16)):
+        assert record['depth'] == 64 * 531 and record['no_target'] == 0
+    for record in review_records(case, 4, range(16, 20)):
+        assert record['no_target'] == 0
+    first = 6400 + ((64 * 3 - 6400) >> 3)
+    assert dpu_model.unpack_settings(case.model.settings_bank[3][5 * 8])['rate'] == first + ((64 * 3 - first) >> 3)
+    case.read_context(3, 5, banks=(1,))
+    case.read_context(2, 4, macropixels=(0, 7))
+    case.wait_apb()
+    case.shot(actions=[(20, case.read_counters)])
+    case.apb_idle()
+
+
+def case_corners_and_review(case):
+    # The bench allows twelve runs, so the second review's cases follow the
+    # corners in one run, after both resets.
+    case_corners(case)
+    case.reset(RESET_BOTH, 7.5)
+    case.run(250)
+    case_review(case)
 
 
 CASES = {
@@ -1438,7 +1621,7 @@ CASES = {
     'regs':         (case_regs, 19),
     'resets':       (case_resets, 20),
     'apb_reset':    (case_apb_reset, 21),
-    'corners':      (case_corners, 22),
+    'corners':      (case_corners_and_review, 22),
 }
 
 
