@@ -10,8 +10,10 @@ module dpu_gate_tracker (
   input  logic [3:0][3:0] flagged_count,
   input  logic [3:0]      bin_index,
   input  logic            bin_update,
+  input  logic            bin_restart,
   input  logic            bin_clear,
 
+  input  logic [3:0]      gate_bin,
   input  logic            load_enable,
   input  logic [3:0]      load_gate_bin,
 
@@ -22,7 +24,7 @@ module dpu_gate_tracker (
   // Bin update
   // ---------------------------------------------------------------------------
   // Each bin has its own gated clock, opened in the cycles that update it and
-  // for the clear, so every bin can take the same next value.
+  // for the clears, so every bin can take the same next value.
   logic [15:0][7:0] bin;
   logic [5:0]       step;
   logic [8:0]       bin_sum;
@@ -47,8 +49,8 @@ module dpu_gate_tracker (
   // ---------------------------------------------------------------------------
   // Peak
   // ---------------------------------------------------------------------------
-  // Bins only grow, so the peak value is the largest bin and the peak bin
-  // follows its own updates without a separate test.
+  // Bins only grow between clears, so the peak value is the largest bin and
+  // the peak bin follows its own updates without a separate test.
   logic [3:0] peak_q;
   logic [7:0] peak_value_q;
 
@@ -58,6 +60,9 @@ module dpu_gate_tracker (
       peak_value_q <= 8'd0;
     end else if (load_enable) begin
       peak_q       <= load_gate_bin;
+      peak_value_q <= 8'd0;
+    end else if (bin_restart) begin
+      peak_q       <= gate_bin;
       peak_value_q <= 8'd0;
     end else if (bin_update && bin_value > peak_value_q) begin
       peak_q       <= bin_index;

@@ -28,15 +28,18 @@ module dpu_macropixel_context (
   // ---------------------------------------------------------------------------
   // Order and window
   // ---------------------------------------------------------------------------
-  // The lookup writes the values for the next shot. They take force at the
-  // shot start, in the same cycle as the first sub-bin that uses them.
+  // The lookup writes the values for the next shot, which take force at the
+  // shot start. The filter forms a sample's flags a cycle later, so it is
+  // given the values in force for the last sample.
   logic [3:0] order_q;
   logic [1:0] window_q;
   logic [3:0] next_order_q;
   logic [1:0] next_window_q;
+  logic [3:0] order_now;
+  logic [1:0] window_now;
 
-  assign order  = shot_start ? next_order_q : order_q;
-  assign window = shot_start ? next_window_q : window_q;
+  assign order_now  = shot_start ? next_order_q : order_q;
+  assign window_now = shot_start ? next_window_q : window_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,8 +53,8 @@ module dpu_macropixel_context (
       next_order_q  <= load_order;
       next_window_q <= load_window;
     end else begin
-      order_q  <= order;
-      window_q <= window;
+      order_q  <= order_now;
+      window_q <= window_now;
       if (lookup_write) begin
         next_order_q  <= lookup_order;
         next_window_q <= lookup_window;
@@ -59,6 +62,8 @@ module dpu_macropixel_context (
     end
   end
 
+  assign order       = order_q;
+  assign window      = window_q;
   assign next_order  = next_order_q;
   assign next_window = next_window_q;
 

@@ -45,7 +45,7 @@ module dpu_part #(
   logic [7:1][11:0] threshold;
   logic [7:0][3:0]  table_order;
   logic [7:0][1:0]  table_window;
-  logic [5:0]       gate_width;
+  logic [6:0]       gate_width;
   logic [2:0]       filter_shift;
   logic             run_enable;
 
@@ -72,15 +72,16 @@ module dpu_part #(
   logic            sample_used;
   logic            row_accept;
   logic [5:0]      row_addr;
-  logic [3:0][5:0] offset;
-  logic [3:0][4:0] offset_bin;
-  logic [3:0]      offset_in_width;
+  logic [7:0]      cycle;
+  logic            first_shot;
+  logic            last_past_guard;
   logic            window_restart;
   logic            rate_update;
   logic            lookup_start;
   logic [3:0]      bin_index;
   logic            bin_update;
   logic            bin_clear;
+  logic            bin_restart;
   logic [15:0]     bin_enable;
   logic            loaded;
   logic            bin_clear_request;
@@ -93,7 +94,6 @@ module dpu_part #(
     .fe_row             (fe_row),
     .fe_row_addr        (fe_row_addr),
     .run_enable         (run_enable),
-    .gate_width         (gate_width),
     .loaded             (loaded),
     .bin_clear_request  (bin_clear_request),
     .sample             (sample),
@@ -101,15 +101,16 @@ module dpu_part #(
     .sample_used        (sample_used),
     .row_accept         (row_accept),
     .row_addr           (row_addr),
-    .offset             (offset),
-    .offset_bin         (offset_bin),
-    .offset_in_width    (offset_in_width),
+    .cycle              (cycle),
+    .first_shot         (first_shot),
+    .last_past_guard    (last_past_guard),
     .window_restart     (window_restart),
     .rate_update        (rate_update),
     .lookup_start       (lookup_start),
     .bin_index          (bin_index),
     .bin_update         (bin_update),
     .bin_clear          (bin_clear),
+    .bin_restart        (bin_restart),
     .bin_enable         (bin_enable),
     .status_row_ignored (status_row_ignored),
     .status_shot_error  (status_shot_error)
@@ -179,10 +180,26 @@ module dpu_part #(
   );
 
   // ---------------------------------------------------------------------------
+  // Gate geometry
+  // ---------------------------------------------------------------------------
+  // Shared by the macropixels: the margin floor(Wg / 2) - 32 of a gate before
+  // its bin, and the last offset in the gate less the sub-bin.
+  logic [6:0]      half_width;
+  logic [5:0]      gate_margin;
+  logic [3:0][6:0] gate_limit;
+
+  assign half_width  = 7'((8'(gate_width) + 8'd1) >> 1);
+  assign gate_margin = 6'(half_width - 7'd32);
+
+  for (genvar sub = 0; sub < 4; sub++) begin : g_gate_limit
+    assign gate_limit[sub] = gate_width - 7'(sub);
+  end
+
+  // ---------------------------------------------------------------------------
   // Tracker bin clocks
   // ---------------------------------------------------------------------------
   // Bin b of every macropixel is written only in cycles 16b to 16b + 15 and at
-  // the clear, so one gate serves that bin in all eight.
+  // the clears, so one gate serves that bin in all eight.
   logic [15:0] bin_clk;
 
   for (genvar bin = 0; bin < 16; bin++) begin : g_bin_gate
@@ -205,9 +222,9 @@ module dpu_part #(
     logic [3:0]      gate_bin;
     logic [2:0]      visits;
     logic [3:0][3:0] count;
+    logic [3:0][3:0] last_count;
     logic [3:0]      flag;
     logic [3:0][3:0] flagged_count;
-    logic [3:0]      in_gate;
     logic            saturated;
 
     dpu_macropixel_context u_context (
@@ -239,6 +256,7 @@ module dpu_part #(
       .order         (order),
       .window        (window),
       .count         (count),
+      .last_count    (last_count),
       .flag          (flag),
       .flagged_count (flagged_count)
     );
@@ -247,7 +265,8 @@ module dpu_part #(
       .clk            (clk),
       .rst_n          (rst_n),
       .count          (count),
-      .in_gate        (in_gate),
+      .gate_bin       (gate_bin),
+      .bin            (cycle[7:4]),
       .sample_used    (sample_used),
       .window_restart (window_restart),
       .rate_update    (rate_update),
@@ -264,7 +283,9 @@ module dpu_part #(
       .flagged_count (flagged_count),
       .bin_index     (bin_index),
       .bin_update    (bin_update),
+      .bin_restart   (bin_restart),
       .bin_clear     (bin_clear),
+      .gate_bin      (gate_bin),
       .load_enable   (load_enable[pixel]),
       .load_gate_bin (load_data[59:56]),
       .peak          (peak[pixel])
@@ -273,17 +294,19 @@ module dpu_part #(
     dpu_moment_accumulator u_accumulator (
       .clk             (clk),
       .rst_n           (rst_n),
-      .count           (count),
-      .offset          (offset),
-      .offset_bin      (offset_bin),
-      .offset_in_width (offset_in_width),
+      .gate_width      (gate_width),
+      .gate_margin     (gate_margin),
+      .gate_limit      (gate_limit),
       .gate_bin        (gate_bin),
+      .cycle           (cycle),
+      .first_shot      (first_shot),
+      .last_past_guard (last_past_guard),
+      .last_count      (last_count),
       .flag            (flag),
       .flagged_count   (flagged_count),
       .load_enable     (load_enable[pixel]),
       .load_sums       (load_data[31:0]),
       .load_saturated  (load_data[63]),
-      .in_gate         (in_gate),
       .sums_word       (sums_word[pixel]),
       .saturated       (saturated)
     );

@@ -12,7 +12,7 @@ module dpu_part_config (
   output logic [7:1][11:0] threshold,
   output logic [7:0][3:0]  table_order,
   output logic [7:0][1:0]  table_window,
-  output logic [5:0]       gate_width,
+  output logic [6:0]       gate_width,
   output logic [2:0]       filter_shift,
   output logic             run_enable
 );
@@ -21,7 +21,7 @@ module dpu_part_config (
   localparam logic [3:0] AddrFilterShift = 4'd9;
   localparam logic [3:0] AddrControl     = 4'd10;
 
-  logic [5:0] gate_width_q;
+  logic [6:0] gate_width_q;
   logic [2:0] filter_shift_q;
   logic       run_enable_q;
 
@@ -118,9 +118,9 @@ module dpu_part_config (
 
   always_ff @(posedge gate_width_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_width_q <= 6'd31;
+      gate_width_q <= 7'd95;
     end else begin
-      gate_width_q <= data_low_q[5:0];
+      gate_width_q <= data_low_q[6:0];
     end
   end
 

@@ -7,7 +7,8 @@ module dpu_rate_monitor (
   input  logic            rst_n,
 
   input  logic [3:0][3:0] count,
-  input  logic [3:0]      in_gate,
+  input  logic [3:0]      gate_bin,
+  input  logic [3:0]      bin,
   input  logic            sample_used,
   input  logic            window_restart,
   input  logic            rate_update,
@@ -20,24 +21,42 @@ module dpu_rate_monitor (
 );
 
   // ---------------------------------------------------------------------------
-  // Stage 1: raw counts outside the gate
+  // Window bins
   // ---------------------------------------------------------------------------
-  logic [3:0][3:0] outside_count;
-  logic [5:0]      outside;
-  logic [5:0]      outside_q;
+  // Eleven bins of 1 to 14 clear of the gate's bins G - 1 to G + 1, with the
+  // three bins held at 0 to 2 and 13 to 15 at the ends.
+  logic [15:0] window_mask;
 
-  for (genvar sub = 0; sub < 4; sub++) begin : g_outside
-    assign outside_count[sub] = sample_used && !in_gate[sub] ? count[sub] : 4'd0;
+  always_comb begin
+    case (gate_bin)
+      4'd0,
+      4'd1:    window_mask = 16'b0011_1111_1111_1000;
+      4'd14,
+      4'd15:   window_mask = 16'b0000_1111_1111_1110;
+      default: window_mask = 16'b0111_1111_1111_1110 & ~(16'b111 << (gate_bin - 4'd1));
+    endcase
   end
 
-  assign outside = (6'(outside_count[0]) + 6'(outside_count[1]))
-                 + (6'(outside_count[2]) + 6'(outside_count[3]));
+  // ---------------------------------------------------------------------------
+  // Stage 1: raw counts in the window
+  // ---------------------------------------------------------------------------
+  logic            in_window;
+  logic [5:0]      sample_total;
+  logic [5:0]      window_step;
+  logic [5:0]      window_step_q;
+
+  assign in_window = sample_used && window_mask[bin];
+
+  assign sample_total = (6'(count[0]) + 6'(count[1]))
+                      + (6'(count[2]) + 6'(count[3]));
+
+  assign window_step = in_window ? sample_total : 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      outside_q <= '0;
+      window_step_q <= '0;
     end else begin
-      outside_q <= outside;
+      window_step_q <= window_step;
     end
   end
 
@@ -47,13 +66,13 @@ module dpu_rate_monitor (
   logic [11:0] window_q;
   logic [12:0] window_sum;
 
-  assign window_sum = 13'(window_q) + 13'(outside_q);
+  assign window_sum = 13'(window_q) + 13'(window_step_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_q <= '0;
     end else if (window_restart) begin
-      window_q <= 12'(outside_q);
+      window_q <= 12'(window_step_q);
     end else begin
       window_q <= window_sum[12] ? 12'd4095 : window_sum[11:0];
     end

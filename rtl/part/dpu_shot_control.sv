@@ -12,7 +12,6 @@ module dpu_shot_control (
   input  logic [5:0]          fe_row_addr,
 
   input  logic                run_enable,
-  input  logic [5:0]          gate_width,
   input  logic                loaded,
   input  logic                bin_clear_request,
 
@@ -22,9 +21,9 @@ module dpu_shot_control (
   output logic                row_accept,
   output logic [5:0]          row_addr,
 
-  output logic [3:0][5:0]     offset,
-  output logic [3:0][4:0]     offset_bin,
-  output logic [3:0]          offset_in_width,
+  output logic [7:0]          cycle,
+  output logic                first_shot,
+  output logic                last_past_guard,
 
   output logic                window_restart,
   output logic                rate_update,
@@ -33,6 +32,7 @@ module dpu_shot_control (
   output logic [3:0]          bin_index,
   output logic                bin_update,
   output logic                bin_clear,
+  output logic                bin_restart,
   output logic [15:0]         bin_enable,
 
   output logic                status_row_ignored,
@@ -44,7 +44,6 @@ module dpu_shot_control (
   // ---------------------------------------------------------------------------
   logic [127:0] sample_q;
   logic         shot_q;
-  logic         offset_select_q;
   logic         row_q;
   logic [5:0]   row_addr_q;
 
@@ -55,13 +54,11 @@ module dpu_shot_control (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shot_q          <= 1'b0;
-      offset_select_q <= 1'b0;
-      row_q           <= 1'b0;
+      shot_q <= 1'b0;
+      row_q  <= 1'b0;
     end else begin
-      shot_q          <= fe_shot;
-      offset_select_q <= fe_shot;
-      row_q           <= fe_row;
+      shot_q <= fe_shot;
+      row_q  <= fe_row;
     end
   end
 
@@ -75,7 +72,7 @@ module dpu_shot_control (
   // the sample arrives. It raises no error until the first shot marker.
   logic       synced_q;
   logic [7:0] cycle_next_q;
-  logic [7:0] cycle_last_q;
+  logic [3:0] last_bin_q;
   logic [7:0] cycle_now;
   logic       wrap;
 
@@ -87,11 +84,11 @@ module dpu_shot_control (
     if (!rst_n) begin
       synced_q     <= 1'b0;
       cycle_next_q <= 8'd0;
-      cycle_last_q <= 8'd0;
+      last_bin_q   <= 4'd0;
     end else begin
       synced_q     <= synced_q || shot_q;
       cycle_next_q <= cycle_now + 8'd1;
-      cycle_last_q <= cycle_now;
+      last_bin_q   <= cycle_now[7:4];
     end
   end
 
@@ -150,10 +147,10 @@ module dpu_shot_control (
   // ---------------------------------------------------------------------------
   // Both start from cycle 243 and are dropped by any shot start on the way,
   // so that they act only in a shot that is long enough for their results to
-  // reach the outgoing records and the next shot.
+  // reach the outgoing records and the next shot. They share the first stage.
   logic       first_shot_q;
   logic       first_shot_now;
-  logic [2:0] update_q;
+  logic [2:1] update_q;
   logic [3:0] lookup_q;
 
   assign first_shot_now = row_accept || (first_shot_q && !shot_start);
@@ -161,12 +158,11 @@ module dpu_shot_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_shot_q <= 1'b0;
-      update_q     <= 3'd0;
+      update_q     <= 2'd0;
       lookup_q     <= 4'd0;
     end else begin
       first_shot_q <= first_shot_now;
-      update_q[0]  <= cycle_now == 8'd243 && !first_shot_now;
-      update_q[1]  <= update_q[0] && !shot_start;
+      update_q[1]  <= lookup_q[0] && !shot_start;
       update_q[2]  <= update_q[1] && !shot_start;
       lookup_q[0]  <= cycle_now == 8'd243;
       lookup_q[1]  <= lookup_q[0] && !shot_start;
@@ -181,92 +177,94 @@ module dpu_shot_control (
   // ---------------------------------------------------------------------------
   // Count window restart
   // ---------------------------------------------------------------------------
-  // A new window starts with the sample after cycle 243, whether that sample
-  // is cycle 244 or the first of a shot that began early.
+  // A shot's window starts with its first sample, one stage into the monitor.
   logic window_restart_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_restart_q <= 1'b0;
     end else begin
-      window_restart_q <= cycle_last_q == 8'd243;
+      window_restart_q <= shot_start;
     end
   end
 
   assign window_restart = window_restart_q;
 
   // ---------------------------------------------------------------------------
-  // Gate offsets
+  // Gate position of the sample
   // ---------------------------------------------------------------------------
-  // Sub-bin t lies at u = t - 32 + floor(Wg / 2). Its gate offset for gate bin
-  // G is u - 64 G, so u[5:0] is the offset in every gate and u[10:6] names the
-  // only gate bin that can hold it. The values for the next sample and for a
-  // shot start are prepared a cycle ahead, and the marker picks one. A copy
-  // of the marker register drives these 48 selects, since the products
-  // behind them are the longest paths of the first stage.
-  logic [6:0]  half_width;
-  logic [10:0] start_base;
+  logic last_past_guard_q;
 
-  assign half_width = (7'(gate_width) + 7'd1) >> 1;
-  assign start_base = 11'(half_width) - 11'd32;
-
-  logic [3:0][5:0] start_offset_q;
-  logic [3:0][4:0] start_bin_q;
-  logic [3:0]      start_in_width_q;
-  logic [3:0][5:0] next_offset_q;
-  logic [3:0][4:0] next_bin_q;
-  logic [3:0]      next_in_width_q;
-
-  for (genvar sub = 0; sub < 4; sub++) begin : g_offset
-    logic [10:0] start_position;
-    logic [10:0] next_position;
-
-    assign start_position = start_base + 11'(sub);
-    assign next_position  = {1'b0, cycle_now + 8'd1, 2'b00} + start_position;
-
-    always_ff @(posedge clk) begin
-      start_offset_q[sub]   <= start_position[5:0];
-      start_bin_q[sub]      <= start_position[10:6];
-      start_in_width_q[sub] <= start_position[5:0] <= gate_width;
-      next_offset_q[sub]    <= next_position[5:0];
-      next_bin_q[sub]       <= next_position[10:6];
-      next_in_width_q[sub]  <= next_position[5:0] <= gate_width;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_past_guard_q <= 1'b0;
+    end else begin
+      last_past_guard_q <= cycle_now[7:4] != 4'd0;
     end
-
-    assign offset[sub]          = offset_select_q ? start_offset_q[sub]   : next_offset_q[sub];
-    assign offset_bin[sub]      = offset_select_q ? start_bin_q[sub]      : next_bin_q[sub];
-    assign offset_in_width[sub] = offset_select_q ? start_in_width_q[sub] : next_in_width_q[sub];
   end
+
+  assign cycle              = cycle_now;
+  assign first_shot         = first_shot_now;
+  assign last_past_guard = last_past_guard_q;
+
+  // ---------------------------------------------------------------------------
+  // Tracker restart
+  // ---------------------------------------------------------------------------
+  // The first shot start after an accepted row marker restarts the bins. One
+  // that falls within the 16 cycles of the marker is dropped, because the
+  // context load clears the bins and the peak after it anyway, and a restart
+  // there would change the peak before the outgoing records are read.
+  logic restart;
+
+  assign restart = first_shot_q && shot_start && !row_accept && guard_done;
 
   // ---------------------------------------------------------------------------
   // Tracker bin enables
   // ---------------------------------------------------------------------------
+  // The tracker takes a sample two cycles after it, once its flags are known,
+  // so its bin and use are delayed twice. A restart clears the bins in the
+  // cycle that would add the first shot's last sample, which the restart
+  // discards anyway, so that the next shot's first sample adds to zero.
+  logic used_last_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used_last_q <= 1'b0;
+    end else begin
+      used_last_q <= sample_used;
+    end
+  end
+
   logic [3:0]  bin_index_q;
   logic        bin_update_q;
+  logic        bin_restart_q;
   logic        bin_clear_q;
   logic [15:0] bin_enable_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bin_index_q  <= 4'd0;
-      bin_update_q <= 1'b0;
-      bin_clear_q  <= 1'b0;
-      bin_enable_q <= 16'd0;
+      bin_index_q   <= 4'd0;
+      bin_update_q  <= 1'b0;
+      bin_restart_q <= 1'b0;
+      bin_clear_q   <= 1'b0;
+      bin_enable_q  <= 16'd0;
     end else begin
-      bin_index_q  <= cycle_now[7:4];
-      bin_update_q <= sample_used;
-      bin_clear_q  <= bin_clear_request;
-      if (bin_clear_request) begin
+      bin_index_q   <= last_bin_q;
+      bin_update_q  <= used_last_q;
+      bin_restart_q <= restart;
+      bin_clear_q   <= bin_clear_request || restart;
+      if (bin_clear_request || restart) begin
         bin_enable_q <= 16'hffff;
       end else begin
-        bin_enable_q <= sample_used ? 16'd1 << cycle_now[7:4] : 16'd0;
+        bin_enable_q <= used_last_q ? 16'd1 << last_bin_q : 16'd0;
       end
     end
   end
 
-  assign bin_index  = bin_index_q;
-  assign bin_update = bin_update_q;
-  assign bin_clear  = bin_clear_q;
-  assign bin_enable = bin_enable_q;
+  assign bin_index   = bin_index_q;
+  assign bin_update  = bin_update_q;
+  assign bin_restart = bin_restart_q;
+  assign bin_clear   = bin_clear_q;
+  assign bin_enable  = bin_enable_q;
 
 endmodule

@@ -31,9 +31,29 @@ module dpu_swap_control #(
 );
 
   // ---------------------------------------------------------------------------
+  // Swap start
+  // ---------------------------------------------------------------------------
+  // The swap starts a cycle after the accepted marker, so that the flags of
+  // the last sample before it, formed a cycle late, reach the records.
+  logic       accept_q;
+  logic [5:0] accept_addr_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_q      <= 1'b0;
+      accept_addr_q <= 6'd0;
+    end else begin
+      accept_q <= row_accept;
+      if (row_accept) begin
+        accept_addr_q <= row_addr;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
-  // Bit j is set in the cycle after edge 2 + j of the swap. Bits 0 to 7 select
+  // Bit j is set in the cycle after edge 3 + j of the swap. Bits 0 to 7 select
   // the outgoing records and bits 4 to 11 the incoming ones.
   localparam int Steps = MACROPIXELS + 4;
 
@@ -43,7 +63,7 @@ module dpu_swap_control #(
     if (!rst_n) begin
       step_q <= '0;
     end else begin
-      step_q <= {step_q[Steps-2:0], row_accept};
+      step_q <= {step_q[Steps-2:0], accept_q};
     end
   end
 
@@ -58,9 +78,9 @@ module dpu_swap_control #(
       row_start_q <= 1'b0;
       row_addr_q  <= 6'd0;
     end else begin
-      row_start_q <= row_accept;
-      if (row_accept) begin
-        row_addr_q <= row_addr;
+      row_start_q <= accept_q;
+      if (accept_q) begin
+        row_addr_q <= accept_addr_q;
       end
     end
   end
