@@ -26,6 +26,21 @@ xcheck-netlist: $(BUILD)/part/synth/dpu_part.v $(BUILD)/top/synth/dpu_top.v
 	$(call xcheck_run,dpu_xcheck_tb,$(KIT_SIM_MODELS) $(SIM_GATE_DELAY) $(SRAM_SIM_MODEL) $(BUILD)/part/synth/dpu_part.v $(BUILD)/top/synth/dpu_top.v tests/xcheck/dpu_xcheck_tb.sv,$(CHECKS)/xcheck/top_netlist.log)
 
 # ---------------------------------------------------------------------------
+# APB request across a pclk-domain reset
+# ---------------------------------------------------------------------------
+# The fall of presetn is swept across a write in steps of half a
+# nanosecond. Every request that the clk side takes must carry the master's
+# address, direction and data. The bench's last line is APB_RESET PASS; any
+# other end fails.
+apb-reset-check:
+	@mkdir -p $(CHECKS)/apb
+	@$(call simulate,dpu_apb_reset_tb,$(KIT_SIM_MODELS) $(SIM_RTL_DELAY) $(SRAM_SIM_MODEL) -f $(TOP_FILE_LIST) tests/apb/dpu_apb_reset_tb.sv,$(CHECKS)/apb/reset.log); \
+	 status=$$?; grep -E '^(apb_reset|APB_RESET)' $(CHECKS)/apb/reset.log; \
+	 test $$status -eq 0 && test "$$(grep -E '^APB_RESET (PASS|FAIL)' $(CHECKS)/apb/reset.log | tail -1)" = "APB_RESET PASS"
+
+.PHONY: apb-reset-check
+
+# ---------------------------------------------------------------------------
 # Scan shift simulation
 # ---------------------------------------------------------------------------
 # SCAN_STAGE picks the database (placed or final). At the top the

@@ -68,6 +68,7 @@ check top_early make top-early CPUS=0-9 THREADS=8
 check top_equiv make top-equiv CPUS=0-9 THREADS=8
 check top_scan make scan-sim LEVEL=top SCAN_STAGE=final CPUS=0-9
 check xcheck make xcheck CPUS=0-9
+check apb_reset make apb-reset-check CPUS=0-9
 
 # ---------------------------------------------------------------------------
 # Function verdicts

@@ -57,6 +57,7 @@ check top_scan make scan-sim LEVEL=top SCAN_STAGE=final CPUS="$cores"
 check flat_timing make flat-timing CPUS="$cores" THREADS=8
 check budgets make budgets CPUS="$cores" THREADS=8
 check xcheck make xcheck xcheck-netlist CPUS="$cores"
+check apb_reset make apb-reset-check CPUS="$cores"
 whole top_signoff signoff/dpu_top.toml
 
 # ---------------------------------------------------------------------------

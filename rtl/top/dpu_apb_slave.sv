@@ -112,19 +112,13 @@ module dpu_apb_slave (
   // ---------------------------------------------------------------------------
   // Request fields
   // ---------------------------------------------------------------------------
-  // Taken in the setup phase and held while the request is high
-  always_ff @(posedge pclk or negedge presetn_sync) begin
-    if (!presetn_sync) begin
-      write_q <= 1'b0;
-      addr_q  <= '0;
-    end else if (capture) begin
-      write_q <= pwrite;
-      addr_q  <= paddr[11:2];
-    end
-  end
-
+  // Taken in the setup phase and held while the request is high. They have
+  // no reset: a presetn that falls after the clk side has seen the request
+  // must not change the access that it does.
   always_ff @(posedge pclk) begin
     if (capture) begin
+      write_q <= pwrite;
+      addr_q  <= paddr[11:2];
       wdata_q <= pwdata;
     end
   end

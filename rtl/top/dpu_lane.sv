@@ -19,7 +19,7 @@ module dpu_lane #(
   output logic [63:0] ctx_load_data,
 
   // Configuration
-  input  logic [5:0]  gate_width,
+  input  logic [6:0]  gate_width,
   input  logic [2:0]  visits_per_result,
 
   // Initializer
@@ -59,7 +59,7 @@ module dpu_lane #(
   // ---------------------------------------------------------------------------
   // step_q holds the number of the last schedule edge, counted from the edge
   // at which the partition sampled the row marker, and is 0 while idle. The
-  // lane sees ctx_row_start between edges 2 and 3.
+  // lane sees ctx_row_start between edges 3 and 4.
   logic [4:0] step_q;
   logic       row_loaded_q;
   logic [5:0] loaded_row_q;
@@ -82,8 +82,8 @@ module dpu_lane #(
       load_valid_q   <= 1'b0;
     end else begin
       if (ctx_row_start) begin
-        step_q <= 5'd3;
-      end else if (step_q == 5'd18) begin
+        step_q <= 5'd4;
+      end else if (step_q == 5'd19) begin
         step_q <= 5'd0;
       end else if (step_q != 5'd0) begin
         step_q <= step_q + 5'd1;
@@ -97,12 +97,12 @@ module dpu_lane #(
         bypass_q       <= same_row;
       end
 
-      // Incoming records at edges 5 to 12
-      load_valid_q <= (step_q >= 5'd4) & (step_q <= 5'd11);
+      // Incoming records at edges 6 to 13
+      load_valid_q <= (step_q >= 5'd5) & (step_q <= 5'd12);
     end
   end
 
-  // Reads at edges 3 to 10, write-back at edges 11 to 18
+  // Reads at edges 4 to 11, write-back at edges 12 to 19
   logic       read_step;
   logic       swap_read;
   logic [5:0] read_row;
@@ -111,13 +111,13 @@ module dpu_lane #(
   logic       swap_write;
   logic [2:0] write_index;
 
-  assign read_step    = ctx_row_start | ((step_q >= 5'd3) & (step_q <= 5'd9));
+  assign read_step    = ctx_row_start | ((step_q >= 5'd4) & (step_q <= 5'd10));
   assign swap_read    = read_step & ~(ctx_row_start ? same_row : bypass_q);
   assign read_row     = ctx_row_start ? ctx_row_addr : loaded_row_q;
-  assign read_index   = ctx_row_start ? 3'd0 : step_q[2:0] - 3'd2;
-  assign write_step   = (step_q >= 5'd10) & (step_q <= 5'd17);
+  assign read_index   = ctx_row_start ? 3'd0 : step_q[2:0] - 3'd3;
+  assign write_step   = (step_q >= 5'd11) & (step_q <= 5'd18);
   assign swap_write   = write_step & write_back_q;
-  assign write_index  = step_q[2:0] - 3'd2;
+  assign write_index  = step_q[2:0] - 3'd3;
 
   // ---------------------------------------------------------------------------
   // Outgoing records
@@ -178,7 +178,7 @@ module dpu_lane #(
 
   // Write-back buffer
   // With the capture, processed and SRAM data registers it holds the eight
-  // records of a row between edges 4 and 18.
+  // records of a row between edges 5 and 19.
   logic [63:0] buffer_q [BUFFER_STAGES];
   logic        buffer_clk;
 
@@ -338,8 +338,8 @@ module dpu_lane #(
   logic [41:0] record_data;
   logic        record_take;
 
-  // Outgoing record m sits in store_q while step_q is 4 + m
-  assign store_index = step_q[2:0] - 3'd4;
+  // Outgoing record m sits in store_q while step_q is 5 + m
+  assign store_index = step_q[2:0] - 3'd5;
 
   dpu_ranger #(
     .LANE (LANE)

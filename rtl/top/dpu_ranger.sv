@@ -8,7 +8,7 @@ module dpu_ranger #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [5:0]  gate_width,
+  input  logic [6:0]  gate_width,
 
   // Due records from the lane
   input  logic        due_valid,
@@ -27,8 +27,10 @@ module dpu_ranger #(
   input  logic        record_take
 );
 
-  localparam int ENTRY_WIDTH = 46;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int          ENTRY_WIDTH      = 46;
+  localparam int          QUEUE_DEPTH      = 8;
+  localparam logic [6:0]  GATE_WIDTH_RESET = 7'd95;
+  localparam logic [12:0] HALF_WIDTH_RESET = 13'd4560;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -47,7 +49,10 @@ module dpu_ranger #(
   logic [2:0]               read_pointer_q;
   logic [3:0]               queue_count_q;
   logic                     drop_q;
-  logic [5:0]               gate_width_q;
+  logic [6:0]               gate_width_q;
+  logic [6:0]               record_width_q;
+  logic [12:0]              half_width_q;
+  logic [12:0]              half_product;
   logic                     push;
   logic                     pop;
   logic [ENTRY_WIDTH-1:0]   push_entry;
@@ -106,12 +111,23 @@ module dpu_ranger #(
 
   assign due_drop = drop_q;
 
-  // Gate width copy
+  // ---------------------------------------------------------------------------
+  // Gate width
+  // ---------------------------------------------------------------------------
+  // A local copy, then Wg - 1 and H = Wg (Wg - 1) / 2 side by side a stage
+  // later. The product has a cycle of its own, and a record takes both
+  // values from the second stage, so they always belong to one width.
+  assign half_product = 13'(((15'(gate_width_q) + 15'd1) * 15'(gate_width_q)) >> 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_width_q <= 6'd31;
+      gate_width_q   <= GATE_WIDTH_RESET;
+      record_width_q <= GATE_WIDTH_RESET;
+      half_width_q   <= HALF_WIDTH_RESET;
     end else begin
-      gate_width_q <= gate_width;
+      gate_width_q   <= gate_width;
+      record_width_q <= gate_width_q;
+      half_width_q   <= half_product;
     end
   end
 
@@ -124,7 +140,7 @@ module dpu_ranger #(
   logic record_valid_q;
 
   assign multiply_last = (step_q == 4'd9);
-  assign divide_last   = (step_q == 4'd11);
+  assign divide_last   = (step_q == 4'd12);
   assign record_free   = ~record_valid_q | record_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,14 +201,10 @@ module dpu_ranger #(
   logic        saturated_q;
   logic [5:0]  row_q;
   logic [2:0]  macropixel_q;
-  logic [6:0]  width_q;
-  logic [10:0] half_q;
-  logic [10:0] half_product;
+  logic [7:0]  width_q;
+  logic [12:0] half_q;
   logic        field_clk;
   logic        work_clk;
-
-  // H = Wg (Wg - 1) / 2 for the width in force at the start of the record
-  assign half_product = 11'(((13'(gate_width_q) + 13'd1) * 13'(gate_width_q)) >> 1);
 
   dpu_clock_gate u_field_gate (
     .clk         (clk),
@@ -209,8 +221,8 @@ module dpu_ranger #(
     background_q <= head[31:24];
     moment_q     <= head[23:9];
     count_q      <= head[8:0];
-    width_q      <= {1'b0, gate_width_q} + 7'd1;
-    half_q       <= half_product;
+    width_q      <= {1'b0, record_width_q} + 8'd1;
+    half_q       <= half_width_q;
   end
 
   // Arithmetic registers run only while a record is in work
@@ -233,29 +245,34 @@ module dpu_ranger #(
   //   background_width   : BG Wg
   logic [24:0] moment_outside_q;
   logic [18:0] count_outside_q;
-  logic [20:0] background_half_q;
+  logic [22:0] background_half_q;
   logic [17:0] background_width_q;
   logic [15:0] moment_sum;
   logic [9:0]  count_sum;
-  logic [11:0] background_half_sum;
+  logic [13:0] background_half_sum;
   logic [8:0]  background_width_sum;
+  logic [9:0]  outside;
+
+  // O is 1024 - Wg for gate bin 0 and 960 - Wg otherwise, because the
+  // background leaves out the guard span and only the gate of bin 0 holds it
+  assign outside = (head[35:32] == 4'd0) ? 10'd1023 - {3'd0, record_width_q}
+                                         : 10'd959 - {3'd0, record_width_q};
 
   assign moment_sum           = {1'b0, moment_outside_q[24:10]} +
                                 (moment_outside_q[0] ? {1'b0, moment_q} : 16'd0);
   assign count_sum            = {1'b0, count_outside_q[18:10]} +
                                 (count_outside_q[0] ? {1'b0, count_q} : 10'd0);
-  assign background_half_sum  = {1'b0, background_half_q[20:10]} +
-                                (background_half_q[0] ? {1'b0, half_q} : 12'd0);
+  assign background_half_sum  = {1'b0, background_half_q[22:10]} +
+                                (background_half_q[0] ? {1'b0, half_q} : 14'd0);
   assign background_width_sum = {1'b0, background_width_q[17:10]} +
                                 (background_width_q[0] ? {1'b0, background_q} : 9'd0);
 
   always_ff @(posedge work_clk) begin
     if (pop) begin
-      // O = 1024 - Wg
-      moment_outside_q   <= {15'd0, 10'd1023 - {4'd0, gate_width_q}};
-      count_outside_q    <= {9'd0, 10'd1023 - {4'd0, gate_width_q}};
-      background_half_q  <= {11'd0, 2'd0, head[31:24]};
-      background_width_q <= {8'd0, 3'd0, {1'b0, gate_width_q} + 7'd1};
+      moment_outside_q   <= {15'd0, outside};
+      count_outside_q    <= {9'd0, outside};
+      background_half_q  <= {13'd0, 2'd0, head[31:24]};
+      background_width_q <= {8'd0, 2'd0, {1'b0, record_width_q} + 8'd1};
     end else if (state_q == MULTIPLY) begin
       moment_outside_q   <= {moment_sum, moment_outside_q[9:1]};
       count_outside_q    <= {count_sum, count_outside_q[9:1]};
@@ -283,7 +300,7 @@ module dpu_ranger #(
   assign denominator_minuend    = {2'd0, count_outside_q};
   assign denominator_subtrahend = {background_width_q[16:0], 4'd0};
   assign numerator_minuend      = {2'd0, moment_outside_q};
-  assign numerator_subtrahend   = {2'd0, background_half_q, 4'd0};
+  assign numerator_subtrahend   = {background_half_q, 4'd0};
   assign denominator_low        = {1'b0, denominator_minuend[9:0]} - {1'b0, denominator_subtrahend[9:0]};
   assign numerator_low          = {1'b0, numerator_minuend[12:0]} - {1'b0, numerator_subtrahend[12:0]};
 
@@ -305,43 +322,64 @@ module dpu_ranger #(
   // ---------------------------------------------------------------------------
   // Division, 64 num / den
   // ---------------------------------------------------------------------------
-  // The division starts from num / 64, which is below den unless the
-  // centroid lies beyond 64 sub-bins, so 12 steps give the whole quotient.
+  // The division starts from num / 128, which is below den unless the
+  // centroid lies beyond 128 sub-bins, so 13 steps give the whole quotient.
   logic        no_target_q;
   logic        clamp_low_q;
   logic        overflow_q;
   logic [9:0]  gate_start_q;
+  logic [9:0]  gate_start;
   logic [18:0] remainder_q;
-  logic [11:0] quotient_q;
+  logic [12:0] quotient_q;
   logic [19:0] shifted;
   logic [20:0] difference;
   logic        quotient_bit;
 
-  assign shifted      = {remainder_q, quotient_q[11]};
+  assign shifted      = {remainder_q, quotient_q[12]};
   assign difference   = {1'b0, shifted} - {2'b00, denominator_q[18:0]};
   assign quotient_bit = ~difference[20];
+
+  // Gate start: the first two bins and the last keep the gate inside the
+  // shot and out of the guard span
+  always_comb begin
+    case (gate_bin_q)
+      4'd0: begin
+        gate_start = 10'd0;
+      end
+      4'd1: begin
+        gate_start = 10'd64;
+      end
+      4'd15: begin
+        // 1024 - Wg in ten bits
+        gate_start = 10'd0 - {2'd0, width_q};
+      end
+      default: begin
+        gate_start = {gate_bin_q, 6'd32} - {3'd0, width_q[7:1]};
+      end
+    endcase
+  end
 
   always_ff @(posedge work_clk) begin
     if (state_q == SETUP) begin
       no_target_q  <= denominator_q[20] | (denominator_q == '0);
       clamp_low_q  <= numerator_q[26];
-      overflow_q   <= ({1'b0, numerator_q[25:6]} >= denominator_q[20:0]);
-      gate_start_q <= {gate_bin_q, 6'd32} - {4'd0, width_q[6:1]};
-      remainder_q  <= numerator_q[24:6];
-      quotient_q   <= {numerator_q[5:0], 6'd0};
+      overflow_q   <= ({2'b0, numerator_q[25:7]} >= denominator_q[20:0]);
+      gate_start_q <= gate_start;
+      remainder_q  <= numerator_q[25:7];
+      quotient_q   <= {numerator_q[6:0], 6'd0};
     end else if (state_q == DIVIDE) begin
       remainder_q <= quotient_bit ? difference[18:0] : shifted[18:0];
-      quotient_q  <= {quotient_q[10:0], quotient_bit};
+      quotient_q  <= {quotient_q[11:0], quotient_bit};
     end
   end
 
   // ---------------------------------------------------------------------------
   // Clamp and depth
   // ---------------------------------------------------------------------------
-  logic [11:0] offset_q;
+  logic [12:0] offset_q;
   logic        clamped_q;
   logic        clamp_high;
-  logic [12:0] offset_limit;
+  logic [13:0] offset_limit;
 
   assign offset_limit = {width_q, 6'd0};
   assign clamp_high   = overflow_q | ({1'b0, quotient_q} >= offset_limit);
@@ -352,7 +390,7 @@ module dpu_ranger #(
       if (no_target_q | clamp_low_q) begin
         offset_q <= '0;
       end else if (clamp_high) begin
-        offset_q <= offset_limit[11:0] - 12'd1;
+        offset_q <= offset_limit[12:0] - 13'd1;
       end else begin
         offset_q <= quotient_q;
       end
@@ -362,7 +400,7 @@ module dpu_ranger #(
   logic [15:0] depth;
   logic [7:0]  confidence;
 
-  assign depth      = {gate_start_q, 6'd0} + {4'd0, offset_q};
+  assign depth      = {gate_start_q, 6'd0} + {3'd0, offset_q};
   assign confidence = no_target_q ? 8'd0 :
                       denominator_q[18] ? 8'd255 : denominator_q[17:10];
 

@@ -17,7 +17,7 @@ module dpu_rcu (
   output logic [3:0][63:0] ctx_load_data,
 
   // Configuration
-  input  logic [5:0]       gate_width,
+  input  logic [6:0]       gate_width,
   input  logic [2:0]       visits_per_result,
 
   // Context access

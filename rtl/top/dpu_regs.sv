@@ -20,7 +20,7 @@ module dpu_regs (
   output logic        cfg_valid,
   output logic [3:0]  cfg_addr,
   output logic [31:0] cfg_data,
-  output logic [5:0]  gate_width,
+  output logic [6:0]  gate_width,
   output logic [2:0]  visits_per_result,
 
   // Context access
@@ -68,7 +68,8 @@ module dpu_regs (
   localparam logic [3:0] CFG_ENABLE              = 4'd10;
 
   // Reset values
-  localparam logic [5:0]  GATE_WIDTH_RESET       = 6'd31;
+  localparam logic [6:0]  GATE_WIDTH_RESET       = 7'd95;
+  localparam logic [6:0]  GATE_WIDTH_LEAST       = 7'd63;
   localparam logic [2:0]  FILTER_SHIFT_RESET     = 3'd3;
   localparam logic [11:0] THRESHOLD_RESET        = 12'd4095;
   localparam logic [3:0]  ORDER_RESET            = 4'd2;
@@ -98,7 +99,7 @@ module dpu_regs (
   logic [31:0] rdata_q;
 
   logic        enable_q;
-  logic [5:0]  gate_width_q;
+  logic [6:0]  gate_width_q;
   logic [2:0]  filter_shift_q;
   logic [2:0]  visits_q;
   logic [11:0] ctx_addr_q;
@@ -127,6 +128,7 @@ module dpu_regs (
   logic        address_valid;
   logic        is_context;
   logic        enable_refused;
+  logic [6:0]  gate_width_stored;
   logic [2:0]  filter_shift_stored;
   logic [31:0] read_value;
   logic [31:0] write_value;
@@ -261,8 +263,9 @@ module dpu_regs (
   assign is_context     = req_index_q == CTX_DATA_INDEX;
   assign enable_refused = req_write_q && req_index_q == CTRL_INDEX && req_wdata_q[0] && !init_done_q;
 
-  // A shift of 7 is stored as 6
+  // A shift of 7 is stored as 6, a gate narrower than a coarse bin as one bin
   assign filter_shift_stored = (req_wdata_q[2:0] == 3'd7) ? 3'd6 : req_wdata_q[2:0];
+  assign gate_width_stored   = (req_wdata_q[6:0] < GATE_WIDTH_LEAST) ? GATE_WIDTH_LEAST : req_wdata_q[6:0];
 
   always_comb begin
     address_valid = 1'b1;
@@ -280,8 +283,8 @@ module dpu_regs (
         read_value = {24'b0, row_loaded, 3'b0, init_done_q};
       end
       GATE_WIDTH_INDEX: begin
-        read_value  = {26'b0, gate_width_q};
-        write_value = {26'b0, req_wdata_q[5:0]};
+        read_value  = {25'b0, gate_width_q};
+        write_value = {25'b0, gate_width_stored};
       end
       FILTER_SHIFT_INDEX: begin
         read_value  = {29'b0, filter_shift_q};
@@ -344,7 +347,7 @@ module dpu_regs (
         enable_q <= req_wdata_q[0];
       end
       if (write_gate_width) begin
-        gate_width_q <= req_wdata_q[5:0];
+        gate_width_q <= gate_width_stored;
       end
       if (write_filter_shift) begin
         filter_shift_q <= filter_shift_stored;

@@ -235,7 +235,7 @@ module dpu_top (
   logic        hs_ack;
   logic        hs_err;
   logic [31:0] hs_rdata;
-  logic [5:0]  gate_width;
+  logic [6:0]  gate_width;
   logic [2:0]  visits_per_result;
   logic        ctx_req;
   logic        ctx_write;
