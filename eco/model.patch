@@ -1,7 +1,7 @@
 --- a/model/dpu_model.py
 +++ b/model/dpu_model.py
-@@ -25,6 +25,8 @@
- RATE_MASK             = (1 << 18) - 1
+@@ -27,6 +27,8 @@
+ RATE_WINDOW_BINS      = 11
  FILTER_SHIFT_LIMIT    = 6
  BREAKPOINTS           = 8
 +RISE_LEVEL            = 68
@@ -9,7 +9,7 @@
  TRACKER_BINS          = 16
  TRACKER_BIN_CYCLES    = 16
  TRACKER_LIMIT         = 255
-@@ -181,6 +183,35 @@
+@@ -216,6 +218,35 @@
      return sum(1 for index in range(1, BREAKPOINTS) if rate >= thresholds[index] << RATE_FRACTION_BITS)
  
  
@@ -45,7 +45,7 @@
  def tracker_update(bins, peak_bin, peak_value, bin_index, addition):
      value = min(TRACKER_LIMIT, bins[bin_index] + addition)
      bins[bin_index] = value
-@@ -255,10 +286,10 @@
+@@ -308,10 +339,10 @@
  
          self.rate = [0] * MACROPIXELS
          self.pending_rate = None
@@ -60,7 +60,7 @@
          self.gate_bin = [0] * MACROPIXELS
          self.visits = [0] * MACROPIXELS
          self.saturated = [0] * MACROPIXELS
-@@ -411,7 +442,8 @@
+@@ -478,7 +509,8 @@
                  self.pending_rate = None
          elif LOOKUP_FIRST_CYCLE <= self.cycle < LOOKUP_FIRST_CYCLE + MACROPIXELS:
              macropixel = self.cycle - LOOKUP_FIRST_CYCLE
@@ -72,19 +72,20 @@
  
 --- a/model/test_dpu_model.py
 +++ b/model/test_dpu_model.py
-@@ -5,9 +5,9 @@
+@@ -4,9 +4,9 @@
+ 
  import pytest
  
- from dpu_model import (DpuModel, accumulate_cycle, coincidence_flags, gate_start,
+-from dpu_model import (GUARD, DpuModel, accumulate_cycle, coincidence_flags, gate_start,
 -                       lookup_index, pack_partial, pack_record, pack_settings, ranger,
-+                       entry_in_force, lookup_entry, lookup_index, pack_partial, pack_record, pack_settings, ranger,
-                        rate_update, tracker_update, unpack_partial, unpack_record,
--                       unpack_settings)
-+                       step_entry, unpack_settings)
+-                       rate_update, rate_window, subbin_places, tracker_update, unpack_partial,
++from dpu_model import (GUARD, DpuModel, accumulate_cycle, coincidence_flags, entry_in_force, gate_start,
++                       lookup_entry, lookup_index, pack_partial, pack_record, pack_settings, ranger,
++                       rate_update, rate_window, step_entry, subbin_places, tracker_update, unpack_partial,
+                        unpack_record, unpack_settings)
  
  # ---------------------------------------------------------------------------
- # Stimulus helpers
-@@ -167,6 +167,108 @@
+@@ -208,6 +208,108 @@
  
  
  # ---------------------------------------------------------------------------
@@ -164,9 +165,9 @@
 +
 +
 +def rate_samples(window_count):
-+    # window_count firings outside the gate, over cycles 140 to 239
++    # window_count firings in the window of gate bin 8, over cycles 160 to 239
 +    samples = {}
-+    for cycle in range(140, 240):
++    for cycle in range(160, 240):
 +        share = min(36, window_count)
 +        window_count -= share
 +        samples[cycle] = counts_word({(macropixel, subbin): (share + 3 - subbin) // 4

@@ -238,7 +238,7 @@
      .bin_index          (bin_index),
      .bin_update         (bin_update),
      .bin_clear          (bin_clear),
-@@ -151,24 +153,26 @@
+@@ -152,24 +154,26 @@
    // Breakpoint lookup
    // ---------------------------------------------------------------------------
    logic [MACROPIXELS-1:0][17:0] rate;
@@ -271,7 +271,7 @@
      .threshold    (threshold),
      .table_order  (table_order),
      .table_window (table_window),
-@@ -254,7 +258,8 @@
+@@ -273,7 +277,8 @@
        .filter_shift   (filter_shift),
        .load_enable    (load_enable[pixel]),
        .load_rate      (load_data[49:32]),
@@ -281,7 +281,7 @@
      );
  
      dpu_gate_tracker u_tracker (
-@@ -288,6 +293,8 @@
+@@ -311,6 +316,8 @@
        .saturated       (saturated)
      );
  
@@ -292,7 +292,7 @@
  
 --- a/rtl/part/dpu_shot_control.sv
 +++ b/rtl/part/dpu_shot_control.sv
-@@ -29,6 +29,7 @@
+@@ -28,6 +28,7 @@
    output logic                window_restart,
    output logic                rate_update,
    output logic                lookup_start,
@@ -300,10 +300,10 @@
  
    output logic [3:0]          bin_index,
    output logic                bin_update,
-@@ -176,7 +177,8 @@
+@@ -169,7 +170,8 @@
    end
  
-   assign rate_update  = update_q[2];
+   assign rate_update  = lookup_q[2];
 -  assign lookup_start = lookup_q[3];
 +  assign lookup_start   = lookup_q[3];
 +  assign lookup_prepare = lookup_q[2];
@@ -312,7 +312,7 @@
    // Count window restart
 --- a/rtl/part/dpu_rate_monitor.sv
 +++ b/rtl/part/dpu_rate_monitor.sv
-@@ -16,7 +16,8 @@
+@@ -17,7 +17,8 @@
    input  logic            load_enable,
    input  logic [17:0]     load_rate,
  
@@ -322,7 +322,7 @@
  );
  
    // ---------------------------------------------------------------------------
-@@ -99,4 +100,9 @@
+@@ -118,4 +119,9 @@
  
    assign rate = rate_q;
  

@@ -1,28 +1,32 @@
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -813,9 +813,59 @@
+@@ -816,9 +816,72 @@
      for partition in range(PARTITIONS):
          case.read_context(partition, row, macropixels=(0, 7))
      case.settle(3)
 +
-+    # hysteresis: a visit every shot keeps each rate at its written value,
-+    # so each shot makes exactly one lookup on it
++    # hysteresis: a visit every shot, with no firing in the count window, so
++    # each rate falls by a known step a shot. The written rates are those
++    # that the first shot's update takes onto each margin, and every later
++    # shot makes one lookup on a falling rate.
 +    case.phase(5)
++    case.shot(actions=[(20, lambda: case.write(FILTER_SHIFT, 6))])
 +    case.wait_apb()
 +    write_entries(case, dict(enumerate(HYSTERESIS_BANDS)))
 +    hysteresis_row = 54
 +    for partition in range(PARTITIONS):
 +        for macropixel in range(MACROPIXELS):
-+            rate, entry = hysteresis_start(MACROPIXELS * partition + macropixel)
++            target, entry = hysteresis_start(MACROPIXELS * partition + macropixel)
++            rate = rate_before_quiet_update(target)
 +            order = (HYSTERESIS_BANDS[entry] >> 16) & 0xF
 +            window_field = (HYSTERESIS_BANDS[entry] >> 20) & 0x3
 +            case.ctx_write(partition, 1, hysteresis_row, macropixel,
 +                           dpu_model.pack_settings(rate, order, window_field, 8, 0, 0))
 +    case.wait_apb()
-+    case.klass(0, TABLE_TWO)
-+    case.klass(1, TABLE_TWO)
-+    case.klass(2, TABLE_DIM, TABLE_SIGNAL, 64 * 8 + 40, 0, 12)
-+    case.klass(3, TABLE_TWO, TABLE_NINE, 64 * 8 + 30, 0, 2)
++    case.klass(0, TABLE_ZERO, TABLE_TWO, 64 * 7, 0, 192)
++    case.klass(1, TABLE_ZERO, TABLE_TWO, 64 * 7, 0, 192)
++    case.klass(2, TABLE_ZERO, TABLE_SIGNAL, 64 * 8 + 40, 0, 12)
++    case.klass(3, TABLE_ZERO, TABLE_NINE, 64 * 8 + 30, 0, 2)
 +    for _ in range(9):
 +        case.shot(hysteresis_row)
 +    case.all_classes(TABLE_ZERO)
@@ -54,7 +58,16 @@
 +                (68 * threshold[entry], entry - 1),
 +                (60 * threshold[entry], entry),
 +                (60 * threshold[entry] - 1, entry)][index % 4]
-+    return [(64 * 4095 + 63, 0), (0, 7), (64 * threshold[4], 3), (64 * threshold[4] - 1, 4)][index - 28]
++    return [(64 * 4000, 0), (0, 7), (64 * threshold[4], 3), (64 * threshold[4] - 1, 4)][index - 28]
++
++
++def rate_before_quiet_update(target):
++    # the rate that a shot with no firing in its window takes to target at
++    # the largest shift
++    for rate in range(target, 1 << 18):
++        if rate + (-rate >> 6) == target:
++            return rate
++    raise ValueError('no rate reaches %d' % target)
 +
 +
  def case_init(case):

@@ -651,7 +651,7 @@ AMBIENT_BANDS = bands([(0, 2, 2), (28, 3, 2), (85, 3, 3), (177, 4, 3), (298, 5, 
 # ---------------------------------------------------------------------------
 
 def case_workload(case):
-    case.start(visits=1, gate_width=96, shift=2, breakpoints=AMBIENT_BANDS)
+    case.start(visits=1, gate_width=92, shift=2, breakpoints=AMBIENT_BANDS)
     case.ready(2, 200)
     case.phase(2)
     ambient_cycle = [TABLE_DIM, TABLE_DARK, TABLE_BRIGHT, TABLE_DIM]
@@ -713,7 +713,7 @@ def case_rows(case):
 
 def case_moving(case):
     # DR-1: the target moves by one coarse bin between the visits of a result
-    case.start(visits=2, gate_width=64, shift=2, breakpoints=AMBIENT_BANDS)
+    case.start(visits=2, gate_width=66, shift=2, breakpoints=AMBIENT_BANDS)
     case.ready(2, 220)
     case.phase(2)
     rows = [10, 11, 12]
@@ -741,7 +741,7 @@ def case_moving(case):
 def case_ambient(case):
     # DR-2 and DR-3: rows alternate between bright and dark, and the order
     # follows the rate shot by shot
-    case.start(visits=1, gate_width=64, shift=1, breakpoints=AMBIENT_BANDS)
+    case.start(visits=1, gate_width=70, shift=1, breakpoints=AMBIENT_BANDS)
     case.ready(2, 230)
     case.phase(2)
     rows = [30, 31, 32, 33]

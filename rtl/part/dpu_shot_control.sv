@@ -147,10 +147,10 @@ module dpu_shot_control (
   // ---------------------------------------------------------------------------
   // Both start from cycle 243 and are dropped by any shot start on the way,
   // so that they act only in a shot that is long enough for their results to
-  // reach the outgoing records and the next shot. They share the first stage.
+  // reach the outgoing records and the next shot. The rate update is the
+  // third stage of the chain and the lookup start the fourth.
   logic       first_shot_q;
   logic       first_shot_now;
-  logic [2:1] update_q;
   logic [3:0] lookup_q;
 
   assign first_shot_now = row_accept || (first_shot_q && !shot_start);
@@ -158,12 +158,9 @@ module dpu_shot_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_shot_q <= 1'b0;
-      update_q     <= 2'd0;
       lookup_q     <= 4'd0;
     end else begin
       first_shot_q <= first_shot_now;
-      update_q[1]  <= lookup_q[0] && !shot_start;
-      update_q[2]  <= update_q[1] && !shot_start;
       lookup_q[0]  <= cycle_now == 8'd243;
       lookup_q[1]  <= lookup_q[0] && !shot_start;
       lookup_q[2]  <= lookup_q[1] && !shot_start;
@@ -171,7 +168,7 @@ module dpu_shot_control (
     end
   end
 
-  assign rate_update  = update_q[2];
+  assign rate_update  = lookup_q[2];
   assign lookup_start = lookup_q[3];
 
   // ---------------------------------------------------------------------------
