@@ -66,6 +66,10 @@ set pin_wave_in_ports    {wf_in_data*}
 set pin_wave_out_ports   {wf_out_data*}
 set pin_corner_space     10.0
 
+# Repeaters of the clk chains from the last partition to the west edge
+set test_output_pins     {scan_out*}
+set test_output_buffer   sky130_fd_sc_hd__buf_16
+
 # ---------------------------------------------------------------------------
 # Regions
 # ---------------------------------------------------------------------------
