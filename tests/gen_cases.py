@@ -750,7 +750,7 @@ def case_ambient(case):
             bright = index % 2 == 0
             for partition in range(PARTITIONS):
                 ambient = TABLE_BRIGHT if bright != (partition == 3) else TABLE_DARK
-                signal = RAW_TABLE if partition == 2 and lap == 1 else TABLE_SIGNAL
+                signal = RAW_TABLE if lap == 1 else TABLE_SIGNAL
                 case.klass(partition, ambient, signal, 64 * 8 + 30 - 4 * partition, 2, 8)
             case.shot(row)
             case.shots(2 if bright else 3)
