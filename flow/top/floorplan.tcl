@@ -208,6 +208,11 @@ proc region_boxes {band column} {
         context_west {
             return [list [list $margin_x [expr {$part_top + $halo}] [expr {$west_x + $end_width}] [expr {$a_y - $halo}]]]
         }
+        context_centre {
+            set centre [expr {($west_x + $east_x) / 2}]
+            set half [expr {[dbu $::region_centre_width] / 2}]
+            return [list [list [expr {$centre - $half}] [expr {$part_top + $halo}] [expr {$centre + $half}] [expr {$a_y - $halo}]]]
+        }
         context_east {
             return [list [list [expr {$east_x - $end_width}] [expr {$part_top + $halo}] $core_right [expr {$a_y - $halo}]]]
         }

@@ -84,9 +84,16 @@ set region_table {
     bank_b      {u_rcu*u_lane%d*u_bank_b*} bank_b_corner
     wave_west   {u_wave*west_stage*}     north_west
     wave_east   {u_wave*east_stage*}     north_east
+    clk_reset   {u_clk_reset_sync*}      context_centre
 }
-set region_end_width   300.0
-set region_wave_width  100.0
+set region_end_width    300.0
+set region_wave_width   100.0
+
+# The clk reset synchronizer stands above the rst_n port at the middle of
+# the south edge. In shift mode test_mode takes rst_n past it to every
+# partition within one clk period, and from the west end the far partition
+# was 4.5 mm of wire away.
+set region_centre_width 200.0
 
 # Depth of the band under each SRAM that holds its bank registers
 set region_bank_depth  40.0
