@@ -124,6 +124,10 @@ to                                                                        order 
 * A write whose bits 6:0 are below 63 to GATE_WIDTH stores 63, so the gate is
   never narrower than a coarse bin. The stored value is what the
   configuration bus sends to the partitions.
+* GATE_WIDTH is changed while ENABLE is clear and the depth stream has
+  drained. The sums that each row holds in the SRAMs at that time, and the
+  results made from them, have no defined depth. Software discards each row's
+  first result after the change.
 * Writes to ID and STATUS are ignored and end without error.
 * ENABLE only decides whether row markers are accepted. Clearing it during a
   visit leaves the loaded row running.

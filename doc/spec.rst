@@ -146,6 +146,12 @@ overlaps the guard span, and that gate holds all of it. The offset of a
 sub-bin in the gate is ``o = t - S`` (0 to ``Wg - 1``). Every gate lies within
 bins ``G - 1`` to ``G + 1``.
 
+The gate of ``G`` = 1 has no margin below sub-bin 64, because the sub-bins
+below it are the guard span. An echo that straddles sub-bin 64 is cut there
+(for example an echo over sub-bins 61 to 68 ranges at 66.0 rather than 64.5).
+Starting that gate lower would take it into the guard span, and a visit of
+one shot would then give a target in bin 1 no sums at all.
+
 3.3 Rate monitor
 ----------------
 
@@ -186,7 +192,8 @@ exactly ``64 X`` from above and to within ``(2^k - 1)/64`` of it from below.
 ---------------------
 
 The breakpoint table has 8 entries ``BP0`` to ``BP7``, each holding a
-threshold ``T`` (12-bit integer firings per shot), an order and a window.
+threshold ``T`` (12-bit integer firings per count window of section 3.3), an
+order and a window.
 The index selected for a rate ``R`` is the number of entries ``i`` in 1 to 7
 for which ``R >= 64 T_i``. ``BP0``'s threshold is not used. With thresholds
 that rise with the index, the index is the rate band.
@@ -245,6 +252,19 @@ cycle would take any of the three beyond its limit, none of them changes in
 that cycle, the saturation flag ``SAT`` is set, and the three sums hold until
 the result is produced. The context stores ``B`` in units of 16
 (``B_FIELD = B >> 4``) and a load sets ``B = 16 B_FIELD``.
+
+With offsets up to 127, ``M`` can reach its limit before ``C``: a target at
+offset 120 saturates at ``C`` = 273. The result is then made early with the
+flag, and its depth stays that of the sums before saturation. A saturation in
+a cycle whose sub-bins hold part of an echo leaves the rest of that echo out,
+which moves the depth by up to 4/64 sub-bin.
+
+The rules above assume full shots. A short first shot leaves part of the
+guard span in the second shot, so a macropixel with ``G`` = 0 counts that
+shot although part of its gate is still unused, and a visit that ends on a
+short second shot
+keeps only that shot's part in the tracker. Both cases are counted in
+``SHOT_ERROR_COUNT`` (section 2.2).
 
 4. Context words
 ================
@@ -382,8 +402,10 @@ its write-back.
 Each lane has a ranger with a queue of 8 due records, besides the record in
 work and the finished record waiting for the link. A due record that finds the
 queue full is dropped and counted in ``DEPTH_DROP_COUNT``. The ranger takes
-``GATE_WIDTH`` when it starts a record, so the width should change only while
-no result waits. The ranger takes
+``GATE_WIDTH`` when it starts a record. The partitions' sums of a result use
+the width in force at each sample, so a result whose samples or ranging span
+a change of ``GATE_WIDTH`` has no defined depth (interface document,
+section 3.3). The ranger takes
 one record at a time. With ``Wg`` the gate width, ``O`` the number of
 sub-bins that count toward the background (``1024 - Wg`` for ``G`` = 0 and
 ``960 - Wg`` otherwise, section 3.6), ``H = Wg (Wg - 1) / 2`` and

@@ -1,9 +1,9 @@
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -187,9 +187,11 @@
- 
+@@ -194,9 +194,11 @@
  The breakpoint table has 8 entries ``BP0`` to ``BP7``, each holding a
- threshold ``T`` (12-bit integer firings per shot), an order and a window.
+ threshold ``T`` (12-bit integer firings per count window of section 3.3), an
+ order and a window.
 -The index selected for a rate ``R`` is the number of entries ``i`` in 1 to 7
 +The plain index for a rate ``R`` is the number of entries ``i`` in 1 to 7
  for which ``R >= 64 T_i``. ``BP0``'s threshold is not used. With thresholds
@@ -14,7 +14,7 @@
  
  The lookup runs in cycles 248 to 255 of every shot and takes macropixel ``m``
  in cycle ``248 + m``, reading the rate just updated. A macropixel whose cycle
-@@ -645,3 +647,56 @@
+@@ -667,3 +669,56 @@
  
  The static drop limit of 3% a rail is shared as 1.5% in the partition and 1.5%
  at the top, since the drops of the two levels add. Each SRAM is taken at 5 mW.
