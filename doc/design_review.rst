@@ -172,58 +172,145 @@ run. The findings and their outcomes are below.
 ============================
 
 A second reading of the plan and the requirements raised the cases below.
-None of them has a directed test yet, and none was run on the design in the
-session that recorded them. Each is given with its status against the
-specification as it stands.
+Each was given a directed test and run on the design as it stood: the frozen
+reference model, which matches the frozen RTL bit for bit on every bench
+case, against values worked out by hand (``model/test_review_cases.py``),
+and for DR-19 the frozen RTL itself. Where the test failed, the
+specification, the model and the RTL were changed at the cause. The same
+stimuli stand at the top level in the second part of the bench run
+``corners``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 46
+   :widths: 6 28 8 28 30
 
    * - id
-     - case
+     - failing case
      - severity
-     - status
+     - frozen design
+     - fix and cover
    * - DR-16
      - The gate is centred on a 64-sub-bin tracker bin and is at most 64
-       sub-bins wide, so an echo near a bin edge is cut in half, and with a
-       32-sub-bin gate an echo at sub-bin 70 fills bin 1 on every visit
-       while the gate (80 to 111) never reaches it.
+       sub-bins wide, so an echo near a bin edge is cut, and a narrow gate
+       never reaches an echo elsewhere in its bin.
      - high
-     - open: the specification (3.2, 3.5) has this behaviour; a fix changes
-       the gate placement and the context fields
+     - Fails. Equal counts over sub-bins 126 to 129 at the full width range
+       at 126.5 (bin 1) or 128.5 (bin 2) against 127.5. A 32-sub-bin gate
+       with an echo at sub-bin 70 gives no target on every visit.
+     - Fixed. The gate spans its bin and a margin on each side (64 to 128
+       sub-bins) with the start table of specification 3.2. Both cases now
+       range at 127.5 and 70.0.
    * - DR-17
      - The guard cycles blank sub-bins 0 to 63 of a visit's first shot for
-       the gate and the tracker, while the background covers both shots'
-       outside sub-bins, so a gate near the shot's start is over-corrected
-       and its target lost.
+       the gate and the tracker, while the background covers both shots.
      - high
-     - open: the specification (2.3, 3.6, 6.1) scales the background by the
-       full outside width
+     - Fails. A two-shot visit at gate bin 0 with half a count of ambient
+       and an echo of 20 gives a corrected count of -12 (C = 52, B = 960),
+       and the tracker leaves bin 0. At gate bin 8 the depth is 0.52
+       sub-bin off.
+     - Fixed. The background leaves out the guard span, a gate on bin 0
+       takes no sums in a visit's first shot, the tracker restarts at the
+       second shot, and the ranger's outside width follows
+       (specification 2.3, 3.5, 3.6, 6.1). The count is now 20 and the
+       tracker stays.
    * - DR-18
-     - The outgoing row's last 12 cycles would count in the new row's rate.
+     - The outgoing row's last 12 cycles count in the new row's rate.
      - medium
-     - handled: the window count is cleared after cycle 243 and the first
-       shot of a visit makes no update (specification 3.3). Open beside it:
-       with one shot a visit the rate never updates.
+     - Already handled for that case, since the window count was cleared
+       after cycle 243. But the first shot of a visit made no update, so
+       with one shot a visit a rate never moved (a dark row stayed at
+       6400, a bright one at 0).
+     - Fixed. The count window is 11 coarse bins inside each shot, after
+       the guard span and outside the gate, and every shot updates the rate
+       (specification 3.3). The dark row now reads 5624 from its own 3
+       firings.
    * - DR-19
      - A reset of one domain during an APB transfer corrupts the other
-       domain's sampled fields: ``rst_n`` clearing the read data, or
-       ``presetn`` clearing the request fields just before the ``clk`` side
-       takes them.
+       domain's sampled fields.
      - medium
-     - handled for the read data, which has no reset (R09); open for the
-       request fields, whose reset can turn a write into a read of ``ID``
-       that has no effect, so the write is lost rather than corrupted
+     - Fails for the request fields. ``make apb-reset-check`` sweeps the
+       fall of ``presetn`` across a write in 0.5 ns steps: at 18 of 360
+       points the ``clk`` side took the write to CTX_ADDR as a read of ID.
+       The read data had no reset already.
+     - Fixed. Address and direction lose their reset and load only while no
+       request is raised (specification 8.2). The check passes and runs in
+       CI and in ``make signoff``.
    * - DR-20
      - Sums that saturate one at a time give a depth wrong by metres.
      - medium
-     - handled: a cycle that would take any sum past its limit changes none
-       of them (specification 3.6), so the ratio stays that of the sums
-       before saturation
+     - Already handled. A target of 36 counts a shot over 20 shots
+       saturates the sums together and ranges at its true offset with
+       SATURATED set.
+     - No change. The test stays in.
    * - DR-21
      - The trailing coincidence window flags only the end of an echo when
-       order and window are high, so the centroid of a still target moves
-       with the ambient settings.
+       order and window are high, so the centroid moves with the ambient
+       settings.
      - medium
-     - open: the specification (3.1) defines the trailing window
+     - Fails. Counts of 3 at sub-bins 10 to 12 at order 9 and window 3
+       flag only sub-bin 12 (C = 3), one sub-bin later than at order 1.
+     - Fixed. Every sub-bin of a run that reaches the order is flagged, a
+       cycle after its sample, and the swap schedule moved one edge later
+       (specification 3.1, 5.3). Both settings now give C = 9 and the same
+       centroid.
+
+4. Review of the changes for the second review
+==============================================
+
+The changed specification was reviewed in the same way, by working cases
+through it, the RTL and the model without part in the change. It found no
+fault in the gate start table for every bin at widths 64, 65, 127 and 128,
+in the count window for every bin, in the ranger's widths, in the swap
+schedule one edge later against the next swap and APB context accesses, in
+the tracker restart against cycle 255, in the look-ahead at shot ends and
+row markers, or in the APB fields. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-22
+     - A GATE_WIDTH change between the visits of one result, or while
+       records wait in a ranger's queue, ranges with mixed widths (a target
+       at sub-bin 536 ranged at 552 or 520).
+     - medium
+     - No hardware change. The width is a setup register: it is changed
+       with ENABLE clear, and each row's first result after it has no
+       defined depth (interface document, section 3.3).
+     - not tested; the bench changes the width only with no result pending
+   * - DR-23
+     - The gate of bin 1 starts at sub-bin 64 and has no margin below it,
+       so an echo over sub-bins 61 to 68 ranges at 66.0 against 64.5.
+     - medium
+     - Kept, and stated in specification 3.2. A lower start would reach the
+       guard span, and a visit of one shot would give bin 1 no sums.
+     - listed as a weakness in the README
+   * - DR-24
+     - A short first shot leaves part of the guard span in the second shot,
+       which a gate on bin 0 then counts against a full background.
+     - low
+     - Stated in specification 3.6; the case is a counted marker error.
+     - ``SHOT_ERROR_COUNT`` (bench run ``errors``)
+   * - DR-25
+     - With offsets up to 127 the moment sum can saturate first, at
+       C = 273 for a target at offset 120.
+     - low
+     - Accepted and stated in specification 3.6. The depth stays exact and
+       the result carries SATURATED.
+     - ``model/test_review_cases.py`` (DR-20)
+   * - DR-26
+     - Specification 3.4 still gave thresholds in firings per shot.
+     - low
+     - Corrected to firings per count window.
+     - specification 3.4
+   * - DR-27
+     - A visit that ends on a short second shot keeps only that shot's part
+       in the tracker, which can move the gate off the target.
+     - low
+     - Stated in specification 3.6; the case is a counted marker error.
+     - ``SHOT_ERROR_COUNT``
