@@ -37,7 +37,7 @@ they are derated by 10% at the other corners and their figures are estimates.
 2. Placement in the chip
 ========================
 
-The block is 3,060.38 x 1,787.04 um. The front-end buses enter on the south
+The block is 3,060.38 x 1,849.60 um. The front-end buses enter on the south
 edge, each under the partition that it feeds, with ``clk`` and ``rst_n`` at
 the middle of that edge. The depth stream leaves on the east edge, the APB and
 test ports are on the west edge, and the waveform bus enters at the north end
@@ -78,5 +78,6 @@ in the scan report that ``make scan-sim LEVEL=top`` writes.
 After ``rst_n`` the block initializes its SRAMs for 512 cycles. Software
 should poll ``STATUS.INIT_DONE`` before it writes ``CTRL.ENABLE``, program
 the breakpoint table, the gate width and the filter shift first, and change
-the gate width only while no result is waiting. The register map and the
+the gate width only with ENABLE clear, discarding each row's first result
+after the change. The register map and the
 outcome of every request that can meet another are in the interface document.

@@ -568,16 +568,17 @@ from their contents.
 band                               height um   contents
 =================================  ==========  ========================================
 margin and port buffer strip       29.92       front-end port buffers
-partitions                         486.88      ``u_part0`` to ``u_part3``, 39.8 um apart
-context channel                    240.46      lanes, rangers, APB registers (west),
+partitions                         544.00      ``u_part0`` to ``u_part3``, 39.8 um apart
+context channel                    245.44      lanes, rangers, APB registers (west),
+                                               clk reset synchronizer (middle),
                                                depth FIFO (east), clock trunk
 SRAM row A                         416.54      bank A of each lane, orientation N
 middle gap                         59.56       bank B capture and data registers
 SRAM row B                         416.54      bank B of each lane, orientation N
-north band and margin              137.14      waveform registers and repeaters
+north band and margin              137.60      waveform registers and repeaters
 =================================  ==========  ========================================
 
-The die is 3,060.38 x 1,787.04 um (5.47 mm2, 1.71 to 1), under the 7 mm2 limit.
+The die is 3,060.38 x 1,849.60 um (5.66 mm2, 1.65 to 1), under the 7 mm2 limit.
 The width is four partitions of 703.1 um, three channels of 39.8 um, two side
 bands of 56 um and the margins. The channel between partitions is 39.8 um so
 that the partitions' met2 pins fall on the top's met2 tracks (a pitch of
@@ -588,19 +589,30 @@ first global route overfilled 45% of the die, because the placed top cells
 took about 550,000 um2 against the plan's 230,000 um2 and spilled into the
 SRAM channels. At 240 um the channel's 700,000 um2 holds them at about 60%
 with the SRAM channels, the port strip and the north band closed to the
-placer except for the bank and waveform regions.
+placer except for the bank and waveform regions. The context channel's
+height follows from a 240 um band with the SRAM rows' top edges snapped to
+the routing grid.
+
+The clk reset synchronizer is held to a 200 um region at the middle of the
+context channel, above the ``rst_n`` port. In ``shift`` mode ``test_mode``
+takes ``rst_n`` past it to the reset trees of all four partitions, which
+must settle within one ``clk`` period, and from the west end the farthest
+partition was 4.5 mm of wire away.
 
 10.2 Partition
 --------------
 
-The partition is 703.1 x 484.16 um. Its width follows from the top's pitch,
+The partition is 703.1 x 544.00 um. Its width follows from the top's pitch,
 and its height from the area of its standard cells, as scan flops, with taps at
 60% utilization. The front-end pins are on the south edge in bit order, under
 the top's front-end ports. The configuration, context and status pins and the
 clock are on the north edge, facing the lane, with ``clk`` at the middle. The
 scan inputs are on the west edge and the scan outputs on the east edge, so the
 chains run from one partition into the next across the 39.8 um channel. The
-partition routes on met1 to met4, so the top crosses it on met5 only.
+partition routes on met1 to met4, so the top crosses it on met5 only. The
+chains' last stretch, from partition 3's east edge to the top's west edge,
+has a repeater in the east side band and in each channel between
+partitions, level with its pin, so that it runs straight along met5.
 
 10.3 Macros and regions
 -----------------------
