@@ -14,7 +14,7 @@
  
  The lookup runs in cycles 248 to 255 of every shot and takes macropixel ``m``
  in cycle ``248 + m``, reading the rate just updated. A macropixel whose cycle
-@@ -667,3 +669,56 @@
+@@ -679,3 +681,56 @@
  
  The static drop limit of 3% a rail is shared as 1.5% in the partition and 1.5%
  at the top, since the drops of the two levels add. Each SRAM is taken at 5 mW.

@@ -1,6 +1,6 @@
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -816,9 +816,72 @@
+@@ -816,9 +816,73 @@
      for partition in range(PARTITIONS):
          case.read_context(partition, row, macropixels=(0, 7))
      case.settle(3)
@@ -10,6 +10,7 @@
 +    # that the first shot's update takes onto each margin, and every later
 +    # shot makes one lookup on a falling rate.
 +    case.phase(5)
++    case.wait_apb()
 +    case.shot(actions=[(20, lambda: case.write(FILTER_SHIFT, 6))])
 +    case.wait_apb()
 +    write_entries(case, dict(enumerate(HYSTERESIS_BANDS)))

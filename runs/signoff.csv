@@ -3,18 +3,18 @@ dpu_part,bench_cycles,20224
 dpu_part,bench_subbins_per_cycle,128
 dpu_part,bench_workload_end_ns,178020
 dpu_part,bench_workload_start_ns,7340
-dpu_part,cell_area_um2,208812
-dpu_part,core_area_um2,328305
-dpu_part,die_area_um2,340413
+dpu_part,cell_area_um2,233886
+dpu_part,core_area_um2,369815
+dpu_part,die_area_um2,382486
 dpu_part,excepted_endpoints,0
 dpu_part,exceptions,4
-dpu_part,hold_slack_ns,0.065922
+dpu_part,hold_slack_ns,0.092745
 dpu_part,period_ns,9.259
-dpu_part,power_mw,20.7227
-dpu_part,setup_slack_ns,0.234476
-dpu_part,synth_cells,15843
-dpu_part,timed_endpoints,17142
-dpu_part,wire_length_um,769554
+dpu_part,power_mw,23.2384
+dpu_part,setup_slack_ns,0.346456
+dpu_part,synth_cells,18772
+dpu_part,timed_endpoints,18696
+dpu_part,wire_length_um,845113
 dpu_part-eco,bench_cycles,20224
 dpu_part-eco,bench_subbins_per_cycle,128
 dpu_part-eco,bench_workload_end_ns,178020
