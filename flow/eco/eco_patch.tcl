@@ -456,8 +456,11 @@ proc size_failing_paths {margin slew_limits} {
                 set pin [get_property $point pin]
                 if {[get_property $pin direction] ne "output"} continue
                 if {[get_property $pin slew_max] < $slew_limit} continue
-                set cell [get_cells -of_objects $pin]
+                # A port on the path has no cell to size
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell eq ""} continue
                 set inst [sta::sta_to_db_inst $cell]
+                if {$inst eq "NULL"} continue
                 set name [$inst getName]
                 if {[info exists ::kept_before($name)] || [info exists sized($name)]} continue
                 set larger [next_drive [[$inst getMaster] getName]]
@@ -481,8 +484,15 @@ puts "eco: sizing, [destroy_changed_wires] nets to route again"
 global_route -end_incremental
 
 lock_start_cells PLACED
+# Repair can still take out a kept buffer, so a missing name is reported
+# rather than taken as an error.
 foreach {name kept} [array get kept_before] {
-    [$block findInst $name] setDoNotTouch $kept
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        puts "eco: kept cell $name was removed by repair"
+        continue
+    }
+    $inst setDoNotTouch $kept
 }
 
 # ---------------------------------------------------------------------------
