@@ -34,6 +34,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2    -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
+# The top holds every net to 0.5 ns, and each output pin of the partition
+# is a pin of one of the top's nets, so the outputs keep to that limit here.
+set_max_transition 0.50 [all_outputs]
+
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------

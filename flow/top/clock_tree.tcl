@@ -89,6 +89,9 @@ foreach inst $trunk_buffers {
 # behind their insertion delay are balanced in one tree.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 
+# A tap's first wire can run far to the SRAMs of its column
+repair_clock_nets -max_wire_length $cts_max_wire_length
+
 # Port budgets now count from the tree's mean arrival, so the SDC is read
 # again with the clocks propagated.
 set clock_tree_built 1

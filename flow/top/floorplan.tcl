@@ -244,6 +244,21 @@ foreach {name pattern band} $region_table {
         foreach box [region_boxes $band $column] {
             odb::dbBox_create $region {*}$box
         }
+        # Some groups also take the cells that their registers drive, such
+        # as the multiplexer behind a reset synchronizer.
+        if {$name in $region_fanout_groups} {
+            foreach inst $members {
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                    foreach load [[$iterm getNet] getITerms] {
+                        set cell [$load getInst]
+                        if {![$load isInputSignal] || [$cell isBlock] || [$cell getGroup] ne "NULL"} continue
+                        if {[[$cell getMaster] isSequential] || $cell in $members} continue
+                        lappend members $cell
+                    }
+                }
+            }
+        }
         set group [odb::dbGroup_create $region $region_name]
         foreach inst $members {
             $group addInst $inst

@@ -95,6 +95,9 @@ set region_wave_width   100.0
 # was 4.5 mm of wire away.
 set region_centre_width 200.0
 
+# Groups whose region also holds the cells that their registers drive
+set region_fanout_groups {clk_reset}
+
 # Depth of the band under each SRAM that holds its bank registers
 set region_bank_depth  40.0
 
@@ -165,6 +168,13 @@ set cts_trunk_buffer   sky130_fd_sc_hd__clkbuf_16
 set cts_root_buffer    sky130_fd_sc_hd__clkbuf_16
 set cts_buffers        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew       0.20
+
+# A tap's column reaches 1.2 mm north to the SRAMs. The builder left one
+# tap's first wire 1.9 mm long, over the 0.5 ns slew limit at the slow
+# corner, so clock wires longer than this get a repeater after the tree is
+# built. Repeaters every 200 um along every branch instead took the
+# insertion delay to 8 ns.
+set cts_max_wire_length 800.0
 
 # Height of the trunk above the partitions' north edge
 set cts_trunk_lift     30.0

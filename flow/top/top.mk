@@ -38,7 +38,8 @@ PART_TYPICAL_LIB ?= $(PART_VIEWS)/dpu_part_typical.lib
 PART_NETLIST   ?= $(PART_VIEWS)/dpu_part.v
 PART_GDS       ?= $(PART_VIEWS)/dpu_part.gds
 PART_SPEF_ROOT ?= $(PART_VIEWS)/dpu_part
-TOP_MACRO_LEFS  = $(SRAM_LEF) $(PART_LEF)
+TOP_PART_LEF    = $(TOP_VIEWS)/dpu_part.lef
+TOP_MACRO_LEFS  = $(SRAM_LEF) $(TOP_PART_LEF)
 TOP_MACRO_LIBS  = $(SRAM_LIB) $(PART_SLOW_LIB)
 TOP_FAST_MACRO_LIBS    = $(SRAM_LIB) $(PART_FAST_LIB)
 TOP_TYPICAL_MACRO_LIBS = $(SRAM_LIB) $(PART_TYPICAL_LIB)
@@ -49,6 +50,11 @@ $(SRAM_LEF) $(SRAM_LIB) &: flow/top/sram_views.tcl
 	tclsh flow/top/sram_views.tcl $(TOP_VIEWS)
 
 top-sram-views: $(SRAM_LEF) $(SRAM_LIB)
+
+# The partition's LEF with its gate areas on every layer (see part_lef.tcl)
+$(TOP_PART_LEF): $(PART_LEF) flow/top/part_lef.tcl
+	@mkdir -p $(TOP_VIEWS)
+	tclsh flow/top/part_lef.tcl $(PART_LEF) $@
 
 # Environment of every layout step of the top
 TOP_LAYOUT_ENV = FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) FLOW_THREADS=$(THREADS) \
