@@ -3,51 +3,51 @@ dpu_part,bench_cycles,20224
 dpu_part,bench_subbins_per_cycle,128
 dpu_part,bench_workload_end_ns,178020
 dpu_part,bench_workload_start_ns,7340
-dpu_part,cell_area_um2,233886
+dpu_part,cell_area_um2,234908
 dpu_part,core_area_um2,369815
 dpu_part,die_area_um2,382486
 dpu_part,excepted_endpoints,0
 dpu_part,exceptions,4
-dpu_part,hold_slack_ns,0.092745
+dpu_part,hold_slack_ns,0.078291
 dpu_part,period_ns,9.259
-dpu_part,power_mw,23.2384
-dpu_part,setup_slack_ns,0.346456
+dpu_part,power_mw,23.498
+dpu_part,setup_slack_ns,0.326086
 dpu_part,synth_cells,18772
 dpu_part,timed_endpoints,18696
-dpu_part,wire_length_um,845113
+dpu_part,wire_length_um,824908
 dpu_part-eco,bench_cycles,20224
 dpu_part-eco,bench_subbins_per_cycle,128
 dpu_part-eco,bench_workload_end_ns,178020
 dpu_part-eco,bench_workload_start_ns,7340
-dpu_part-eco,cell_area_um2,219469
-dpu_part-eco,core_area_um2,328305
-dpu_part-eco,die_area_um2,340413
+dpu_part-eco,cell_area_um2,245890
+dpu_part-eco,core_area_um2,369815
+dpu_part-eco,die_area_um2,382486
 dpu_part-eco,excepted_endpoints,0
 dpu_part-eco,exceptions,4
-dpu_part-eco,hold_slack_ns,0.070805
+dpu_part-eco,hold_slack_ns,0.1002
 dpu_part-eco,period_ns,9.259
-dpu_part-eco,power_mw,21.3924
-dpu_part-eco,setup_slack_ns,0.203728
-dpu_part-eco,synth_cells,17179
-dpu_part-eco,timed_endpoints,17318
-dpu_part-eco,wire_length_um,878311
+dpu_part-eco,power_mw,24.0639
+dpu_part-eco,setup_slack_ns,0.322314
+dpu_part-eco,synth_cells,20036
+dpu_part-eco,timed_endpoints,18872
+dpu_part-eco,wire_length_um,914386
 dpu_top,bench_cycles,20224
 dpu_top,bench_subbins_per_cycle,128
 dpu_top,bench_workload_end_ns,178020
 dpu_top,bench_workload_start_ns,7340
-dpu_top,cell_area_um2,375770
-dpu_top,core_area_um2,5.38975e+06
-dpu_top,die_area_um2,5.46902e+06
-dpu_top,excepted_endpoints,1586
+dpu_top,cell_area_um2,384193
+dpu_top,core_area_um2,5.58017e+06
+dpu_top,die_area_um2,5.66048e+06
+dpu_top,excepted_endpoints,1736
 dpu_top,exceptions,16
-dpu_top,hold_slack_ns,0.10155
+dpu_top,hold_slack_ns,0.072124
 dpu_top,max_delays_ns,9.259
 dpu_top,period_ns,9.259
-dpu_top,power_mw,173.339
-dpu_top,setup_slack_ns,0.241164
-dpu_top,synth_cells,16486
-dpu_top,timed_endpoints,34880
-dpu_top,wire_length_um,2.38989e+06
+dpu_top,power_mw,92.8318
+dpu_top,setup_slack_ns,0.245275
+dpu_top,synth_cells,16937
+dpu_top,timed_endpoints,35481
+dpu_top,wire_length_um,2.48588e+06
 dpu_top-eco,bench_cycles,20224
 dpu_top-eco,bench_subbins_per_cycle,128
 dpu_top-eco,bench_workload_end_ns,178020

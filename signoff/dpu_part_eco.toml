@@ -77,64 +77,65 @@ reason = "the configuration bus is 32 bits wide for every entry, and no partitio
 [frozen]
 start  = "build/part/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_clkbuf_*",
-          "u_lookup.rate_ahead_q*", "u_lookup.order_ahead_q*", "u_lookup.window_ahead_q*",
+except = ["eco_clkbuf_*", "u_lookup.rate_ahead_q*",
+          "u_lookup.order_ahead_q*", "u_lookup.window_ahead_q*",
           "u_lookup.rise_q*", "u_lookup.fall_q*", "u_lookup.match_q*",
-          "_14938_", "_16118_", "_16120_", "_16121_", "_16122_", "_16123_",
-          "_16124_", "_16125_", "_16126_", "_16127_", "_16128_", "_16129_",
-          "_16130_", "_16131_", "_16132_", "_16133_", "_16134_", "_16135_",
-          "_16136_", "_16137_", "_16138_", "_16139_", "_16140_", "_16141_",
-          "_16142_", "_16143_", "_16144_", "_16145_", "_16146_", "_16147_",
-          "_16149_", "_16151_", "_16152_", "_16153_", "_16154_", "_16155_",
-          "_16156_", "_16157_", "_16158_", "_16161_", "_16162_", "_16163_",
-          "_16164_", "_16165_", "_16166_", "_16167_", "_16170_", "_16171_",
-          "_16172_", "_16173_", "_16174_", "_16175_", "_16176_", "_16178_",
-          "_16179_", "_16180_", "_16181_", "_16182_", "_16183_", "_16184_",
-          "_16187_", "_16188_", "_16189_", "_16190_", "_16191_", "_16192_",
-          "_16193_", "_16195_", "_16197_", "_16512_", "_16513_", "_16514_",
-          "_16515_", "_16516_", "_16518_", "_16520_", "_16522_", "_16524_",
-          "_16526_", "_16528_", "_16794_", "_16795_", "_16796_", "_16797_",
-          "_16798_", "_16799_", "_16801_", "_16803_", "_16805_", "_16807_",
-          "_16809_", "_17092_", "_17093_", "_17094_", "_17095_", "_17096_",
-          "_17097_", "_17098_", "_17099_", "_17100_", "_17101_", "_17103_",
-          "_17105_", "_17426_", "_17427_", "_17428_", "_17429_", "_17430_",
-          "_17431_", "_17432_", "_17433_", "_17434_", "_17435_", "_17436_",
-          "_17437_", "_17438_", "_17440_", "_17741_", "_17742_", "_17743_",
-          "_17744_", "_17746_", "_17748_", "_17750_", "_17752_", "_17754_",
-          "_18010_", "_18011_", "_18012_", "_18013_", "_18014_", "_18015_",
-          "_18017_", "_18019_", "_18021_", "_18022_", "_18023_", "_18345_",
-          "_18346_", "_18347_", "_18348_", "_18349_", "_18350_", "_18351_",
-          "_18352_", "_18353_", "_18354_", "_18356_", "_18358_", "_19301_",
-          "_19303_", "_19305_", "_19307_", "_19308_", "_19309_", "_19310_",
-          "_19314_", "_19315_", "_19316_", "_19317_", "_19319_", "_19320_",
-          "_19321_", "_19322_", "_19323_", "_19324_", "_19325_", "_19326_",
-          "_19327_", "_19328_", "_19329_", "_19330_", "_19331_", "_19332_",
-          "_19333_", "_19334_", "_19335_", "_19336_", "_19337_", "_19338_",
-          "_19339_", "_19340_", "_19341_", "_19342_", "_19343_", "_19344_",
-          "_19345_", "_19346_", "_19347_", "_19348_", "_19349_", "_19350_",
-          "_19351_", "_19352_", "_19353_", "_19354_", "_19355_", "_19356_",
-          "_19357_", "_19358_", "_19359_", "_19360_", "_19361_", "_19362_",
-          "_19363_", "_19364_", "_19365_", "_19366_", "_19367_", "_19368_",
-          "_19369_", "_19370_", "_19371_", "_19372_", "_19373_", "_19374_",
-          "_19375_", "_19376_", "_19377_", "_19378_", "_19379_", "_19380_",
-          "_19381_", "_19382_", "_19383_", "_19384_", "_19385_", "_19386_",
-          "_19387_", "_19388_", "_19389_", "_19390_", "_19391_", "_19392_",
-          "_19393_", "_19394_", "_19395_", "_19396_", "_19397_", "_19398_",
-          "_19399_", "_19400_", "_19401_", "_19402_", "_19403_", "_19404_",
-          "_19405_", "_19406_", "_19407_", "_19408_", "_19409_", "_19410_",
-          "_19411_", "_19412_", "_19413_", "_19414_", "_19415_", "_19416_",
-          "_19417_", "_19418_", "_19419_", "_19420_", "_19421_", "_19422_",
-          "_19423_", "_19424_", "_19425_", "_19426_", "_19427_", "_19428_",
-          "_19429_", "_19430_", "_19431_", "_19432_", "_19433_", "_19434_",
-          "_19435_", "_19436_", "_19437_", "_19438_", "_19439_", "_19440_",
-          "_19441_", "_19442_", "_19443_", "_19444_", "_19445_", "_19446_",
-          "_19447_", "_19448_", "_19449_", "_19450_", "_19451_", "_19452_",
-          "_19453_", "_19454_", "_19455_", "_19456_", "_19457_", "_19458_",
-          "_19459_", "_19460_", "_19461_", "_19462_", "_19463_", "_19464_",
-          "_19465_", "_19466_", "_19467_", "_19468_", "_19469_", "_19470_",
-          "_19471_", "_19472_", "_19473_", "_19474_", "_19475_", "_19476_",
-          "_19477_", "_19478_", "_19479_", "_19480_", "_19481_", "_19482_",
-          "_19483_", "_19484_", "_19485_", "_19486_", "_19487_", "rebuffer1025",
-          "rebuffer730", "remap2106",
-         ]
-reason = "the ECO adds the lookup's new registers to the clock tree on leaf buffers of their own (eco_clkbuf_*), and removes the gates of the old lookup cones that it left without readers (listed by name, as flow/eco/eco_patch.tcl records them)"
+          "_17318_", "_17319_", "_17320_", "_17326_", "_17328_", "_17757_",
+          "_17785_", "_17790_", "_17791_", "_18081_", "_18082_", "_18083_",
+          "_18084_", "_18085_", "_18086_", "_18087_", "_18088_", "_18089_",
+          "_18090_", "_18091_", "_18092_", "_18093_", "_18094_", "_18095_",
+          "_18096_", "_18097_", "_18098_", "_18099_", "_18100_", "_18101_",
+          "_18102_", "_18103_", "_18104_", "_18105_", "_18106_", "_18107_",
+          "_18108_", "_18435_", "_18436_", "_18437_", "_18438_", "_18439_",
+          "_18440_", "_18441_", "_19386_", "_19392_", "_19393_", "_19394_",
+          "_19395_", "_19396_", "_19397_", "_19398_", "_19400_", "_19401_",
+          "_19402_", "_19403_", "_19404_", "_19405_", "_19406_", "_19408_",
+          "_19409_", "_19410_", "_19411_", "_19412_", "_19413_", "_19414_",
+          "_19415_", "_19416_", "_19417_", "_19418_", "_19419_", "_19422_",
+          "_19709_", "_19710_", "_19711_", "_19714_", "_19716_", "_19717_",
+          "_19720_", "_19723_", "_19724_", "_19727_", "_19728_", "_20013_",
+          "_20016_", "_20018_", "_20019_", "_20020_", "_20023_", "_20025_",
+          "_20027_", "_20031_", "_20205_", "_20207_", "_20209_", "_20211_",
+          "_20212_", "_20213_", "_20215_", "_20218_", "_20536_", "_20539_",
+          "_20541_", "_20542_", "_20545_", "_20547_", "_20548_", "_20551_",
+          "_20884_", "_20886_", "_20888_", "_20890_", "_20892_", "_20893_",
+          "_20895_", "_20899_", "_21162_", "_21163_", "_21164_", "_21166_",
+          "_21168_", "_21170_", "_21172_", "_21174_", "_21176_", "_21177_",
+          "_21437_", "_21438_", "_21439_", "_21440_", "_21441_", "_21442_",
+          "_21445_", "_21446_", "_21447_", "_21448_", "_21449_", "_21452_",
+          "_22422_", "_22426_", "_22427_", "_22428_", "_22429_", "_22431_",
+          "_22432_", "_22433_", "_22434_", "_22435_", "_22436_", "_22437_",
+          "_22438_", "_22439_", "_22440_", "_22441_", "_22442_", "_22443_",
+          "_22444_", "_22445_", "_22446_", "_22447_", "_22448_", "_22449_",
+          "_22450_", "_22451_", "_22452_", "_22453_", "_22454_", "_22455_",
+          "_22456_", "_22457_", "_22458_", "_22459_", "_22460_", "_22461_",
+          "_22462_", "_22463_", "_22464_", "_22465_", "_22466_", "_22467_",
+          "_22468_", "_22469_", "_22470_", "_22471_", "_22472_", "_22473_",
+          "_22474_", "_22475_", "_22476_", "_22477_", "_22478_", "_22479_",
+          "_22480_", "_22481_", "_22482_", "_22483_", "_22484_", "_22485_",
+          "_22486_", "_22487_", "_22488_", "_22489_", "_22490_", "_22491_",
+          "_22492_", "_22493_", "_22494_", "_22495_", "_22496_", "_22497_",
+          "_22498_", "_22499_", "_22500_", "_22501_", "_22502_", "_22503_",
+          "_22504_", "_22505_", "_22506_", "_22507_", "_22508_", "_22509_",
+          "_22510_", "_22511_", "_22512_", "_22513_", "_22514_", "_22515_",
+          "_22516_", "_22517_", "_22518_", "_22519_", "_22520_", "_22521_",
+          "_22522_", "_22523_", "_22524_", "_22525_", "_22526_", "_22527_",
+          "_22528_", "_22529_", "_22530_", "_22531_", "_22532_", "_22533_",
+          "_22534_", "_22535_", "_22536_", "_22537_", "_22538_", "_22539_",
+          "_22540_", "_22541_", "_22542_", "_22543_", "_22544_", "_22545_",
+          "_22546_", "_22547_", "_22548_", "_22549_", "_22550_", "_22551_",
+          "_22552_", "_22553_", "_22554_", "_22555_", "_22556_", "_22557_",
+          "_22558_", "_22559_", "_22560_", "_22561_", "_22562_", "_22563_",
+          "_22564_", "_22565_", "_22566_", "_22567_", "_22568_", "_22569_",
+          "_22570_", "_22571_", "_22572_", "_22573_", "_22574_", "_22575_",
+          "_22576_", "_22577_", "_22578_", "_22579_", "_22580_", "_22581_",
+          "_22582_", "_22583_", "_22584_", "_22585_", "_22586_", "_22587_",
+          "_22588_", "_22589_", "_22590_", "_22591_", "_22592_", "_22593_",
+          "_22594_", "_22595_", "_22596_", "_22597_", "_22598_", "_22599_",
+          "_22600_", "_22601_", "_22602_", "_22603_", "_22604_", "_22605_",
+          "_22606_", "_22607_", "_22608_", "_22609_", "_22610_", "_22611_",
+          "_22612_", "rebuffer548", "rebuffer670", "rebuffer672",
+          "rebuffer673", "rebuffer675", "rebuffer676", "rebuffer679",
+          "remap2103", "remap2183", "remap2184", "remap2185", "remap2186",
+          "remap2187", "remap3426", "remap3427"]
+reason = "the ECO adds the lookup's new registers to the clock tree on leaf buffers of their own (eco_clkbuf_*), and removes the gates of the old lookup cones that it left without readers (listed by name; flow/eco/frozen_except.py writes the names from the two DEFs)"

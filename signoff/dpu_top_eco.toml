@@ -113,4 +113,4 @@ reason = "flops are swapped to scan twins and stitched into chains in layout; ea
 start  = "build/top/final.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 except = ["load_slew18121", "load_slew18132", "load_slew20920", "rebuffer20414", "rebuffer20449"]
-reason = "buffers between rst_n and the partitions' reset pins, sized up (load_slew18132 also moved) so that the reset reaches the ECO'd partitions' registers within one clk period in shift mode"
+reason = "buffers between rst_n and the partitions' reset pins, sized up (load_slew18132 also moved) so that the reset reaches the ECO'd partitions' registers within one clk period in shift mode; flow/eco/frozen_except.py writes the names from the two DEFs"
