@@ -163,61 +163,62 @@ and more, and gave 214 ps on 21 pins.
 
 The figures below come from the whole sign-off of
 ``signoff/dpu_part_eco.toml`` with ``--record`` on the final layout (run
-R06) and from the flow's own extraction (slow corner with the maximum RC
+R15) and from the flow's own extraction (slow corner with the maximum RC
 rules, fast corner with the minimum). The figures before the ECO are those
-of the partition's own sign-off of ``build/part/final.def`` at this commit.
+of the partition's own sign-off of ``build/part/final.def`` (run R12).
 
 ==========================================  ==============  ==============
 figure                                      before the ECO  after the ECO
 ==========================================  ==============  ==============
-synthesized cells                           15,843          17,179
-registers                                   3,421           3,465
-setup slack, flow extraction, slow          +0.076 ns       +0.004 ns
-hold slack, flow extraction, fast           +0.071 ns       +0.087 ns
-setup slack, sign-off, ss_100C_1v60         +0.234 ns       +0.204 ns
-hold slack, sign-off, ff_n40C_1v95          +0.066 ns       +0.071 ns
-clock slew, sign-off, tt_025C_1v80          108.7 ps        133.1 ps
-port skew, sign-off, ss_100C_1v60           0.071 ns        0.104 ns
-power, workload run, typical corner         20.7 mW         21.4 mW
-static drop                                 0.010%          0.010%
+synthesized cells                           18,772          20,036
+registers                                   3,704           3,748
+setup slack, flow extraction, slow          +0.193 ns       +0.186 ns
+hold slack, flow extraction, fast           +0.095 ns       +0.098 ns
+setup slack, sign-off, ss_100C_1v60         +0.326 ns       +0.322 ns
+hold slack, sign-off, ff_n40C_1v95          +0.078 ns       +0.100 ns
+clock slew, sign-off, tt_025C_1v80          105.9 ps        116.1 ps
+port skew, sign-off, ss_100C_1v60           0.063 ns        0.133 ns
+power, workload run, typical corner         23.5 mW         24.1 mW
+static drop                                 0.007%          0.009%
 ==========================================  ==============  ==============
 
 The sign-off's comparison with the signed-off DEF counted the cells below.
-The partition held 17,834 cells besides taps and fill before the ECO, and
-holds 19,476 after it.
+The partition held 20,973 cells besides taps and fill before the ECO, and
+holds 22,653 after it.
 
 =======================================  =======  ==========
 cells                                    count    share
 =======================================  =======  ==========
-added (gates, flops, buffers, repair)    1,972    11.1%
-removed (old lookup cones)               332      1.9%
+added (gates, flops, buffers, repair)    2,016    9.6%
+removed (old lookup cones)               340      1.6%
 resized                                  0        0%
 moved                                    0        0%
-spares rewired in place                  94       0.5%
-changed in all                           2,398    13.4%
+spares rewired in place                  76       0.4%
+changed in all                           2,432    11.6%
 =======================================  =======  ==========
 
-The cone patch copied 1,669 gates, of which 94 went on spares (30 inverters,
-31 NAND2, 23 NOR2, 6 XOR2 and 4 full adders). None of the 16 spare flops lay
-within 40 um of a new register's place, because the spares stand on a grid
-over the whole spread of the lookup's cells, so the 44 registers are new
-cells. The added cells are 1,575 copied gates, 44 flops, 11 clock buffers
-and 342 repair and antenna cells (buffers, rebuilt gates, hold cells and
-diodes). The sizing ahead of detailed routing took 26 new cells one drive
-up. 4,836 nets were routed again. Detailed routing ended without violations, and the antenna
-check found none.
+The cone patch copied 1,857 gates, of which 76 went on spares. The 44 new
+registers are new cells. The added cells are the copied gates, 44 flops, 11
+clock buffers and the repair and antenna cells. The sizing ahead of
+detailed routing took 11 new cells one drive up. Detailed routing ended
+without violations, and the antenna check found none.
 
 Pins, pin order, ports and outline are unchanged, and no signed-off cell
 moved. The removed cells, the new flops and the new clock buffers are listed
-under ``except`` in ``signoff/dpu_part_eco.toml``.
+under ``except`` in ``signoff/dpu_part_eco.toml``, where
+``flow/eco/frozen_except.py`` writes the removed cells' names from the two
+DEFs.
 
 3.3 Changed-cell share
 ----------------------
 
-The ECO changes about an eighth of the partition's cells, far more than a
-usual ECO, because the change is mostly new arithmetic. The copied gates
-are counted below by the registers that they feed (gates of the patched
-netlist, each counted once, in the first row that reaches it).
+The ECO changes about a ninth of the partition's cells, far more than a
+usual ECO, because the change is mostly new arithmetic. The table below
+counts the copied gates by the registers that they feed (gates of the
+patched netlist, each counted once, in the first row that reaches it). It
+was made on the partition before the re-spin for the second plan review
+(run R06). On the re-spun partition the copy has 1,857 gates, and their
+split by register was not counted again.
 
 =======================================================  ================================  =====
 registers fed                                            logic                             gates
@@ -315,10 +316,12 @@ mutants (sign-off)                     28 of 30 caught (85% needed), control 19 
 sign-off, whole, final layout          SIGNOFF PASS, 28 checks passed (run R06)
 =====================================  ===================================================
 
-The ``rate`` case gained a fifth phase. A visit every shot keeps each rate at
-the value written into its context, so each shot makes one lookup. Its 32
-macropixels start one unit short of and at each breakpoint's rising and
-falling margin, at the rate extremes and at a breakpoint from either side,
+The ``rate`` case gained a fifth phase, with a visit every shot and no
+firing in the count window, so that each rate falls by a known step a shot.
+The rates written into the contexts are those that the first shot's update
+takes onto the targets, so the first lookup of its 32 macropixels sees each
+rate one unit short of and at each breakpoint's rising and falling margin,
+near the top of the range, at 0 and at a breakpoint from either side,
 under thresholds whose low bits give the margin compares carries at many
 positions. The other cases keep their programs, and their expectations are
 written again by the patched model.

@@ -35,19 +35,19 @@ dpu_top,bench_cycles,20224
 dpu_top,bench_subbins_per_cycle,128
 dpu_top,bench_workload_end_ns,178020
 dpu_top,bench_workload_start_ns,7340
-dpu_top,cell_area_um2,384193
+dpu_top,cell_area_um2,380854
 dpu_top,core_area_um2,5.58017e+06
 dpu_top,die_area_um2,5.66048e+06
-dpu_top,excepted_endpoints,1736
+dpu_top,excepted_endpoints,1734
 dpu_top,exceptions,16
-dpu_top,hold_slack_ns,0.072124
+dpu_top,hold_slack_ns,0.083599
 dpu_top,max_delays_ns,9.259
 dpu_top,period_ns,9.259
-dpu_top,power_mw,92.8318
-dpu_top,setup_slack_ns,0.245275
-dpu_top,synth_cells,16937
-dpu_top,timed_endpoints,35481
-dpu_top,wire_length_um,2.48588e+06
+dpu_top,power_mw,186.026
+dpu_top,setup_slack_ns,0.264748
+dpu_top,synth_cells,16947
+dpu_top,timed_endpoints,35480
+dpu_top,wire_length_um,2.51697e+06
 dpu_top-eco,bench_cycles,20224
 dpu_top-eco,bench_subbins_per_cycle,128
 dpu_top-eco,bench_workload_end_ns,178020
