@@ -275,28 +275,31 @@ target                    action
 ``top-eco-signoff``       sign-off of ``signoff/dpu_top_eco.toml``
 ========================  ==========================================================
 
-Flat timing found one change at the top. In shift mode ``rst_n`` reaches the
-partitions' registers through the test-mode multiplexer and must do so within
-one clk period. The ECO's nets loaded the partition's own reset tree, and the
-path missed by 63 ps (``u_part1``) on the signed-off top. Neither level's own
+In shift mode ``rst_n`` reaches the partitions' registers through the
+test-mode multiplexer and must do so within one clk period. On the frozen
+design the ECO's nets loaded the partition's own reset tree, and the path
+missed by 63 ps on the signed-off top (run R11). Neither level's own
 sign-off sees this path whole. ``flow/eco/top_reset_repair.tcl`` therefore
 sizes every single-drive buffer from ``rst_n`` through the multiplexer to a
-partition's reset pin up to ``buf_2`` (five cells, one of them moved a row),
-routes the eight changed nets again and lays fill again. The results are
-below (run R11).
+partition's reset pin up to ``buf_2``, routes the changed nets again and
+lays fill again. On the re-spun top, whose reset synchronizer stands at the
+middle of the context channel, the path has over 1.9 ns to spare before the
+stage. The stage still runs as the ECO's scripted step and resized six cells
+(three buffers and three hold buffers), with nine nets routed again and no
+antenna violation. The results are below (run R16).
 
 ==============================  ===============  ================
 figure                          before the ECO   after the ECO
 ==============================  ===============  ================
-flat setup, func, slow          +0.076 ns        +0.004 ns
-flat setup, shift, slow         +0.040 ns        +0.046 ns
-flat hold, fast                 +0.039 ns        +0.061 ns
+flat setup, func, slow          +0.166 ns        +0.165 ns
+flat setup, shift, slow         +1.962 ns        +2.285 ns
+flat hold, fast                 +0.010 ns        +0.010 ns
 budgets, four instances         pass             pass
-top cells resized, moved        n/a              5, 1 of 30,257
+top cells resized, moved        n/a              6, 0
 ==============================  ===============  ================
 
-The worst functional path after the ECO lies inside the partition. The
-top's frozen check passes with the five buffers listed under ``except``.
+The top's frozen check passes with the six cells listed under ``except``,
+which ``flow/eco/frozen_except.py`` writes from the two DEFs.
 
 4. Verification
 ===============
@@ -306,14 +309,15 @@ The checks below were run on the patched sources and the final layout.
 =====================================  ===================================================
 check                                  result
 =====================================  ===================================================
-model unit tests (``make eco-model``)  64 passed, 7 of them new: margins up and down, no
-                                       change inside the band, one step a lookup and a
-                                       shot, equal entries, falling thresholds
+model unit tests (``make eco-model``)  105 passed, 7 of them the ECO's: margins up and
+                                       down, no change inside the band, one step a lookup
+                                       and a shot, equal entries, falling thresholds
 bench, twelve runs                     15 of 15 items passed (sign-off ``bench``)
-bench, frozen RTL, new cases           run for ``rate`` and ``corners``; both fail
+bench, frozen RTL, new cases           both fail (first ECO, R06); not run again after
+                                       the re-spin
 equivalence (``make part-eco-equiv``)  equivalent, exit 0, with ``scan_en`` held at 0
-mutants (sign-off)                     28 of 30 caught (85% needed), control 19 of 20
-sign-off, whole, final layout          SIGNOFF PASS, 28 checks passed (run R06)
+mutants (sign-off)                     27 of 30 caught (85% needed), control 19 of 20
+sign-off, whole, final layout          SIGNOFF PASS, 28 checks passed (run R15)
 =====================================  ===================================================
 
 The ``rate`` case gained a fifth phase, with a visit every shot and no
@@ -326,19 +330,20 @@ under thresholds whose low bits give the margin compares carries at many
 positions. The other cases keep their programs, and their expectations are
 written again by the patched model.
 
-The widened case went through the mutant check in the whole sign-off. Three
-mutants survived, listed below. Survivors 8 and 107 lie in logic that the
-ECO did not change (the partition's own sign-off had survivor 107 and
-another of the same kind). Survivor 23 lies in the new rising-margin
-compare and is an open item.
+The widened case went through the mutant check in the whole sign-off. Four
+mutants survived, listed below. Survivors 9 and 106 lie in logic that the
+ECO did not change (the partition's own sign-off had survivor 106).
+Survivors 24 and 26 lie in the new margin compares and are open items.
 
 ========  ===============================  ==============================================
 mutant    place                            change
 ========  ===============================  ==============================================
-8         ``dpu_part_config``, line 70     ``g_entry[6].order_q`` never reset
-23        ``dpu_breakpoint_lookup``,       bit 3 of the carry term ``second & third``
+9         ``dpu_part_config``, line 70     ``g_entry[6].order_q`` never reset
+24        ``dpu_breakpoint_lookup``,       bit 3 of the carry term ``second & third``
           line 70                          stuck at 0, in ``rise``
-107       ``dpu_shot_control``, line 251   ``bin_update_q`` never reset
+26        ``dpu_breakpoint_lookup``,       a prefix-carry term inverted, in ``fall``
+          line 76
+106       ``dpu_shot_control``, line 243   ``bin_update_q`` never reset
 ========  ===============================  ==============================================
 
 5. Open items
@@ -346,27 +351,23 @@ mutant    place                            change
 
 The ECO is signed off. The items below remain.
 
-Survivor 23 changes the rising compare only where bit 3 of ``R/4`` and bit
+Survivor 24 changes the rising compare only where bit 3 of ``R/4`` and bit
 3 of the threshold are both 0, and then moves the margin by 16 units of
-``R/4``. No phase of ``rate`` holds a rate within that distance of
-``68 T`` with both bits clear. A macropixel with such a rate and threshold
-must be added to the fifth phase of ``rate`` (its expectations written
-again by the patched model), and the mutant check run again.
+``R/4``; survivor 26 changes the falling compare for a similar narrow set
+of carries. No phase of ``rate`` holds a rate within that distance of the
+margins with those bits. Macropixels with such rates and thresholds must be
+added to the fifth phase of ``rate`` (their expectations written again by
+the patched model), and the mutant check run again.
 
-The skew at the port registers rose from 0.071 to 0.104 ns (limit 0.3 ns),
-and the skew over all registers is 0.172 ns (0.191 ns before). The new
-clock buffers load the three tree nets that feed them, whose slew at the
-typical corner rose to 204 to 217 ps (158 to 168 ps before the ECO).
-Sign-off measures the slew at register clock pins only, where it is
-133.1 ps at most. Nets inside the signed-off tree reached 196 ps before the
-ECO too. The project's own measurement of the slew at every pin of the
-clock tree was not run on this layout.
+The skew at the port registers rose from 0.063 to 0.133 ns (limit 0.3 ns),
+and the clock slew at register pins from 105.9 to 116.1 ps at the typical
+corner, because the new clock buffers load the tree nets that feed them.
+The project's own measurement of the slew at every pin of the clock tree
+was not run on this layout.
 
-The model unit tests were run again on the patched sources (64 passed).
-The scan chains were traced on an earlier layout of this ECO (8 chains,
-3,465 flops) and not on this one. The new clock buffers take no scan
-connection, and the chains' order is set by the cone patch, which did not
-change.
+The model unit tests were run again on the patched sources (105 passed).
+The scan chains of the ECO's layout were not traced. The new clock buffers
+take no scan connection, and the chains' order is set by the cone patch.
 
 The top's bench, run on the patched partition RTL, leaves four survivors in
 the patched modules (``dpu_breakpoint_lookup.sv`` lines 76 and 188, the

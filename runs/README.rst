@@ -127,12 +127,45 @@ cause and fix of each run that decided something.
      - n/a
      - 0
      - SIGNOFF PASS, 31 checks; 5 cells resized, 1 moved
+   * - R12
+     - part
+     - second-review re-spin; outputs held to 0.5 ns; whole sign-off
+     - +0.326
+     - 0
+     - +0.078 (fast)
+     - n/a
+     - 0
+     - SIGNOFF PASS, 27 checks; 18,772 cells, 703.1 x 544.0 um
+   * - R13
+     - top
+     - seven flows around the re-spun partition, one whole sign-off
+     - -0.500 to +0.166
+     - 0 at the last
+     - +0.082 (fast)
+     - n/a
+     - 0
+     - first sign-off FAIL: antenna, electrical, LVS, levels, DRC
+   * - R14
+     - top
+     - run g of R13, whole sign-off
+     - +0.265
+     - 0
+     - +0.084 (fast)
+     - n/a
+     - 0
+     - SIGNOFF PASS, 30 checks; die 5.66 mm2
 
 2. RTL freeze
 =============
 
-The RTL is frozen from commit 9293fcf, at which both levels sign off (R08
-and R09). The partition's outline is 703.1 x 484.16 um (0.340 mm2) and the
-top's die is 3,060.38 x 1,787.04 um (5.469 mm2). After freeze an RTL change
-needs a reason from a report, a review or a failing test, and the planned ECO
-stands as patches in ``eco/`` that leave the frozen sources as they are.
+The RTL was first frozen at commit 9293fcf, at which both levels signed off
+(R08 and R09). After freeze an RTL change needs a reason from a report, a
+review or a failing test, and the planned ECO stands as patches in ``eco/``
+that leave the frozen sources as they are.
+
+The second review of the plan gave such reasons: directed tests of four of
+its cases failed on the frozen design (R12). The RTL changed for them and is
+frozen again from commit 64e3453, at which both levels sign off (R12 and
+R14). The partition's outline is now 703.1 x 544.00 um (0.382 mm2) and the
+top's die 3,060.38 x 1,849.60 um (5.660 mm2). The ECO's patches were made
+again against the new sources.
