@@ -1,6 +1,6 @@
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -816,9 +816,73 @@
+@@ -816,9 +816,89 @@
      for partition in range(PARTITIONS):
          case.read_context(partition, row, macropixels=(0, 7))
      case.settle(3)
@@ -36,6 +36,22 @@
 +    case.drain()
 +    for partition in range(PARTITIONS):
 +        case.read_context(partition, hysteresis_row, banks=(1,))
++    case.wait_apb()
++
++    # settings that no table entry holds, as after a table change: the
++    # lookup starts from the highest entry that the rate reaches
++    unheld_row = hysteresis_row + 2
++    for partition in range(PARTITIONS):
++        for macropixel in range(MACROPIXELS):
++            rate = 64 * (280 * (macropixel + 1) + 40 * partition) + 17
++            case.ctx_write(partition, 1, unheld_row, macropixel, dpu_model.pack_settings(rate, 15, 0, 8, 0, 0))
++    case.wait_apb()
++    case.shot(unheld_row)
++    case.shot(hysteresis_row + 1)
++    case.settle()
++    case.drain()
++    for partition in range(PARTITIONS):
++        case.read_context(partition, unheld_row, banks=(1,))
 +    case.wait_apb()
      case.apb_idle()
  
