@@ -52,16 +52,16 @@ dpu_top-eco,bench_cycles,20224
 dpu_top-eco,bench_subbins_per_cycle,128
 dpu_top-eco,bench_workload_end_ns,178020
 dpu_top-eco,bench_workload_start_ns,7340
-dpu_top-eco,cell_area_um2,375777
-dpu_top-eco,core_area_um2,5.38975e+06
-dpu_top-eco,die_area_um2,5.46902e+06
-dpu_top-eco,excepted_endpoints,1586
+dpu_top-eco,cell_area_um2,380862
+dpu_top-eco,core_area_um2,5.58017e+06
+dpu_top-eco,die_area_um2,5.66048e+06
+dpu_top-eco,excepted_endpoints,1734
 dpu_top-eco,exceptions,16
-dpu_top-eco,hold_slack_ns,0.101553
+dpu_top-eco,hold_slack_ns,0.08358
 dpu_top-eco,max_delays_ns,9.259
 dpu_top-eco,period_ns,9.259
-dpu_top-eco,power_mw,176.017
-dpu_top-eco,setup_slack_ns,0.241165
-dpu_top-eco,synth_cells,16486
-dpu_top-eco,timed_endpoints,34880
-dpu_top-eco,wire_length_um,2.38991e+06
+dpu_top-eco,power_mw,188.289
+dpu_top-eco,setup_slack_ns,0.264838
+dpu_top-eco,synth_cells,16947
+dpu_top-eco,timed_endpoints,35480
+dpu_top-eco,wire_length_um,2.5169e+06
