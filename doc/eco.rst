@@ -369,8 +369,13 @@ The model unit tests were run again on the patched sources (105 passed).
 The scan chains of the ECO's layout were not traced. The new clock buffers
 take no scan connection, and the chains' order is set by the cone patch.
 
-The top's bench, run on the patched partition RTL, leaves four survivors in
-the patched modules (``dpu_breakpoint_lookup.sv`` lines 76 and 188, the
-reset of ``window_q`` in ``dpu_part_config.sv`` and one control mutant in
-``dpu_gate_tracker.sv``); its mutant check passes at 90%. Each wants a
-directed case of its own, as survivor 23 does.
+The top's bench, run on the patched partition RTL, first caught 25 of 30
+mutants, under the 85% needed. One survivor took more than the highest
+reached entry where no entry holds a macropixel's settings, and the rate
+case gained a visit of such contexts, after which the check caught 26 of 30
+(run R16). Its survivors in the patched partition are a prefix-carry term
+of the threshold compare (``dpu_breakpoint_lookup.sv`` line 76), which
+wants a directed case as survivors 24 and 26 do, and lost resets of
+``accept_q``, ``visits_q`` and ``g_entry[6].window_q``, which no run can
+see because their registers are written again after any reset before they
+are read.

@@ -154,6 +154,24 @@ cause and fix of each run that decided something.
      - n/a
      - 0
      - SIGNOFF PASS, 30 checks; die 5.66 mm2
+   * - R15
+     - part
+     - ECO made again on the re-spun partition, whole sign-off
+     - +0.322
+     - 0
+     - +0.100 (fast)
+     - n/a
+     - 0
+     - SIGNOFF PASS, 28 checks; 11.6% of cells changed
+   * - R16
+     - top
+     - ECO partition merged, reset-path stage, whole sign-off
+     - +0.265
+     - 0
+     - +0.084 (fast)
+     - n/a
+     - 0
+     - SIGNOFF PASS, 31 checks; 6 cells resized
 
 2. RTL freeze
 =============
