@@ -21,3 +21,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.28]
+
+[[goal]]
+figure = "die_area_um2"
+max = 382500                       # outline frozen at 60% utilization: 703.1 x 544.0 um
