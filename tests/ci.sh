@@ -8,6 +8,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
+source tests/cpus.sh
 logs=build/ci
 mkdir -p "$logs"
 passed=0
@@ -40,10 +41,10 @@ check lock signoff lock
 # Function checks beside the flow
 # ---------------------------------------------------------------------------
 function_checks=lock,design,bench,coverage,mutants
-( taskset -c 11-14 signoff run signoff/dpu_part.toml --only $function_checks -j 4 --out build/ci/function_part \
+( taskset -c $cpus_side signoff run signoff/dpu_part.toml --only $function_checks -j $cpus_side_count --out build/ci/function_part \
       > "$logs/function_part_run.log" 2>&1
   echo $? > "$logs/function_part.status"
-  taskset -c 11-14 signoff run signoff/dpu_top.toml --only $function_checks -j 4 --out build/ci/function_top \
+  taskset -c $cpus_side signoff run signoff/dpu_top.toml --only $function_checks -j $cpus_side_count --out build/ci/function_top \
       > "$logs/function_top_run.log" 2>&1
   echo $? > "$logs/function_top.status" ) &
 function_job=$!
@@ -51,24 +52,24 @@ function_job=$!
 # ---------------------------------------------------------------------------
 # Partition flow through detailed routing, then its checks
 # ---------------------------------------------------------------------------
-check part_flow make part-final part-extract part-views CPUS=0-9 THREADS=8
-check part_flow_check make part-flow-check CPUS=0-9 THREADS=8
-check part_floorplan make part-check CPUS=0-9 THREADS=8
-check part_early make part-early CPUS=0-9 THREADS=8
-check part_equiv make part-equiv CPUS=0-9 THREADS=8
-check part_scan make scan-sim LEVEL=part SCAN_STAGE=final CPUS=0-9
+check part_flow make part-final part-extract part-views CPUS="$cpus_main" THREADS=8
+check part_flow_check make part-flow-check CPUS="$cpus_main" THREADS=8
+check part_floorplan make part-check CPUS="$cpus_main" THREADS=8
+check part_early make part-early CPUS="$cpus_main" THREADS=8
+check part_equiv make part-equiv CPUS="$cpus_main" THREADS=8
+check part_scan make scan-sim LEVEL=part SCAN_STAGE=final CPUS="$cpus_main"
 
 # ---------------------------------------------------------------------------
 # Top flow through detailed routing, then its checks
 # ---------------------------------------------------------------------------
-check top_flow make top-final top-spef CPUS=0-9 THREADS=8
-check top_flow_check make top-flow-check CPUS=0-9 THREADS=8
-check top_floorplan make top-check CPUS=0-9 THREADS=8
-check top_early make top-early CPUS=0-9 THREADS=8
-check top_equiv make top-equiv CPUS=0-9 THREADS=8
-check top_scan make scan-sim LEVEL=top SCAN_STAGE=final CPUS=0-9
-check xcheck make xcheck CPUS=0-9
-check apb_reset make apb-reset-check CPUS=0-9
+check top_flow make top-final top-spef CPUS="$cpus_main" THREADS=8
+check top_flow_check make top-flow-check CPUS="$cpus_main" THREADS=8
+check top_floorplan make top-check CPUS="$cpus_main" THREADS=8
+check top_early make top-early CPUS="$cpus_main" THREADS=8
+check top_equiv make top-equiv CPUS="$cpus_main" THREADS=8
+check top_scan make scan-sim LEVEL=top SCAN_STAGE=final CPUS="$cpus_main"
+check xcheck make xcheck CPUS="$cpus_main"
+check apb_reset make apb-reset-check CPUS="$cpus_main"
 
 # ---------------------------------------------------------------------------
 # Function verdicts

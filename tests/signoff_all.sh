@@ -13,8 +13,9 @@ mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
-cores=${CPUS:-0-13}
-jobs=${JOBS:-14}
+source tests/cpus.sh
+cores=$cpus_all
+jobs=$cpus_count
 
 check() {
     local name=$1
