@@ -5,9 +5,10 @@
 # ---------------------------------------------------------------------------
 # Threads
 # ---------------------------------------------------------------------------
-# Each run is pinned to its own cores, since the machine is shared.
+# Each run is pinned to its own cores, since the machine is shared. By
+# default those are all the cores that make itself may use.
 THREADS ?= 8
-CPUS    ?= 0-7
+CPUS    ?= $(shell python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)), sep=",")')
 PINNED  := taskset -c $(CPUS)
 
 # ---------------------------------------------------------------------------
