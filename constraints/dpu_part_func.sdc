@@ -45,10 +45,14 @@ set_max_transition 0.50 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Front end, south edge
+# Front end, south edge. The top passes these through its port buffers
+# alone, timed from its own mean clock arrival, which leads the partition's
+# by about 0.2 ns at the fast corner. The hold delay for that lead is put
+# inside the partition, where the inputs have slack, rather than in the
+# top's 20 um port strip.
 set front_end_inputs [get_ports {fe_data[*] fe_shot fe_row fe_row_addr[*]}]
 set_input_delay {*}$outside -max 4.5 $front_end_inputs
-set_input_delay {*}$outside -min 0.0 $front_end_inputs
+set_input_delay {*}$outside -min -0.25 $front_end_inputs
 
 # Configuration bus, north edge
 set config_inputs [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]

@@ -34,8 +34,18 @@ set part_early_insertion [view_insertion $part_lib min_clock_tree_path]
 set part_late_insertion  [view_insertion $part_lib max_clock_tree_path]
 puts "budget_timing: partition insertion delay $part_early_insertion to $part_late_insertion ns"
 
+# Hold is closed at the fast corner, so the hold budgets count from the
+# fast view's mean insertion. It takes the late derate, as the capturing
+# register does in flat timing, where the partition's own tree no longer
+# earns the pessimism credit that it had in the partition's closure.
+set part_fast_lib [lsearch -inline -glob $::env(FLOW_FAST_MACRO_LIBS) *${partition_master}_fast.lib]
+set part_hold_insertion [expr {([view_insertion $part_fast_lib min_clock_tree_path] \
+    + [view_insertion $part_fast_lib max_clock_tree_path]) / 2 * $budget_late_derate}]
+puts "budget_timing: partition hold insertion [format %.3f $part_hold_insertion] ns (fast view, derated)"
+
 set budget_outputs {}
 set budget_inputs  {}
+set budget_hold_inputs {}
 foreach instance $partition_names {
     set clock_pin [get_pins $instance/$partition_clock_pin]
     foreach pin [get_pins $instance/*] {
@@ -52,6 +62,11 @@ foreach instance $partition_names {
         } else {
             set delay [expr {$budget_period - $budget_setup_margin - $budget - $part_late_insertion}]
             lappend budget_inputs [list $pin $clock_pin $delay]
+            set hold_budget [budget_of $port input min]
+            if {$hold_budget eq ""} {
+                error "budget_timing: no input min budget for $port"
+            }
+            lappend budget_hold_inputs [list $pin $clock_pin [expr {-($part_hold_insertion + $hold_budget)}]]
         }
     }
 }
@@ -64,6 +79,22 @@ proc time_budgets {} {
     foreach entry $::budget_inputs {
         lassign $entry pin clock_pin delay
         set_output_delay -clock clk -reference_pin $clock_pin -max $delay $pin
+    }
+}
+
+# An input may change no earlier than the partition's registers take
+# their clock plus its min budget. The partition was closed for hold on
+# that promise.
+proc time_hold_budgets {} {
+    foreach entry $::budget_hold_inputs {
+        lassign $entry pin clock_pin delay
+        set_output_delay -clock clk -reference_pin $clock_pin -min $delay $pin
+    }
+}
+
+proc untime_hold_budgets {} {
+    foreach entry $::budget_hold_inputs {
+        unset_output_delay -clock clk -min [lindex $entry 0]
     }
 }
 

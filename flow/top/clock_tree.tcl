@@ -10,6 +10,7 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 estimate_parasitics -placement
 
 set reports $::env(FLOW_REPORTS)
+source [file join [file dirname [info script]] budget_timing.tcl]
 
 # ---------------------------------------------------------------------------
 # Trunk of clk
@@ -112,7 +113,9 @@ repair_design -case_ports
 # Setup repair may otherwise retime the tree for near misses, which moves
 # a partition's clock away from the top's registers that it meets.
 repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp
+time_hold_budgets
 repair_timing -hold -hold_margin $repair_hold_margin
+untime_hold_budgets
 
 detailed_placement
 optimize_mirroring

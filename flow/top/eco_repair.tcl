@@ -92,7 +92,14 @@ proc report_budgets {tag} {
         -digits 3 > $::reports/eco_repair_${tag}_budgets.rpt
     set worst [sta::worst_slack -max]
     untime_budgets
-    puts [format "eco_repair: %s worst slack with partition ports at their budgets %.3f ns" $tag $worst]
+    time_hold_budgets
+    set hold_pins [lmap entry $::budget_hold_inputs {lindex $entry 0}]
+    report_checks -path_delay min -through $hold_pins -group_path_count 20 -format full_clock_expanded \
+        -digits 3 > $::reports/eco_repair_${tag}_hold_budgets.rpt
+    set worst_hold [sta::worst_slack -min]
+    untime_hold_budgets
+    puts [format "eco_repair: %s worst slack with partition ports at their budgets %.3f ns, hold %.3f ns" \
+        $tag $worst $worst_hold]
 }
 
 report_budgets before
@@ -109,9 +116,11 @@ global_route -start_incremental
 time_budgets
 repair_timing -setup -setup_margin $eco_setup_margin
 untime_budgets
+time_hold_budgets
 if {[sta::worst_slack -min] < 0.0} {
     repair_timing -hold -hold_margin 0.0
 }
+untime_hold_budgets
 unset_case_analysis [get_ports $repair_case_ports]
 repair_design -slew_margin $eco_slew_margin
 read_sdc $stage_sdc

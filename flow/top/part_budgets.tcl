@@ -12,6 +12,7 @@ proc read_part_budgets {part_sdc} {
         set period 0.0
         set setup_margin 0.0
         set hold_margin 0.0
+        set late_derate 1.0
         set constants {}
         set delays {}
         proc get_ports {patterns} { return [list ports $patterns] }
@@ -36,7 +37,12 @@ proc read_part_budgets {part_sdc} {
         }
         proc set_input_delay {args} { record_delay input $args }
         proc set_output_delay {args} { record_delay output $args }
-        foreach command {source set_propagated_clock set_timing_derate set_driving_cell set_load set_max_transition} {
+        proc set_timing_derate {args} {
+            if {"-late" in $args && "-cell_delay" in $args} {
+                set ::late_derate [lindex $args end]
+            }
+        }
+        foreach command {source set_propagated_clock set_driving_cell set_load set_max_transition} {
             proc $command {args} {}
         }
     }
@@ -44,7 +50,7 @@ proc read_part_budgets {part_sdc} {
     set channel [open $part_sdc r]
     $recorder eval [read $channel]
     close $channel
-    foreach name {period setup_margin hold_margin constants delays} {
+    foreach name {period setup_margin hold_margin late_derate constants delays} {
         set ::budget_$name [$recorder eval [list set $name]]
     }
     interp delete $recorder
