@@ -163,11 +163,95 @@ proc top_use {instance port direction side means} {
 }
 
 # ---------------------------------------------------------------------------
+# Clock offset of the top's port registers
+# ---------------------------------------------------------------------------
+# The top's registers that launch into a partition's inputs or capture its
+# outputs, and the midpoint of their early and late clock arrival, less
+# the midpoint of the partition's own means. A positive offset is a top
+# register clocked after the partition.
+proc port_registers {instance} {
+    set inside_inputs {}
+    set inside_drivers {}
+    foreach hier_pin [get_pins $instance/*] {
+        set port [string range [get_full_name $hier_pin] [string length $instance/] end]
+        if {$port eq "clk"} continue
+        set inside_net [get_nets -quiet $instance/$port]
+        if {![llength $inside_net]} continue
+        foreach pin [get_pins -of_objects $inside_net] {
+            if {![$pin is_leaf]} continue
+            if {[get_property $pin direction] eq "input"} {
+                lappend inside_inputs $pin
+            } else {
+                lappend inside_drivers $pin
+            }
+        }
+    }
+    set clock_pins {}
+    if {[llength $inside_inputs]} {
+        foreach pin [get_fanin -to $inside_inputs -startpoints_only -flat] {
+            if {[string match $instance/* [get_full_name $pin]]} continue
+            if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+            lappend clock_pins [get_full_name $pin]
+        }
+    }
+    if {[llength $inside_drivers]} {
+        foreach pin [get_fanout -from $inside_drivers -endpoints_only -flat] {
+            if {[string match $instance/* [get_full_name $pin]]} continue
+            if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+            set clock [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+            if {[llength $clock]} {
+                lappend clock_pins [get_full_name $clock]
+            }
+        }
+    }
+    # Registers alone: neither clock gates nor another partition's flops,
+    # which the chains reach from partition to partition
+    set registers {}
+    foreach name [lsort -unique $clock_pins] {
+        set cell [get_cells [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {[string match *dlclkp* [get_property $cell ref_name]]} continue
+        set inside_other 0
+        foreach other $::partition_names {
+            if {[string match $other/* $name]} {
+                set inside_other 1
+            }
+        }
+        if {!$inside_other} {
+            lappend registers $name
+        }
+    }
+    return $registers
+}
+
+proc report_offsets {instance corner means channel} {
+    set centre [expr {([lindex $means 0] + [lindex $means 1]) / 2}]
+    set offsets {}
+    foreach name [port_registers $instance] {
+        set pin [get_pins $name]
+        set early [pin_time $pin arrival_min_rise]
+        set late  [pin_time $pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} continue
+        set offset [expr {($early + $late) / 2 - $centre}]
+        lappend offsets $offset
+        puts $channel [format "%-8s %-6s %8.3f %s" $instance $corner $offset $name]
+    }
+    if {![llength $offsets]} {
+        fail "$instance: no clocked port registers found at the top"
+        return
+    }
+    set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    puts [format "budgets: %s at %s, %d top port registers clocked %+.3f to %+.3f ns from its mean, %+.3f on average" \
+        $instance $corner [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+}
+
+# ---------------------------------------------------------------------------
 # Check each instance
 # ---------------------------------------------------------------------------
 # A max budget holds while the top uses no more than it, and a min budget
 # while the top's minimum delay is at least as long.
 set table [open $reports/budgets_$mode.txt w]
+set offsets_table [open $reports/port_registers_$mode.txt w]
+puts $offsets_table [format "%-8s %-6s %8s %s" instance corner offset clock_pin]
 puts $table [format "%-8s %-6s %-22s %-4s %-4s %8s %8s %8s %s" instance corner port dir side budget used spare status]
 set violations 0
 set untimed 0
@@ -182,6 +266,7 @@ foreach corner $timing_corners {
             continue
         }
         puts [format "budgets: %s at %s, mean clock arrival %.3f ns early, %.3f ns late" $instance $corner {*}$means]
+        report_offsets $instance $corner $means $offsets_table
         foreach hier_pin [get_pins $instance/*] {
             set port [string range [get_full_name $hier_pin] [string length $instance/] end]
             set direction [get_property $hier_pin direction]
@@ -225,6 +310,7 @@ foreach corner $timing_corners {
     }
 }
 close $table
+close $offsets_table
 
 puts "budgets: $checked port checks, $violations violated, $untimed untimed, $unused inputs unread inside ($reports/budgets_$mode.txt)"
 if {[llength $failures]} {
