@@ -467,6 +467,9 @@ proc size_failing_paths {margin slew_limits} {
                 if {$larger eq ""} continue
                 replace_cell $cell $larger
                 set sized($name) $larger
+                # A used spare is locked with the cells that stood before
+                # the change, and a wider one must be free to move aside.
+                $inst setPlacementStatus PLACED
             }
         }
         set count [array size sized]
