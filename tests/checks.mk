@@ -90,9 +90,15 @@ part-flow-check: $(BUILD)/part/final.odb $(part_SPEFS)
 # ---------------------------------------------------------------------------
 # Layout picture
 # ---------------------------------------------------------------------------
-# doc/figures/dpu_top.png is committed from this rule's output.
-picture: $(BUILD)/top/final.gds
-	$(STREAM) -r flow/picture.py -rd gds=$< -rd png=doc/figures/dpu_top.png -rd width=900
+# doc/figures/dpu_top.png and dpu_part.png are committed from this rule's
+# output. Fill, decap and tap cells are left out. The top shows its own
+# met2 and met3 wires, and the partition its met3, since its met2 covers
+# the whole outline at this scale.
+picture: $(BUILD)/top/final.gds $(BUILD)/part/final.gds
+	$(STREAM) -r flow/picture.py -rd gds=$(BUILD)/top/final.gds -rd png=doc/figures/dpu_top.png \
+	 -rd width=900 -rd layers=met2,met3
+	$(STREAM) -r flow/picture.py -rd gds=$(BUILD)/part/final.gds -rd png=doc/figures/dpu_part.png \
+	 -rd width=700 -rd layers=met3
 
 # ---------------------------------------------------------------------------
 # Landing checks
