@@ -67,6 +67,9 @@ part-eco-synth: $(ECO_BUILD)/synth/dpu_part.v
 # ---------------------------------------------------------------------------
 # Cone patch and ECO round
 # ---------------------------------------------------------------------------
+# Register groups for the count of copied gates in the ECO record
+ECO_SPLIT := rise_q,fall_q,above_q rate_ahead_q,order_ahead_q,window_ahead_q match_q next_order_q,next_window_q
+
 ECO_LAYOUT_ENV = FLOW_SETTINGS=$(part_eco_SETTINGS) FLOW_SDC=$(part_eco_SDC) FLOW_THREADS=$(THREADS) \
                  FLOW_REPORTS=$(ECO_BUILD)/reports
 
@@ -77,7 +80,7 @@ $(ECO_BUILD)/cone_patch.tcl: $(ECO_BUILD)/synth/dpu_part.v $(BUILD)/part/synth/d
 	@python3 flow/eco/cone_patch.py --old $(BUILD)/part/synth/dpu_part.v --new $(ECO_BUILD)/synth/dpu_part.v \
 	 --layout $(BUILD)/part/final.v --def $(BUILD)/part/final.def --lef $(KIT_LEFS) \
 	 --registers $(ECO_REGISTERS) --spares '$(part_eco_SPARES)' \
-	 --tcl $@ --report $(ECO_BUILD)/reports/cone_patch.txt
+	 --split $(ECO_SPLIT) --tcl $@ --report $(ECO_BUILD)/reports/cone_patch.txt
 
 $(ECO_BUILD)/eco_patch.odb: $(ECO_BUILD)/cone_patch.tcl $(BUILD)/part/final.odb flow/eco/eco_patch.tcl $(FLOW_COMMON)
 	@echo "ECO patch, placement and global route of dpu_part"

@@ -126,6 +126,8 @@ def main():
     parser.add_argument('--spare-radius', type=float, default=40.0, help='um')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--split', nargs='*', default=[],
+                        help='groups of register names (comma separated, without index) for the gate count')
     arguments = parser.parse_args()
 
     directions = lef_directions(arguments.lef)
@@ -368,6 +370,33 @@ def main():
             functions[function(new.cells[cell][0])] = functions.get(function(new.cells[cell][0]), 0) + 1
         for name, count in sorted(functions.items()):
             report.write('  %-12s %d\n' % (name, count))
+
+        # Copied gates by the registers that they feed, each counted once,
+        # in the first group whose cones reach it
+        if arguments.split:
+            def stem(name):
+                return re.sub(r'\[\d+\]', '', name.split('$')[0]).split('.')[-1]
+
+            def cone(sources, found):
+                for source in sources:
+                    if source[0] == 'copy' and source[1] not in found:
+                        found.add(source[1])
+                        cone(copies[source[1]].values(), found)
+                return found
+
+            counted = set()
+            report.write('copied gates by register fed\n')
+            for group in arguments.split:
+                names = group.split(',')
+                registers = [name for name in register_data if stem(name) in names]
+                if not registers:
+                    sys.exit('cone_patch: no changed or added register is named %s' % group)
+                reached = set()
+                for name in registers:
+                    cone(register_data[name].values(), reached)
+                report.write('  %-48s %6d\n' % (group, len(reached - counted)))
+                counted |= reached
+            report.write('  %-48s %6d\n' % ('not reached by the groups', len(set(copies) - counted)))
     print(open(arguments.report).read().split('\n  ')[0])
     print('cone_patch: %d changed, %d added, %d removed registers, %d gates copied'
           % (len(changed), len(added), len(removed), len(copies)))
