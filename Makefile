@@ -120,15 +120,19 @@ endef
 # Parasitics, GDS, hand-off views and equivalence
 # ---------------------------------------------------------------------------
 # All of these read the final database or its DEF. Each Liberty view is
-# written in a session that loads its own corner alone.
+# written in a session that loads its own corner alone. Each mode's SDC is
+# written from the committed one, so that it stands without the sign-off
+# tool's helper file.
 VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
 
 define handoff_rules
 $(1)_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/spef/$($(1)_TOP)_$(corner).spef)
 $(1)_VIEWS := $(BUILD)/$(1)/views/$($(1)_TOP).lef \
               $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$($(1)_TOP)_$(corner).lib) \
               $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$($(1)_TOP)_$(corner).spef) \
-              $(addprefix $(BUILD)/$(1)/views/$($(1)_TOP).,v sdc gds)
+              $(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$($(1)_TOP)_$(mode).sdc) \
+              $(addprefix $(BUILD)/$(1)/views/$($(1)_TOP).,v gds)
 
 $(BUILD)/$(1)/spef/inputs.sha256: $(BUILD)/$(1)/final.odb FORCE
 	$$(call refresh_hash,$$@,$(BUILD)/$(1)/final.odb flow/extract.tcl $(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$(LAYOUT_INPUTS),$$(LAYOUT_OPTIONS))
@@ -163,7 +167,15 @@ $(BUILD)/$(1)/views/$($(1)_TOP)_%.spef: $(BUILD)/$(1)/spef/$($(1)_TOP)_%.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(addprefix $(BUILD)/$(1)/views/$($(1)_TOP).,v sdc gds): $(BUILD)/$(1)/views/$($(1)_TOP).%: $(BUILD)/$(1)/final.%
+$(BUILD)/$(1)/views/$($(1)_TOP)_%.sdc: constraints/$($(1)_TOP)_%.sdc $$($(1)_SPEFS) $(BUILD)/$(1)/final.odb flow/mode_sdc.tcl
+	@mkdir -p $$(@D)
+	@FLOW_SETTINGS=$$($(1)_SETTINGS) FLOW_SDC=$$< FLOW_MODE=$$* FLOW_THREADS=$$(THREADS) \
+	 FLOW_INPUT=$(BUILD)/$(1)/final.odb FLOW_SPEF_ROOT=$(BUILD)/$(1)/spef/$($(1)_TOP) FLOW_OUTPUT=$$@ \
+	 $$(LAYOUT) flow/mode_sdc.tcl > $(BUILD)/$(1)/logs/mode_sdc_$$*.log 2>&1 \
+	 || { tail -20 $(BUILD)/$(1)/logs/mode_sdc_$$*.log; exit 1; }
+	@grep '^mode_sdc' $(BUILD)/$(1)/logs/mode_sdc_$$*.log
+
+$(addprefix $(BUILD)/$(1)/views/$($(1)_TOP).,v gds): $(BUILD)/$(1)/views/$($(1)_TOP).%: $(BUILD)/$(1)/final.%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 

@@ -140,9 +140,13 @@ top-spef: $(TOP_SPEFS)
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# Each Liberty view is written in a session with its own corner alone.
+# Each Liberty view is written in a session with its own corner alone, and
+# each mode's SDC from the committed one, so that it stands without the
+# sign-off tool's helper file.
 TOP_VIEWS_OUT := $(TOP_BUILD)/views_out
 TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS_OUT)/$(TOP_NAME)_$(corner).lib)
+TOP_MODES     := func shift
+TOP_VIEW_SDCS := $(foreach mode,$(TOP_MODES),$(TOP_VIEWS_OUT)/$(TOP_NAME)_$(mode).sdc)
 
 $(TOP_VIEWS_OUT)/$(TOP_NAME).lef: $(TOP_BUILD)/final.odb flow/top/abstract.tcl
 	@mkdir -p $(TOP_VIEWS_OUT)
@@ -157,11 +161,18 @@ $(TOP_VIEWS_OUT)/$(TOP_NAME)_%.lib: $(TOP_BUILD)/final.odb $(TOP_SPEF_DIR)/$(TOP
 	 $(LAYOUT) flow/top/timing_model.tcl > $(TOP_BUILD)/logs/timing_model_$*.log 2>&1 \
 	 || { tail -20 $(TOP_BUILD)/logs/timing_model_$*.log; exit 1; }
 
-top-views: $(TOP_VIEWS_OUT)/$(TOP_NAME).lef $(TOP_VIEW_LIBS) $(TOP_BUILD)/final.gds $(TOP_SPEFS)
+$(TOP_VIEWS_OUT)/$(TOP_NAME)_%.sdc: constraints/$(TOP_NAME)_%.sdc $(TOP_BUILD)/final.odb $(TOP_SPEFS) flow/top/mode_sdc.tcl \
+                                     $(SRAM_LIB) $(PART_SLOW_LIB) $(PART_TYPICAL_LIB) $(PART_FAST_LIB)
+	@mkdir -p $(TOP_VIEWS_OUT)
+	@$(TOP_LAYOUT_ENV) FLOW_SDC=$< FLOW_MODE=$* FLOW_INPUT=$(TOP_BUILD)/final.odb FLOW_OUTPUT=$@ \
+	 FLOW_SPEF_ROOT=$(TOP_SPEF_DIR)/$(TOP_NAME) FLOW_PART_VIEWS=$(PART_VIEWS) \
+	 $(LAYOUT) flow/top/mode_sdc.tcl > $(TOP_BUILD)/logs/mode_sdc_$*.log 2>&1 \
+	 || { tail -20 $(TOP_BUILD)/logs/mode_sdc_$*.log; exit 1; }
+	@grep '^mode_sdc' $(TOP_BUILD)/logs/mode_sdc_$*.log
+
+top-views: $(TOP_VIEWS_OUT)/$(TOP_NAME).lef $(TOP_VIEW_LIBS) $(TOP_VIEW_SDCS) $(TOP_BUILD)/final.gds $(TOP_SPEFS)
 	cp $(TOP_BUILD)/final.v $(TOP_VIEWS_OUT)/$(TOP_NAME).v
 	cp $(TOP_BUILD)/final.gds $(TOP_VIEWS_OUT)/$(TOP_NAME).gds
-	cp $(TOP_BUILD)/final.sdc $(TOP_VIEWS_OUT)/$(TOP_NAME).sdc
-	cp constraints/dpu_top_func.sdc constraints/dpu_top_shift.sdc $(TOP_VIEWS_OUT)/
 	cp $(TOP_SPEFS) $(TOP_VIEWS_OUT)/
 
 # ---------------------------------------------------------------------------
