@@ -125,3 +125,27 @@ signoff-all:
 	bash tests/signoff_all.sh
 
 .PHONY: top-flow-check handoff signoff-all
+
+# ---------------------------------------------------------------------------
+# Hand-off views in fresh sessions
+# ---------------------------------------------------------------------------
+# The open tools load every view of both levels as an integrator would,
+# with the kit's own views of the cells and SRAMs. The last line is
+# HANDOFF PASS or HANDOFF FAIL.
+HANDOFF_WORK       := $(CHECKS)/handoff
+HANDOFF_SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+HANDOFF_CORNERS    := slow=$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                      typical=$(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+                      fast=$(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+HANDOFF_OPTIONS     = --tech-lef $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef --cell-lef $(KIT_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+                      $(addprefix --corner ,$(HANDOFF_CORNERS)) \
+                      --macro-lef dpu_top=$(HANDOFF_SRAM_VIEWS)/lef/$(SRAM_MASTER).lef --macro-lef dpu_top=$(PART_LEF) \
+                      --macro-lib dpu_top=$(HANDOFF_SRAM_VIEWS)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib \
+                      --macro-lib 'dpu_top=$(PART_VIEWS)/dpu_part_{corner}.lib'
+
+handoff-check: handoff
+	@rm -rf $(HANDOFF_WORK)/levels
+	@$(PINNED) python3 tests/handoff/handoff_check.py $(HANDOFF_OPTIONS) \
+	 --level dpu_part $(PART_VIEWS) --level dpu_top $(TOP_VIEWS_OUT) --work $(HANDOFF_WORK)/levels
+
+.PHONY: handoff-check
