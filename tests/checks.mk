@@ -148,4 +148,27 @@ handoff-check: handoff
 	@$(PINNED) python3 tests/handoff/handoff_check.py $(HANDOFF_OPTIONS) \
 	 --level dpu_part $(PART_VIEWS) --level dpu_top $(TOP_VIEWS_OUT) --work $(HANDOFF_WORK)/levels
 
-.PHONY: handoff-check
+# The check must fail on a copy of the partition's views with one fault: the
+# slow SPEF without the net of cfg_valid, or the func SDC with that port
+# renamed. Each case times that mode and corner alone.
+# $(call handoff_broken,CASE,VIEW,BREAK_VIEW ARGUMENTS,TEXT THE CHECK MUST PRINT)
+define handoff_broken
+	@rm -rf $(HANDOFF_WORK)/broken/$(1)
+	@mkdir -p $(HANDOFF_WORK)/broken/$(1)/views
+	@ln -s $(abspath $(PART_VIEWS))/* $(HANDOFF_WORK)/broken/$(1)/views/
+	@rm $(HANDOFF_WORK)/broken/$(1)/views/$(2)
+	@python3 tests/handoff/break_view.py $(3)
+	@if $(PINNED) python3 tests/handoff/handoff_check.py $(HANDOFF_OPTIONS) --level dpu_part $(HANDOFF_WORK)/broken/$(1)/views \
+	     --only timing --modes func --corners slow --work $(HANDOFF_WORK)/broken/$(1) > $(HANDOFF_WORK)/broken/$(1)/check.log 2>&1; then \
+	     cat $(HANDOFF_WORK)/broken/$(1)/check.log; echo "handoff-check-broken: $(1) case passed"; exit 1; fi
+	@cat $(HANDOFF_WORK)/broken/$(1)/check.log
+	@grep -q -F -e "$(4)" $(HANDOFF_WORK)/broken/$(1)/check.log \
+	 || { echo "handoff-check-broken: $(1) case failed without naming $(4)"; exit 1; }
+endef
+
+handoff-check-broken: part-views
+	$(call handoff_broken,spef,dpu_part_slow.spef,spef $(PART_VIEWS)/dpu_part_slow.spef $(HANDOFF_WORK)/broken/spef/views/dpu_part_slow.spef cfg_valid,unannotated cfg_valid)
+	$(call handoff_broken,sdc,dpu_part_func.sdc,sdc $(PART_VIEWS)/dpu_part_func.sdc $(HANDOFF_WORK)/broken/sdc/views/dpu_part_func.sdc cfg_valid cfg_valid_renamed,cfg_valid_renamed)
+	@echo "handoff-check-broken: both cases failed as they must"
+
+.PHONY: handoff-check handoff-check-broken
