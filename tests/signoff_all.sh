@@ -52,6 +52,7 @@ whole part_signoff signoff/dpu_part.toml
 # Top
 # ---------------------------------------------------------------------------
 check top_build make top-final top-spef top-gds top-views CPUS="$cores" THREADS=8
+check handoff_check make handoff-check CPUS="$cores" THREADS=8
 check top_flow_check make top-flow-check CPUS="$cores" THREADS=8
 check top_check make top-check CPUS="$cores" THREADS=8
 check top_scan make scan-sim LEVEL=top SCAN_STAGE=final CPUS="$cores"
