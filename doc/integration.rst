@@ -11,28 +11,128 @@ SEXTANS-DPU integration notes
 
 ``make handoff`` builds the views of both levels from a clean checkout. The
 top is delivered as one hardened block with its partitions, SRAMs and GDS
-merged in. The views are listed below.
+merged in. The partition's views serve flat timing across both levels. The
+top's views are written to ``build/top/views_out`` and the partition's to
+``build/part/views``, with the file names below.
 
-================================  =============================================
-view                              content
-================================  =============================================
-``dpu_top.gds``                   merged layout: top cells, four partitions,
-                                  eight SRAMs
-``dpu_top.lef``                   abstract with pins, met1 to met5 blockages
-                                  and the met4 and met5 supply straps
-``dpu_top_{slow,typical,fast}``   timing views, one corner each
-``.lib``
-``dpu_top.v``                     netlist, partitions as ``dpu_part`` cells
-``dpu_top_{slow,typical,fast}``   parasitics of the top level
-``.spef``
-``dpu_top.sdc``                   constraints of ``func`` as the flow ends
-``dpu_part.*``                    the same views of the partition, for flat
-                                  timing
-================================  =============================================
+================  =========================  ==========================  ===========================================
+view              top                        partition                   content
+================  =========================  ==========================  ===========================================
+GDS               ``dpu_top.gds``            ``dpu_part.gds``            merged layout, with four partitions and
+                                                                         eight SRAMs at the top
+LEF               ``dpu_top.lef``            ``dpu_part.lef``            abstract with signal pins, supply straps
+                                                                         (met4 and met5 at the top, met4 in the
+                                                                         partition) and blockages on every layer
+                                                                         used
+Liberty, slow     ``dpu_top_slow.lib``       ``dpu_part_slow.lib``       timing model of one corner (section 1.1)
+Liberty, typical  ``dpu_top_typical.lib``    ``dpu_part_typical.lib``
+Liberty, fast     ``dpu_top_fast.lib``       ``dpu_part_fast.lib``
+netlist           ``dpu_top.v``              ``dpu_part.v``              routed netlist without tap and fill cells,
+                                                                         the top with ``dpu_part`` cells
+SPEF, slow        ``dpu_top_slow.spef``      ``dpu_part_slow.spef``      parasitics of the level's own wires, each
+                                                                         from its corner's RC rules
+SPEF, typical     ``dpu_top_typical.spef``   ``dpu_part_typical.spef``
+SPEF, fast        ``dpu_top_fast.spef``      ``dpu_part_fast.spef``
+SDC, ``func``     ``dpu_top_func.sdc``       ``dpu_part_func.sdc``       constraints of one mode (section 1.2)
+SDC, ``shift``    ``dpu_top_shift.sdc``      ``dpu_part_shift.sdc``
+================  =========================  ==========================  ===========================================
 
-The slow corner is ss, 1.60 V, 100 C with maximum RC. The fast corner is ff,
-1.95 V, -40 C with minimum RC. The SRAMs have a typical timing view only, so
-they are derated by 10% at the other corners and their figures are estimates.
+The slow corner is ss, 1.60 V, 100 C with maximum RC. The typical corner is
+tt, 1.80 V, 25 C with nominal RC, and the fast corner is ff, 1.95 V, -40 C
+with minimum RC. The SRAMs have a typical timing view only, so they are
+derated by 10% at every corner and their figures are estimates. The SRAMs'
+own views are taken from the kit.
+
+1.1 Timing models
+-----------------
+
+Every Liberty view is characterized in mode ``func``. It is written on the
+final database with the cells' Liberty of its corner alone, that corner's
+SPEF and the committed ``func`` SDC less its ``set_driving_cell`` and
+``set_case_analysis`` lines. At the top the SRAMs' typical view and the
+partition's view of the same corner are loaded too. Each view holds one
+cell, with these timing groups:
+
+==============================  ===============================================
+pins                            timing groups
+==============================  ===============================================
+inputs that reach a register    setup and hold against the rising edge of the
+                                register's clock, over the input's transition
+registered outputs              clock-to-output from the rising edge, over the
+                                output's load
+``clk``, ``pclk``               minimum and maximum insertion delay, minimum
+                                pulse width and minimum period
+==============================  ===============================================
+
+No input has a path to an output without a register, so the views have no
+combinational arcs. The SDC's derates are in every arc. The clock
+uncertainty enters only the minimum period, and neither the port budgets nor
+the clock period enter the model. The inputs carry no driving cell, so the
+arcs take the slew that the chip gives them. Path exceptions with
+``-through`` or ``-to`` are left out of the model, which can make it tighter
+than the SDC. At the top, ``rst_n`` and ``presetn`` have setup arcs only,
+since the SDC takes the hold check off them.
+
+``scan_en`` and ``test_mode`` are left free in the model, so the arcs of the
+scan paths (``scan_in`` to the chains, ``scan_en`` to the scan flops and the
+chains to ``scan_out``) stand beside the functional ones in every view. The
+views have no conditions on these pins, and case analysis at them selects
+nothing inside the block.
+
+1.2 Constraints and modes
+-------------------------
+
+Each SDC is written on the final database from the mode's committed SDC,
+with the clocks propagated and the three corners' SPEFs loaded, and sources
+no other file. The port budgets of the committed SDCs count from the mean
+clock arrival at the level's registers. In the written SDC each budget
+counts from the clock pin of one register (``-reference_pin``), the one
+whose arrival lies nearest that mean at all three corners, so the budgets
+follow the clock that the chip gives the block. Each driving cell names no
+library, so that it is found in the library of the corner being timed. The
+two modes of the top differ as below. The partition has ``clk`` alone, and
+its ``rst_n`` has a port budget like its other inputs.
+
+=====================  ============================  ============================
+                       ``func``                      ``shift``
+=====================  ============================  ============================
+``clk`` period         9.259 ns                      40 ns
+``pclk`` period        20 ns                         40 ns
+``scan_en``            0 by case analysis            1 by case analysis
+``test_mode``          0 by case analysis            1 by case analysis
+port budgets           SEXTANS-DPU interface,        40% of the period outside
+                       sections 1 and 2              the block on every port
+crossings and resets   at most 9.259 ns, no hold     at most 9.259 ns, no hold
+                       check                         check
+=====================  ============================  ============================
+
+The integrator times mode ``func`` in the chip with the Liberty views, the
+chip's own ``func`` constraints and ``scan_en`` and ``test_mode`` held at 0.
+Mode ``shift`` is timed with the same Liberty views, since they hold the
+scan arcs, and with chip constraints for shift that hold ``scan_en`` and
+``test_mode`` at 1 and run both clocks at 40 ns. The functional arcs stay in
+the views in that mode and are timed at 40 ns too, which is pessimistic. The
+block's inside is timed in either mode with ``dpu_top.v``, the SPEF of the
+corner, ``dpu_top_func.sdc`` or ``dpu_top_shift.sdc``, the partition's
+Liberty view of the corner and the kit's SRAM Liberty. For flat timing, the
+partition's netlist and SPEF take the place of its Liberty view, the SPEF
+read once for each of ``u_part0`` to ``u_part3``.
+
+1.3 Check of the views
+----------------------
+
+``make handoff-check`` loads every view of both levels in fresh sessions of
+the open tools. The LEF, the three Liberty views and the netlist of each
+level must name the same signal pins, and the GDS must hold the top cell,
+with the LEF's outline and no empty or undefined cell below it. The netlist
+is timed with its SPEF and SDC at every corner and in both modes. A session
+fails on any warning or error of its tool, on a loaded net without full
+parasitics, on an item of ``check_setup`` that ``tests/handoff/known.tcl``
+does not name with its reason, and on a slack that it could not compute.
+The check prints the worst setup and hold slack of each session and does
+not judge them, since sign-off does. ``make handoff-check-broken`` runs the
+check on copies of the partition's views with one fault and passes only
+when the check fails on each.
 
 2. Placement in the chip
 ========================
