@@ -172,6 +172,15 @@ cause and fix of each run that decided something.
      - n/a
      - 0
      - SIGNOFF PASS, 31 checks; 6 cells resized
+   * - R18
+     - both
+     - hand-off views with an SDC per mode, loaded and timed in fresh sessions
+     - +0.193 part, +0.166 top
+     - 0
+     - +0.092 part, +0.073 top (fast)
+     - n/a
+     - n/a
+     - HANDOFF PASS, 16 sessions; both broken-view cases fail
 
 2. RTL freeze
 =============
