@@ -66,6 +66,12 @@ $(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/final.odb flow/top/gds_merge.py $(S
 top-eco: $(TOP_ECO_BUILD)/final.gds $(TOP_ECO_SPEFS)
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# As the signed-off top's, against the ECO'd partition's views
+$(eval $(call top_views_rules,$(TOP_ECO_BUILD),$(TOP_ECO_PART_VIEWS),TOP_ECO_LAYOUT_ENV,top-eco-views))
+
+# ---------------------------------------------------------------------------
 # Flat timing and partition budgets
 # ---------------------------------------------------------------------------
 # As flat-timing and budgets, on the ECO's top and partition.

@@ -120,11 +120,12 @@ top-flow-check: $(TOP_BUILD)/final.odb $(TOP_SPEFS)
 # Hand-off and whole sign-off
 # ---------------------------------------------------------------------------
 handoff: part-views top-views
+handoff-eco: part-eco-views top-eco-views
 
 signoff-all:
 	bash tests/signoff_all.sh
 
-.PHONY: top-flow-check handoff signoff-all
+.PHONY: top-flow-check handoff handoff-eco signoff-all
 
 # ---------------------------------------------------------------------------
 # Hand-off views in fresh sessions
@@ -137,16 +138,24 @@ HANDOFF_SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 HANDOFF_CORNERS    := slow=$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
                       typical=$(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
                       fast=$(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-HANDOFF_OPTIONS     = --tech-lef $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef --cell-lef $(KIT_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+# $(call handoff_options,PARTITION VIEWS)
+handoff_options     = --tech-lef $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef --cell-lef $(KIT_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
                       $(addprefix --corner ,$(HANDOFF_CORNERS)) \
-                      --macro-lef dpu_top=$(HANDOFF_SRAM_VIEWS)/lef/$(SRAM_MASTER).lef --macro-lef dpu_top=$(PART_LEF) \
+                      --macro-lef dpu_top=$(HANDOFF_SRAM_VIEWS)/lef/$(SRAM_MASTER).lef --macro-lef dpu_top=$(1)/dpu_part.lef \
                       --macro-lib dpu_top=$(HANDOFF_SRAM_VIEWS)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib \
-                      --macro-lib 'dpu_top=$(PART_VIEWS)/dpu_part_{corner}.lib'
+                      --macro-lib 'dpu_top=$(1)/dpu_part_{corner}.lib'
+HANDOFF_OPTIONS     = $(call handoff_options,$(PART_VIEWS))
 
 handoff-check: handoff
 	@rm -rf $(HANDOFF_WORK)/levels
 	@$(PINNED) python3 tests/handoff/handoff_check.py $(HANDOFF_OPTIONS) \
 	 --level dpu_part $(PART_VIEWS) --level dpu_top $(TOP_VIEWS_OUT) --work $(HANDOFF_WORK)/levels
+
+# The same check on the ECO'd levels, which are the ones handed off
+handoff-eco-check: handoff-eco
+	@rm -rf $(HANDOFF_WORK)/eco_levels
+	@$(PINNED) python3 tests/handoff/handoff_check.py $(call handoff_options,$(TOP_ECO_PART_VIEWS)) \
+	 --level dpu_part $(TOP_ECO_PART_VIEWS) --level dpu_top $(TOP_ECO_BUILD)/views_out --work $(HANDOFF_WORK)/eco_levels
 
 # The check must fail on a copy of the partition's views with one fault: the
 # slow SPEF without the net of cfg_valid, or the func SDC with that port
@@ -171,4 +180,4 @@ handoff-check-broken: part-views
 	$(call handoff_broken,sdc,dpu_part_func.sdc,sdc $(PART_VIEWS)/dpu_part_func.sdc $(HANDOFF_WORK)/broken/sdc/views/dpu_part_func.sdc cfg_valid cfg_valid_renamed,cfg_valid_renamed)
 	@echo "handoff-check-broken: both cases failed as they must"
 
-.PHONY: handoff-check handoff-check-broken
+.PHONY: handoff-check handoff-eco-check handoff-check-broken

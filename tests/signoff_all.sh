@@ -69,6 +69,7 @@ check eco_build make part-eco part-eco-extract part-eco-gds part-eco-views part-
 check part_eco_frozen python3 flow/eco/frozen_except.py signoff/dpu_part_eco.toml build/part/final.def build/part_eco/final.def
 whole part_eco_signoff signoff/dpu_part_eco.toml
 check top_eco_build make top-eco CPUS="$cores" THREADS=8
+check top_eco_handoff_check make handoff-eco-check CPUS="$cores" THREADS=8
 check top_eco_flat_timing make top-eco-flat-timing CPUS="$cores" THREADS=8
 check top_eco_budgets make top-eco-budgets CPUS="$cores" THREADS=8
 check top_eco_frozen python3 flow/eco/frozen_except.py signoff/dpu_top_eco.toml build/top/final.def build/top_eco/final.def

@@ -143,37 +143,47 @@ top-spef: $(TOP_SPEFS)
 # Each Liberty view is written in a session with its own corner alone, and
 # each mode's SDC from the committed one, so that it stands without the
 # sign-off tool's helper file.
+TOP_MODES := func shift
+
+# $(call top_views_rules,BUILD FOLDER,PARTITION VIEWS,LAYOUT ENVIRONMENT,TARGET)
+define top_views_rules
+$(1)/views_out/$(TOP_NAME).lef: $(1)/final.odb flow/top/abstract.tcl
+	@mkdir -p $(1)/views_out
+	@$$($(3)) FLOW_INPUT=$$< FLOW_OUTPUT=$$@ \
+	 $$(LAYOUT) flow/top/abstract.tcl > $(1)/logs/abstract.log 2>&1 \
+	 || { tail -20 $(1)/logs/abstract.log; exit 1; }
+
+$(1)/views_out/$(TOP_NAME)_%.lib: $(1)/final.odb $(1)/spef/$(TOP_NAME)_%.spef flow/top/timing_model.tcl
+	@mkdir -p $(1)/views_out
+	@$$($(3)) FLOW_INPUT=$$< FLOW_OUTPUT=$$@ FLOW_CORNER=$$* \
+	 FLOW_SPEF=$(1)/spef/$(TOP_NAME)_$$*.spef FLOW_PART_VIEWS=$(2) \
+	 $$(LAYOUT) flow/top/timing_model.tcl > $(1)/logs/timing_model_$$*.log 2>&1 \
+	 || { tail -20 $(1)/logs/timing_model_$$*.log; exit 1; }
+
+$(1)/views_out/$(TOP_NAME)_%.sdc: constraints/$(TOP_NAME)_%.sdc $(1)/final.odb \
+                                  $(foreach corner,$(TOP_CORNERS),$(1)/spef/$(TOP_NAME)_$(corner).spef) \
+                                  flow/top/mode_sdc.tcl $(SRAM_LIB) \
+                                  $(foreach corner,$(TOP_CORNERS),$(2)/dpu_part_$(corner).lib)
+	@mkdir -p $(1)/views_out
+	@$$($(3)) FLOW_SDC=$$< FLOW_MODE=$$* FLOW_INPUT=$(1)/final.odb FLOW_OUTPUT=$$@ \
+	 FLOW_SPEF_ROOT=$(1)/spef/$(TOP_NAME) FLOW_PART_VIEWS=$(2) \
+	 $$(LAYOUT) flow/top/mode_sdc.tcl > $(1)/logs/mode_sdc_$$*.log 2>&1 \
+	 || { tail -20 $(1)/logs/mode_sdc_$$*.log; exit 1; }
+	@grep '^mode_sdc' $(1)/logs/mode_sdc_$$*.log
+
+$(4): $(1)/views_out/$(TOP_NAME).lef \
+      $(foreach corner,$(TOP_CORNERS),$(1)/views_out/$(TOP_NAME)_$(corner).lib) \
+      $(foreach mode,$(TOP_MODES),$(1)/views_out/$(TOP_NAME)_$(mode).sdc) \
+      $(1)/final.gds $(foreach corner,$(TOP_CORNERS),$(1)/spef/$(TOP_NAME)_$(corner).spef)
+	cp $(1)/final.v $(1)/views_out/$(TOP_NAME).v
+	cp $(1)/final.gds $(1)/views_out/$(TOP_NAME).gds
+	cp $(foreach corner,$(TOP_CORNERS),$(1)/spef/$(TOP_NAME)_$(corner).spef) $(1)/views_out/
+
+.PHONY: $(4)
+endef
+
 TOP_VIEWS_OUT := $(TOP_BUILD)/views_out
-TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS_OUT)/$(TOP_NAME)_$(corner).lib)
-TOP_MODES     := func shift
-TOP_VIEW_SDCS := $(foreach mode,$(TOP_MODES),$(TOP_VIEWS_OUT)/$(TOP_NAME)_$(mode).sdc)
-
-$(TOP_VIEWS_OUT)/$(TOP_NAME).lef: $(TOP_BUILD)/final.odb flow/top/abstract.tcl
-	@mkdir -p $(TOP_VIEWS_OUT)
-	@$(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
-	 $(LAYOUT) flow/top/abstract.tcl > $(TOP_BUILD)/logs/abstract.log 2>&1 \
-	 || { tail -20 $(TOP_BUILD)/logs/abstract.log; exit 1; }
-
-$(TOP_VIEWS_OUT)/$(TOP_NAME)_%.lib: $(TOP_BUILD)/final.odb $(TOP_SPEF_DIR)/$(TOP_NAME)_%.spef flow/top/timing_model.tcl
-	@mkdir -p $(TOP_VIEWS_OUT)
-	@$(TOP_LAYOUT_ENV) FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_CORNER=$* \
-	 FLOW_SPEF=$(TOP_SPEF_DIR)/$(TOP_NAME)_$*.spef FLOW_PART_VIEWS=$(PART_VIEWS) \
-	 $(LAYOUT) flow/top/timing_model.tcl > $(TOP_BUILD)/logs/timing_model_$*.log 2>&1 \
-	 || { tail -20 $(TOP_BUILD)/logs/timing_model_$*.log; exit 1; }
-
-$(TOP_VIEWS_OUT)/$(TOP_NAME)_%.sdc: constraints/$(TOP_NAME)_%.sdc $(TOP_BUILD)/final.odb $(TOP_SPEFS) flow/top/mode_sdc.tcl \
-                                     $(SRAM_LIB) $(PART_SLOW_LIB) $(PART_TYPICAL_LIB) $(PART_FAST_LIB)
-	@mkdir -p $(TOP_VIEWS_OUT)
-	@$(TOP_LAYOUT_ENV) FLOW_SDC=$< FLOW_MODE=$* FLOW_INPUT=$(TOP_BUILD)/final.odb FLOW_OUTPUT=$@ \
-	 FLOW_SPEF_ROOT=$(TOP_SPEF_DIR)/$(TOP_NAME) FLOW_PART_VIEWS=$(PART_VIEWS) \
-	 $(LAYOUT) flow/top/mode_sdc.tcl > $(TOP_BUILD)/logs/mode_sdc_$*.log 2>&1 \
-	 || { tail -20 $(TOP_BUILD)/logs/mode_sdc_$*.log; exit 1; }
-	@grep '^mode_sdc' $(TOP_BUILD)/logs/mode_sdc_$*.log
-
-top-views: $(TOP_VIEWS_OUT)/$(TOP_NAME).lef $(TOP_VIEW_LIBS) $(TOP_VIEW_SDCS) $(TOP_BUILD)/final.gds $(TOP_SPEFS)
-	cp $(TOP_BUILD)/final.v $(TOP_VIEWS_OUT)/$(TOP_NAME).v
-	cp $(TOP_BUILD)/final.gds $(TOP_VIEWS_OUT)/$(TOP_NAME).gds
-	cp $(TOP_SPEFS) $(TOP_VIEWS_OUT)/
+$(eval $(call top_views_rules,$(TOP_BUILD),$(PART_VIEWS),TOP_LAYOUT_ENV,top-views))
 
 # ---------------------------------------------------------------------------
 # Flat timing and partition budgets
