@@ -9,11 +9,14 @@ SEXTANS-DPU integration notes
 1. Hand-off views
 =================
 
-``make handoff`` builds the views of both levels from a clean checkout. The
-top is delivered as one hardened block with its partitions, SRAMs and GDS
-merged in. The partition's views serve flat timing across both levels. The
-top's views are written to ``build/top/views_out`` and the partition's to
-``build/part/views``, with the file names below.
+The views handed off are those of the ECO'd design, which carries the
+breakpoint hysteresis (SEXTANS-DPU ECO record). ``make handoff-eco`` builds
+them from a clean checkout, into ``build/top_eco/views_out`` for the top and
+``build/part_eco/views`` for the partition. ``make handoff`` builds the same
+views of the design before the ECO, into ``build/top/views_out`` and
+``build/part/views``. The top is delivered as one hardened block with its
+partitions, SRAMs and GDS merged in. The partition's views serve flat timing
+across both levels. The file names are the same in every folder.
 
 ================  =========================  ==========================  ===========================================
 view              top                        partition                   content
@@ -121,8 +124,8 @@ read once for each of ``u_part0`` to ``u_part3``.
 1.3 Check of the views
 ----------------------
 
-``make handoff-check`` loads every view of both levels in fresh sessions of
-the open tools. The LEF, the three Liberty views and the netlist of each
+``make handoff-check`` and ``make handoff-eco-check`` load every view of
+both levels in fresh sessions of the open tools, before and after the ECO. The LEF, the three Liberty views and the netlist of each
 level must name the same signal pins, and the GDS must hold the top cell,
 with the LEF's outline and no empty or undefined cell below it. The netlist
 is timed with its SPEF and SDC at every corner and in both modes. A session
