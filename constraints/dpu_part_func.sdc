@@ -46,10 +46,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Front end, south edge. The top passes these through its port buffers
-# alone, timed from its own mean clock arrival, which leads the partition's
-# by about 0.2 ns at the fast corner. The hold delay for that lead is put
-# inside the partition, where the inputs have slack, rather than in the
-# top's 20 um port strip.
+# alone from registers clocked near the partition's early mean, while in
+# flat timing the partition's registers hold at their late, derated
+# arrival, about 0.25 ns later at the fast corner. The hold delay for that
+# difference is put inside the partition, where the inputs have slack,
+# rather than in the top's 20 um port strip.
 set front_end_inputs [get_ports {fe_data[*] fe_shot fe_row fe_row_addr[*]}]
 set_input_delay {*}$outside -max 4.5 $front_end_inputs
 set_input_delay {*}$outside -min -0.25 $front_end_inputs

@@ -34,14 +34,20 @@ set part_early_insertion [view_insertion $part_lib min_clock_tree_path]
 set part_late_insertion  [view_insertion $part_lib max_clock_tree_path]
 puts "budget_timing: partition insertion delay $part_early_insertion to $part_late_insertion ns"
 
-# Hold is closed at the fast corner, so the hold budgets count from the
-# fast view's mean insertion. It takes the late derate, as the capturing
-# register does in flat timing, where the partition's own tree no longer
-# earns the pessimism credit that it had in the partition's closure.
-set part_fast_lib [lsearch -inline -glob $::env(FLOW_FAST_MACRO_LIBS) *${partition_master}_fast.lib]
-set part_hold_insertion [expr {([view_insertion $part_fast_lib min_clock_tree_path] \
-    + [view_insertion $part_fast_lib max_clock_tree_path]) / 2 * $budget_late_derate}]
-puts "budget_timing: partition hold insertion [format %.3f $part_hold_insertion] ns (fast view, derated)"
+# The hold budgets count from the view's mean insertion with the late
+# derate, as the capturing register sees it in flat timing, where the
+# partition's own tree no longer earns the pessimism credit that it had in
+# the partition's closure. One delay serves every loaded corner, so repair
+# is done with the fast view's insertion and the slow one only checked.
+proc hold_insertion {corner} {
+    set libs [expr {$corner eq "fast" ? $::env(FLOW_FAST_MACRO_LIBS) : $::env(FLOW_MACRO_LIBS)}]
+    set lib [lsearch -inline -glob $libs *${::partition_master}_$corner.lib]
+    expr {([view_insertion $lib min_clock_tree_path] + [view_insertion $lib max_clock_tree_path]) / 2 \
+        * $::budget_late_derate}
+}
+set part_hold_insertion [dict create fast [hold_insertion fast] slow [hold_insertion slow]]
+puts [format "budget_timing: partition hold insertion %.3f ns fast, %.3f ns slow (views, derated)" \
+    [dict get $part_hold_insertion fast] [dict get $part_hold_insertion slow]]
 
 set budget_outputs {}
 set budget_inputs  {}
@@ -66,7 +72,7 @@ foreach instance $partition_names {
             if {$hold_budget eq ""} {
                 error "budget_timing: no input min budget for $port"
             }
-            lappend budget_hold_inputs [list $pin $clock_pin [expr {-($part_hold_insertion + $hold_budget)}]]
+            lappend budget_hold_inputs [list $pin $clock_pin $hold_budget]
         }
     }
 }
@@ -85,10 +91,11 @@ proc time_budgets {} {
 # An input may change no earlier than the partition's registers take
 # their clock plus its min budget. The partition was closed for hold on
 # that promise.
-proc time_hold_budgets {} {
+proc time_hold_budgets {{corner fast}} {
+    set insertion [dict get $::part_hold_insertion $corner]
     foreach entry $::budget_hold_inputs {
-        lassign $entry pin clock_pin delay
-        set_output_delay -clock clk -reference_pin $clock_pin -min $delay $pin
+        lassign $entry pin clock_pin budget
+        set_output_delay -clock clk -reference_pin $clock_pin -min [expr {-($insertion + $budget)}] $pin
     }
 }
 

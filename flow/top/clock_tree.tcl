@@ -113,9 +113,13 @@ repair_design -case_ports
 # Setup repair may otherwise retime the tree for near misses, which moves
 # a partition's clock away from the top's registers that it meets.
 repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp
+# Hold is repaired with the setup budgets in force, so that no delay cell
+# takes a path past its budget.
+time_budgets
 time_hold_budgets
 repair_timing -hold -hold_margin $repair_hold_margin
 untime_hold_budgets
+untime_budgets
 
 detailed_placement
 optimize_mirroring

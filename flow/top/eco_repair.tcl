@@ -92,14 +92,21 @@ proc report_budgets {tag} {
         -digits 3 > $::reports/eco_repair_${tag}_budgets.rpt
     set worst [sta::worst_slack -max]
     untime_budgets
-    time_hold_budgets
+    puts [format "eco_repair: %s worst slack with partition ports at their budgets %.3f ns" $tag $worst]
+
+    # Hold at each corner with that corner's insertion
     set hold_pins [lmap entry $::budget_hold_inputs {lindex $entry 0}]
-    report_checks -path_delay min -through $hold_pins -group_path_count 20 -format full_clock_expanded \
-        -digits 3 > $::reports/eco_repair_${tag}_hold_budgets.rpt
-    set worst_hold [sta::worst_slack -min]
-    untime_hold_budgets
-    puts [format "eco_repair: %s worst slack with partition ports at their budgets %.3f ns, hold %.3f ns" \
-        $tag $worst $worst_hold]
+    set worst_hold {}
+    foreach corner {fast slow} {
+        time_hold_budgets $corner
+        report_checks -path_delay min -corner $corner -through $hold_pins -group_path_count 20 \
+            -format full_clock_expanded -digits 3 > $::reports/eco_repair_${tag}_hold_budgets_$corner.rpt
+        dict set worst_hold $corner [sta::worst_slack -min -corner $corner]
+        untime_hold_budgets
+        puts [format "eco_repair: %s worst hold slack with partition inputs at their budgets %.3f ns (%s)" \
+            $tag [dict get $worst_hold $corner] $corner]
+    }
+    return $worst_hold
 }
 
 report_budgets before
@@ -115,12 +122,12 @@ report_budgets before
 global_route -start_incremental
 time_budgets
 repair_timing -setup -setup_margin $eco_setup_margin
-untime_budgets
 time_hold_budgets
 if {[sta::worst_slack -min] < 0.0} {
     repair_timing -hold -hold_margin 0.0
 }
 untime_hold_budgets
+untime_budgets
 unset_case_analysis [get_ports $repair_case_ports]
 repair_design -slew_margin $eco_slew_margin
 read_sdc $stage_sdc
@@ -175,7 +182,7 @@ check_antennas -report_file $reports/eco_repair_antennas.rpt
 # ---------------------------------------------------------------------------
 read_extracted after
 report_electrical after
-report_budgets after
+set hold_after [report_budgets after]
 report_stage eco_repair
 report_figures eco_repair
 
@@ -195,5 +202,13 @@ foreach name [array names start_master] {
     }
 }
 close $changed
+
+# A partition input left short of its hold budget at either corner stops the
+# flow here, since no later stage repairs it.
+dict for {corner slack} $hold_after {
+    if {$slack < 0.0} {
+        error "eco_repair: partition inputs miss their hold budgets by [format %.3f $slack] ns at $corner"
+    }
+}
 
 save_stage

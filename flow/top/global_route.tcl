@@ -58,10 +58,10 @@ repair_design -slew_margin $groute_slew_margin
 read_sdc $stage_sdc
 time_budgets
 repair_timing -setup -setup_margin $repair_setup_margin
-untime_budgets
 time_hold_budgets
 repair_timing -hold -hold_margin $repair_hold_margin
 untime_hold_budgets
+untime_budgets
 detailed_placement
 check_placement -verbose
 global_connect
