@@ -314,3 +314,87 @@ row markers, or in the APB fields. The findings are below.
      - low
      - Stated in specification 3.6; the case is a counted marker error.
      - ``SHOT_ERROR_COUNT``
+
+5. Review of the release changes
+================================
+
+The open findings and the flow's changes for release 1.0 were reviewed by
+reading the top's repair scripts, the budget check and the reports of run
+R19 against the specification. The review found no fault in shift mode, in
+the scan links between partitions, in the row marker's budgets or in the
+reset tree. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-28
+     - Flat hold at the fast corner was +0.010 ns, and +0.016 ns from
+       ``fe0_shot`` into partition 0, because the top's hold repair saw
+       only the partition's fast view and not its shortest input budgets.
+     - medium
+     - The top's hold repair times each partition input at the view's mean
+       insertion, derated, plus its shortest budget, and the partition
+       holds its front-end inputs for 0.25 ns itself (specification 11).
+     - ``make flat-timing`` and ``make budgets`` (R19, R20)
+   * - DR-29
+     - DR-13 left the specification saying that the top's port registers
+       are balanced with the partitions' clock arrival, which the layout
+       does not do for single registers.
+     - medium
+     - The specification states the measured offsets at both corners and
+       that the budgets absorb them. ``make budgets`` reports the offsets
+       for every instance.
+     - specification 11, ``make budgets`` (R20)
+   * - DR-30
+     - Hold repair at the top ran with the setup budgets untimed, so a
+       delay cell could take a partition input past its longest budget
+       without being seen.
+     - medium
+     - The setup budgets stay timed during every hold repair of the top.
+     - R19 run f
+   * - DR-31
+     - The hold bound of the partition inputs was taken from the fast view
+       at every loaded corner, so the slow corner was neither repaired nor
+       reported against its own view.
+     - medium
+     - The top's last repair reports the bound at each corner with that
+       corner's insertion.
+     - R19 run f
+   * - DR-32
+     - Nothing stopped the flow when a partition input missed its hold
+       bound after the last repair.
+     - medium
+     - The top's last repair stage stops the flow with an error when the
+       bound is missed at either corner.
+     - R19 run f
+   * - DR-33
+     - ``make budgets`` counts an input's shortest budget from the
+       partition's early mean, while the repair counts from the late mean
+       with the derate.
+     - low
+     - Kept. The check reads the budget as the partition's SDC counts it,
+       and the repair's stricter bound gives the margin. Counted from the
+       late mean, the front-end inputs came 0.065 ns inside their budget at
+       the slow corner, where flat hold is +0.321 ns.
+     - R19 run f
+   * - DR-34
+     - The split of the ECO's copied gates by register (``doc/eco.rst``,
+       3.3) was counted before the partition's re-spin.
+     - low
+     - The cone patch counts the split in every ECO run, and the table
+       gives the count of the release run.
+     - ``doc/eco.rst`` 3.3 (R20)
+   * - DR-35
+     - The hand-off had no SDC for ``shift`` mode, and the notes did not
+       say in which mode the Liberty views are characterized.
+     - medium
+     - Each level's hand-off holds a standalone SDC for each mode, and the
+       integration notes state the views' mode. A scripted check loads every
+       view in a fresh session and fails on a broken one.
+     - ``make handoff-check`` (R18)

@@ -215,20 +215,24 @@ DEFs.
 The ECO changes about a ninth of the partition's cells, far more than a
 usual ECO, because the change is mostly new arithmetic. The table below
 counts the copied gates by the registers that they feed (gates of the
-patched netlist, each counted once, in the first row that reaches it). It
-was made on the partition before the re-spin for the second plan review
-(run R06). On the re-spun partition the copy has 1,857 gates, and their
-split by register was not counted again.
+patched netlist, each counted once, in the first row that reaches it). The
+cone patch writes the count into its report (``--split`` of
+``flow/eco/cone_patch.py``), and the figures are those of the release run
+R20 on the re-spun partition. The count made before the re-spin (run R06)
+gave 925, 332, 71 and 341 gates, 1,669 in all.
 
 =======================================================  ================================  =====
 registers fed                                            logic                             gates
 =======================================================  ================================  =====
-``rise_q``, ``fall_q``, ``above_q``                      margin and threshold compares     925
-``rate_ahead_q``, ``order_ahead_q``, ``window_ahead_q``  next macropixel's inputs          332
-``match_q``                                              entries holding order and window  71
-``next_order_q``, ``next_window_q``                      entry in force, step, write data  341
-all                                                                                        1,669
+``rise_q``, ``fall_q``, ``above_q``                      margin and threshold compares     1,090
+``rate_ahead_q``, ``order_ahead_q``, ``window_ahead_q``  next macropixel's inputs          349
+``match_q``                                              entries holding order and window  68
+``next_order_q``, ``next_window_q``                      entry in force, step, write data  350
+all                                                                                        1,857
 =======================================================  ================================  =====
+
+The compares grew most, by 165 gates. Why the re-spin's changes to the
+rate monitor and the lookup moved the split so was not looked into.
 
 The rising and falling margins need 14 compares of 20 bits beside the 7
 threshold compares, because each entry's successor is found in the same

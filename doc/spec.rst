@@ -25,6 +25,25 @@ unit, the rangers, the depth output, the APB registers and the waveform
 pipeline. Every cycle the design makes 128 sub-bin decisions (4 partitions x
 8 macropixels x 4 sub-bins) and it never stalls the front end.
 
+The sizes below are synthesis's counts of standard cells (run R20), against
+the estimate that the plan was made with. The partition is at its maximum of
+8 macropixels, and nothing was added or removed to meet the estimate.
+
+=============  ===========  ==========  ==========  =========================
+level          estimate     cells       registers   instances
+=============  ===========  ==========  ==========  =========================
+``dpu_part``   21,000       18,772      3,704       4
+``dpu_top``    22,000       17,321      7,719       1, with 8 SRAMs
+design         106,000      92,409      22,535
+=============  ===========  ==========  ==========  =========================
+
+The estimate was made before the RTL, and both levels come out smaller
+because of the units' real widths. In the partition a fifth of the cells are
+registers, and most of its logic is the adders and compares of the
+accumulators, trackers and rate filters, on fields of 8 to 18 bits. The top
+is nearly half registers (the lanes' context buffers, the depth FIFO and the
+waveform pipeline), most of them with a single multiplexer in front.
+
 Throughout this document a cycle is a period of ``clk``, ``c`` is the cycle
 index within a shot (0 to 255, 0 being the cycle of the shot marker), ``s`` is
 the sub-bin within a cycle (0 to 3, 0 earliest) and ``t = 4c + s`` is the
@@ -641,32 +660,75 @@ band's tracks carry it.
 partitions 1 and 2. The top's tree rises through that channel to a trunk
 along the context channel, which feeds each partition's clock pin at the
 middle of its north edge, the SRAM clocks and the top's registers. Each
-partition has its own tree from its clock pin. The top's registers that meet
-partition ports are balanced against the partition's insertion delay, taken
-from its timing view.
+partition has its own tree from its clock pin. The top's tree is built
+against each partition's clock pin plus the insertion delay of its timing
+view, so that on average the top's registers that meet partition ports take
+their clock with the partition's registers. Single registers sit on leaves
+of their own and spread around that mean, as the table below gives for the
+release layout (``make budgets``, midpoint of early and late arrival less
+the partition's mean, all four instances).
+
+==========  =====================  ===================
+corner      spread                 average by instance
+==========  =====================  ===================
+slow        -0.23 to +0.53 ns      +0.05 to +0.19 ns
+fast        -0.09 to +0.16 ns      -0.01 to +0.04 ns
+==========  =====================  ===================
+
+The offset is taken out of the budgets, not balanced away. A top register
+clocked late by an offset uses that much more of an input's budget and
+leaves that much more of an output's for setup, and for hold it needs that
+much more delay after the partition's output register. The budgets below
+hold with these offsets in all four instances at both corners.
 
 ``pclk`` enters on the west edge and clocks only the APB slave, whose tree is
 local to the west end of the context channel.
 
 The port budgets of the partition hold in all four placed instances. They
 count from the mean clock arrival at the partition's registers and are given
-below as the time left outside the partition.
+below as the time left outside the partition, longest (setup) and shortest
+(hold).
 
-=============================  ========  =======================================
-ports                          outside   reason
-=============================  ========  =======================================
-front-end inputs               4.5 ns    the top adds only its port buffers
-other inputs and outputs       5.0 ns    54% of the period, the plan's share
-``ctx_row_start``,             6.5 ns    they start the lane's swap schedule,
-``ctx_row_addr``                         whose address registers for bank B
-                                         stand at least 760 um north
-``scan_out`` in ``func``       7.0 ns    the chains end on the top's west edge,
-                                         about 3 mm from partition 3's east edge
-=============================  ========  =======================================
+=============================  ========  ========  ==================================
+ports                          longest   shortest  reason
+=============================  ========  ========  ==================================
+front-end inputs               4.5 ns    -0.25 ns  the top adds only its port
+                                                   buffers, and in flat timing
+                                                   the partition's registers
+                                                   hold at their late, derated
+                                                   arrival
+other inputs and outputs       5.0 ns    0.0 ns    54% of the period, the plan's
+                                                   share
+``ctx_row_start``,             6.5 ns    0.0 ns    they start the lane's swap
+``ctx_row_addr``                                   schedule, whose address
+                                                   registers for bank B stand at
+                                                   least 760 um north
+``scan_out`` in ``func``       7.0 ns    0.0 ns    the chains end on the top's
+                                                   west edge, about 3 mm from
+                                                   partition 3's east edge
+=============================  ========  ========  ==================================
+
+A negative shortest time lets the data change that long before the mean
+arrival, so the partition holds the front-end inputs for 0.25 ns inside
+itself. The top launches them from registers clocked near the partitions'
+early mean, while in flat timing the partition's registers hold at their
+late arrival with the 5% derate, about 0.25 ns later at the fast corner.
+The delay cells cost the inputs only setup slack, since they go straight
+into registers (1.5 ns left at the slow corner), while in the top's 20 um
+port strip the same cells broke both the routing and the 4.5 ns budget.
 
 The top's repair times the partition's pins at these budgets rather than at
-the partition's own clock-to-output, so that a path that the real partition
-would meet cannot use the partition's share.
+the partition's own views, so that a path that the real partition would
+meet cannot use the partition's share. For setup, an output starts at the
+slow view's shortest insertion plus the period, less the setup margin and
+its budget, and an input must arrive by the slow view's longest insertion
+plus its budget. For hold, an input may change no earlier than the view's
+mean insertion, scaled by the 5% late derate, plus its shortest time.
+Repair works to the fast view's insertion, and the top's last repair stage
+stops the flow if an input misses that bound at either corner. The view's
+own hold checks are not derated, and the partition's tree earns no
+pessimism credit once it is timed together with the top's, so without that
+bound the flat hold margin fell to 0.010 ns.
 
 12. Power
 =========
