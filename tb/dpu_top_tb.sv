@@ -82,12 +82,15 @@ module dpu_top_tb;
   logic          depth_valid;
   logic          depth_ready;
   logic [11:0]   paddr;
+  logic [11:0]   paddr_q;
   logic          psel;
   logic          penable;
   logic          psel_q;
   logic          penable_q;
   logic          pwrite;
+  logic          pwrite_q;
   logic [31:0]   pwdata;
+  logic [31:0]   pwdata_q;
   logic [31:0]   prdata;
   logic          pready;
   logic          pslverr;
@@ -711,9 +714,9 @@ module dpu_top_tb;
     preset_hold       = PRESET_HOLD;
     psel_q            = 1'b0;
     penable_q         = 1'b0;
-    pwrite            = 1'b0;
-    paddr             = '0;
-    pwdata            = '0;
+    pwrite_q          = 1'b0;
+    paddr_q           = '0;
+    pwdata_q          = '0;
   end
 
   // An access that rst_n meets only at its last edge may still complete
@@ -773,6 +776,15 @@ module dpu_top_tb;
   assign psel    = psel_q & presetn;
   assign penable = penable_q & presetn;
 
+  // Outside its accesses, and in reset, the master parks a write of 0 to
+  // CTRL on the other lines. A slave that takes them without psel clears
+  // ENABLE, which the later row markers and records show.
+  localparam logic [11:0] PARK_ADDR = 12'h004;
+
+  assign paddr  = psel ? paddr_q : PARK_ADDR;
+  assign pwrite = psel ? pwrite_q : 1'b1;
+  assign pwdata = psel ? pwdata_q : 32'd0;
+
   always @(posedge pclk) begin
     logic [63:0] word;
     bit          hold_off;
@@ -827,7 +839,7 @@ module dpu_top_tb;
         end else begin
           apb_wait++;
           if (apb_wait > APB_TIMEOUT) begin
-            fail($sformatf("phase %0d: APB access to 0x%03h never ended", phase, paddr));
+            fail($sformatf("phase %0d: APB access to 0x%03h never ended", phase, paddr_q));
             psel_q          <= 1'b0;
             penable_q       <= 1'b0;
             apb_busy         = 1'b0;
@@ -853,9 +865,9 @@ module dpu_top_tb;
           apb_reset_edges   = 0;
           psel_q           <= 1'b1;
           penable_q        <= 1'b0;
-          pwrite           <= word[APB_WRITE];
-          paddr            <= word[19:8];
-          pwdata           <= word[51:20];
+          pwrite_q         <= word[APB_WRITE];
+          paddr_q          <= word[19:8];
+          pwdata_q         <= word[51:20];
         end
       end
     end

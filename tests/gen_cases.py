@@ -1280,6 +1280,20 @@ def case_apb_reset(case):
         case.write(CTX_ADDR, ctx_address((lane + 1) % 4, 1, 40 + (point + 3) % 8, 2), flags=APB_AFTER_RESET)
         case.read(CTX_DATA)
         case.run(255)
+
+    # presetn in 0.5 ns steps over the access phase of a read, where the clk
+    # side sees the request just before it and starts the read just after.
+    # The read must be done as requested, not as the lines that the master
+    # parks in reset (a write of 0 to CTRL), so ENABLE still reads 1.
+    for point in range(20):
+        case.phase(200 + point)
+        case.mark(0xF)
+        case.run(20)
+        case.read(VISITS_PER_RESULT)
+        case.reset(RESET_APB, 27.7 + 0.5 * point)
+        case.write(CTX_ADDR, ctx_address(point % 4, 1, 40 + point % 8, 2), flags=APB_AFTER_RESET)
+        case.read(CTRL)
+        case.run(235)
     case.all_classes(TABLE_ZERO)
     case.shot((20, 21, 22, 23))
     case.settle()
