@@ -867,7 +867,8 @@ module dpu_top_tb;
           penable_q        <= 1'b0;
           pwrite_q         <= word[APB_WRITE];
           paddr_q          <= word[19:8];
-          pwdata_q         <= word[51:20];
+          // a read drives the inverse of its expected data, which only a write may take
+          pwdata_q         <= word[APB_WRITE] ? word[51:20] : ~word[51:20];
         end
       end
     end

@@ -376,11 +376,15 @@ class Case:
                              'data': data & MASK32,
                              'ctx': self.model.ctx_addr if (addr & 0xFFC) == CTX_DATA else None})
 
-    def write(self, addr, data, flags=0, model=True, error=None):
+    def write(self, addr, data, flags=0, model=True, error=None, unchanged=False):
+        # A write of the value that a register already holds may be cut by presetn
+        if unchanged:
+            assert self.model.apb_read(addr) == (data & MASK32, False), 'write changes 0x%03x' % addr
         result = self.model.apb_write(addr, data) if model else True
         if error is None:
             error = result
         self.apb(True, addr, data, error, flags=flags)
+        self.apb_log[-1]['unchanged'] = unchanged
         return error
 
     def read(self, addr, mask=MASK32, flags=0, model=True, expect=None):
@@ -541,7 +545,7 @@ class Case:
                         break
             for first, last in self.preset_zones:
                 if launch <= last and end >= first:
-                    safe = not entry['write'] or addr == CTX_ADDR
+                    safe = not entry['write'] or addr == CTX_ADDR or entry.get('unchanged', False)
                     if not safe:
                         problems.append(where + ': write may be cut by presetn')
         for cycle in self.drains:
@@ -1284,7 +1288,9 @@ def case_apb_reset(case):
     # presetn in 0.5 ns steps over the access phase of a read, where the clk
     # side sees the request just before it and starts the read just after.
     # The read must be done as requested, not as the lines that the master
-    # parks in reset (a write of 0 to CTRL), so ENABLE still reads 1.
+    # parks in reset (a write of 0 to CTRL), so ENABLE still reads 1 and
+    # VISITS_PER_RESULT keeps its value against the inverted data that the
+    # master drives in reads.
     for point in range(20):
         case.phase(200 + point)
         case.mark(0xF)
@@ -1293,6 +1299,23 @@ def case_apb_reset(case):
         case.reset(RESET_APB, 27.7 + 0.5 * point)
         case.write(CTX_ADDR, ctx_address(point % 4, 1, 40 + point % 8, 2), flags=APB_AFTER_RESET)
         case.read(CTRL)
+        case.read(VISITS_PER_RESULT)
+        case.run(235)
+
+    # The same sweep over a write of breakpoint 1's own word, which is even.
+    # Done or not, it leaves the entry as it was. Its address or data taken
+    # from the parked lines would clear ENABLE or the entry.
+    entry_word = AMBIENT_BANDS[1]
+    assert entry_word & 1 == 0 and entry_word != 0
+    for point in range(20):
+        case.phase(220 + point)
+        case.mark(0xF)
+        case.run(20)
+        case.write(BREAKPOINT + 4, entry_word, unchanged=True)
+        case.reset(RESET_APB, 27.7 + 0.5 * point)
+        case.write(CTX_ADDR, ctx_address(point % 4, 1, 40 + point % 8, 2), flags=APB_AFTER_RESET)
+        case.read(CTRL)
+        case.read(BREAKPOINT + 4)
         case.run(235)
     case.all_classes(TABLE_ZERO)
     case.shot((20, 21, 22, 23))
