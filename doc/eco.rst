@@ -357,11 +357,12 @@ The ECO is signed off. The items below remain.
 
 Survivor 24 changes the rising compare only where bit 3 of ``R/4`` and bit
 3 of the threshold are both 0, and then moves the margin by 16 units of
-``R/4``; survivor 26 changes the falling compare for a similar narrow set
-of carries. No phase of ``rate`` holds a rate within that distance of the
-margins with those bits. Macropixels with such rates and thresholds must be
-added to the fifth phase of ``rate`` (their expectations written again by
-the patched model), and the mutant check run again.
+``R/4``. Survivor 26 changes the falling compare for a similar narrow set
+of carries. The fifth phase of ``rate`` gained four one-shot rows on a
+second table, whose thresholds are the first table's with their four low
+bits inverted, and the mutant check then caught both, and 30 of 30 in all
+(run R17). The lost reset of ``bin_update_q`` still survives. No run can
+show it, as run record R17 explains.
 
 The skew at the port registers rose from 0.063 to 0.133 ns (limit 0.3 ns),
 and the clock slew at register pins from 105.9 to 116.1 ps at the typical
@@ -382,4 +383,7 @@ of the threshold compare (``dpu_breakpoint_lookup.sv`` line 76), which
 wants a directed case as survivors 24 and 26 do, and lost resets of
 ``accept_q``, ``visits_q`` and ``g_entry[6].window_q``, which no run can
 see because their registers are written again after any reset before they
-are read.
+are read. After the second table of ``rate`` and a step down into entry 6
+in ``corners``, the check on the top caught 28 of 30 and 19 of 20 in
+control logic (run R17). That draw holds neither the prefix-carry term nor
+``g_entry[6].window_q``, so they were not checked again.

@@ -172,6 +172,15 @@ cause and fix of each run that decided something.
      - n/a
      - 0
      - SIGNOFF PASS, 31 checks; 6 cells resized
+   * - R17
+     - both, ECO
+     - RTL only: bench, coverage and mutants checks, before and after new APB cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants caught of 30: part 29, part ECO 30, top 28, top ECO 28
    * - R18
      - both
      - hand-off views with an SDC per mode, loaded and timed in fresh sessions
