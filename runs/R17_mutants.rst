@@ -7,12 +7,13 @@ R17 Surviving mutants
 
 The ``mutants`` check was run alone on the partition, the top and both ECO
 configurations, one at a time on cores 11 to 14 with ``-j 4``. Run R17a was
-made at commit ff51ef6, which holds the rate case's second table and the
-step down into entry 6 in ``corners`` for the ECO, and the master's parked
-write to CTRL in the top's bench. Run R17b was made at commit f730c01 with
-``--only lock,design,bench,coverage,mutants`` on the two levels and
-``--only bench,mutants`` on the two ECO configurations, after
-``make eco-source``. Every check of R17b passed. The RTL was not changed.
+made with the RTL and bench of commit 1b5a942, which holds the rate case's
+second table and the step down into entry 6 in ``corners`` for the ECO, and
+the master's parked write to CTRL in the top's bench. Run R17b was made with
+those of commit 540452b and ``--only lock,design,bench,coverage,mutants`` on
+the two levels and ``--only bench,mutants`` on the two ECO configurations,
+after ``make eco-source``. Every check of R17b passed. The RTL was not
+changed.
 
 1. APB capture condition
 ------------------------
