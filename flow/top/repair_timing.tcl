@@ -10,6 +10,20 @@ estimate_parasitics -placement
 # Port buffers, then slew, load and fanout, then setup
 buffer_ports
 
+# Setup repair takes out buffers that it finds in its way, port buffers
+# too (depth_ready lost its own once). The net between each port and its
+# buffer is kept, so the buffer can be sized but stays.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+    if {[string match *__buf_* [$master getName]]} {
+        set_dont_touch [$net getName]
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Repeaters of the clk chains' ends
 # ---------------------------------------------------------------------------
