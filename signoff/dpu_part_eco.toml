@@ -137,5 +137,5 @@ except = ["eco_clkbuf_*", "u_lookup.rate_ahead_q*",
           "_22612_", "rebuffer548", "rebuffer670", "rebuffer672",
           "rebuffer673", "rebuffer675", "rebuffer676", "rebuffer679",
           "remap2103", "remap2183", "remap2184", "remap2185", "remap2186",
-          "remap2187", "remap3426", "remap3427"]
+          "remap2187", "remap3426", "remap3427", "spare_164", "spare_82"]
 reason = "the ECO adds the lookup's new registers to the clock tree on leaf buffers of their own (eco_clkbuf_*), and removes the gates of the old lookup cones that it left without readers (listed by name; flow/eco/frozen_except.py writes the names from the two DEFs)"

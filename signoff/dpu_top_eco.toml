@@ -112,6 +112,6 @@ reason = "flops are swapped to scan twins and stitched into chains in layout; ea
 [frozen]
 start  = "build/top/final.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["hold21330", "hold21454", "hold21576", "load_slew20672",
-          "load_slew20706", "load_slew20774"]
+except = ["hold21787", "hold21884", "load_slew18962", "load_slew20791",
+          "load_slew21323", "load_slew21463", "load_slew21687"]
 reason = "single-drive buffers between rst_n and the partitions' reset pins, sized up so that the reset reaches the ECO'd partitions' registers within one clk period in shift mode; flow/eco/frozen_except.py writes the names from the two DEFs"
