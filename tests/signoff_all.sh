@@ -36,7 +36,7 @@ check() {
 whole() {
     local name=$1
     local config=$2
-    check "$name" bash -c "taskset -c $cores signoff run $config -j $jobs | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
+    check "$name" bash -c "taskset -c $cores signoff run $config -j $jobs -v | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 }
 
 # ---------------------------------------------------------------------------
