@@ -23,6 +23,7 @@ c    mean insertion, second hold pass at margin 0      0.083  0.016  395 setup b
 d    front-end inputs at -0.25 ns in the partition     0.125  0.079  274 setup budgets missed
 e    one hold pass with the budgets timed              0.082  0.077  budgets hold at both corners
 f    setup budgets kept in force during hold repair    0.392  0.077  bound held at both corners
+g    nets between ports and port buffers kept          0.114  0.093  port buffer check passes
 ===  ================================================  =====  =====  ==============================
 
 Run a repeats R13's run g exactly (setup +0.166 ns, hold +0.010 ns). Its
@@ -96,6 +97,20 @@ corner the front-end inputs then came 0.065 ns inside their -0.25 ns
 budget, while flat hold there was +0.321 ns. The partition's hold slack at
 the slow corner covers that reading, so the check keeps the SDC's
 convention, and the stricter bound stays in the repair.
+
+The whole sign-off of the top after run f failed one item, because the
+first setup repair had taken out the port buffer of ``depth_ready``::
+
+    FAIL  electrical   18 of 19 items passed, 91 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: depth_ready
+
+Run g keeps the net between each port and its buffer, so that repair can
+size a port buffer but not remove it. The repair then took another course,
+and flat setup fell to +0.114 ns (``u_rcu`` ranger paths, as in run e)
+while flat hold rose to +0.093 ns, which is now the removal check of the
+APB slave's request register behind the ``pclk`` reset synchronizer, a top
+path. The top's whole sign-off passed in the
+development build with setup +0.256 ns and hold +0.087 ns.
 
 The figures of record are those of the release run R20, with the whole
 sign-off of every level.

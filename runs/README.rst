@@ -190,6 +190,24 @@ cause and fix of each run that decided something.
      - n/a
      - n/a
      - HANDOFF PASS, 16 sessions; both broken-view cases fail
+   * - R19
+     - top
+     - hold repair at the partitions' hold budgets, flat timing (runs a to f)
+     - +0.392 flat (f)
+     - 0
+     - +0.077 flat (fast, f)
+     - 0
+     - n/a
+     - budgets hold at both corners; flat hold from +0.010 to +0.077
+   * - R21
+     - both
+     - landing checks from an empty build folder on 8 of 15 cores
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19 passed, 0 failed in 17 min 47 s
 
 2. RTL freeze
 =============

@@ -3,65 +3,65 @@ dpu_part,bench_cycles,20224
 dpu_part,bench_subbins_per_cycle,128
 dpu_part,bench_workload_end_ns,178020
 dpu_part,bench_workload_start_ns,7340
-dpu_part,cell_area_um2,234908
+dpu_part,cell_area_um2,236199
 dpu_part,core_area_um2,369815
 dpu_part,die_area_um2,382486
 dpu_part,excepted_endpoints,0
 dpu_part,exceptions,4
-dpu_part,hold_slack_ns,0.078291
+dpu_part,hold_slack_ns,0.082334
 dpu_part,period_ns,9.259
-dpu_part,power_mw,23.498
-dpu_part,setup_slack_ns,0.326086
+dpu_part,power_mw,23.5336
+dpu_part,setup_slack_ns,0.540817
 dpu_part,synth_cells,18772
 dpu_part,timed_endpoints,18696
-dpu_part,wire_length_um,824908
+dpu_part,wire_length_um,827033
 dpu_part-eco,bench_cycles,20224
 dpu_part-eco,bench_subbins_per_cycle,128
 dpu_part-eco,bench_workload_end_ns,178020
 dpu_part-eco,bench_workload_start_ns,7340
-dpu_part-eco,cell_area_um2,245890
+dpu_part-eco,cell_area_um2,247321
 dpu_part-eco,core_area_um2,369815
 dpu_part-eco,die_area_um2,382486
 dpu_part-eco,excepted_endpoints,0
 dpu_part-eco,exceptions,4
-dpu_part-eco,hold_slack_ns,0.1002
+dpu_part-eco,hold_slack_ns,0.091331
 dpu_part-eco,period_ns,9.259
-dpu_part-eco,power_mw,24.0639
-dpu_part-eco,setup_slack_ns,0.322314
+dpu_part-eco,power_mw,24.1097
+dpu_part-eco,setup_slack_ns,0.473902
 dpu_part-eco,synth_cells,20036
 dpu_part-eco,timed_endpoints,18872
-dpu_part-eco,wire_length_um,914386
+dpu_part-eco,wire_length_um,919824
 dpu_top,bench_cycles,20224
 dpu_top,bench_subbins_per_cycle,128
 dpu_top,bench_workload_end_ns,178020
 dpu_top,bench_workload_start_ns,7340
-dpu_top,cell_area_um2,380854
+dpu_top,cell_area_um2,378888
 dpu_top,core_area_um2,5.58017e+06
 dpu_top,die_area_um2,5.66048e+06
 dpu_top,excepted_endpoints,1734
 dpu_top,exceptions,16
-dpu_top,hold_slack_ns,0.083599
+dpu_top,hold_slack_ns,0.087433
 dpu_top,max_delays_ns,9.259
 dpu_top,period_ns,9.259
-dpu_top,power_mw,186.026
-dpu_top,setup_slack_ns,0.264748
-dpu_top,synth_cells,16947
+dpu_top,power_mw,186.045
+dpu_top,setup_slack_ns,0.255907
+dpu_top,synth_cells,17321
 dpu_top,timed_endpoints,35480
-dpu_top,wire_length_um,2.51697e+06
+dpu_top,wire_length_um,2.50408e+06
 dpu_top-eco,bench_cycles,20224
 dpu_top-eco,bench_subbins_per_cycle,128
 dpu_top-eco,bench_workload_end_ns,178020
 dpu_top-eco,bench_workload_start_ns,7340
-dpu_top-eco,cell_area_um2,380862
+dpu_top-eco,cell_area_um2,378897
 dpu_top-eco,core_area_um2,5.58017e+06
 dpu_top-eco,die_area_um2,5.66048e+06
 dpu_top-eco,excepted_endpoints,1734
 dpu_top-eco,exceptions,16
-dpu_top-eco,hold_slack_ns,0.08358
+dpu_top-eco,hold_slack_ns,0.087433
 dpu_top-eco,max_delays_ns,9.259
 dpu_top-eco,period_ns,9.259
-dpu_top-eco,power_mw,188.289
-dpu_top-eco,setup_slack_ns,0.264838
-dpu_top-eco,synth_cells,16947
+dpu_top-eco,power_mw,188.354
+dpu_top-eco,setup_slack_ns,0.255905
+dpu_top-eco,synth_cells,17321
 dpu_top-eco,timed_endpoints,35480
-dpu_top-eco,wire_length_um,2.5169e+06
+dpu_top-eco,wire_length_um,2.50407e+06
