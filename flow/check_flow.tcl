@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # The last database that the flow reached, read with every corner and the
-# level's own opening script (FLOW_OPEN), so macros get their views.
+# level's own opening script (FLOW_OPEN), so macros get their views. Slack
+# is read by check_slack.tcl, one corner a session.
 set all_corners 1
 set clock_tree_built $::env(FLOW_CLOCK_TREE_BUILT)
 source $::env(FLOW_OPEN)
@@ -69,22 +70,3 @@ foreach net [$block getNets] {
     }
 }
 figure unrouted_nets $unrouted
-
-# ---------------------------------------------------------------------------
-# Slack
-# ---------------------------------------------------------------------------
-# With the level's extracted parasitics where the flow has made them, else
-# with wires estimated from placement.
-if {[info exists ::env(FLOW_SPEF_DIR)] && [file isdirectory $::env(FLOW_SPEF_DIR)]} {
-    foreach corner $timing_corners {
-        read_spef -corner $corner [file join $::env(FLOW_SPEF_DIR) ${design_name}_$corner.spef]
-    }
-    figure parasitics extracted
-} else {
-    estimate_parasitics -placement
-    figure parasitics estimated
-}
-foreach corner $timing_corners {
-    figure setup_slack_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]
-    figure hold_slack_${corner}_ns  [format %.3f [sta::worst_slack -min -corner $corner]]
-}

@@ -77,13 +77,20 @@ scan-sim: $(BUILD)/$(LEVEL)/$(SCAN_STAGE).odb $(if $(filter top,$(LEVEL)),$(BUIL
 # Flow check on the last database
 # ---------------------------------------------------------------------------
 # Constraints, placement, supplies, routing and slack of the routed level,
-# judged against signoff/pending.
+# judged against signoff/pending. Slack is read one corner a session.
 part-flow-check: $(BUILD)/part/final.odb $(part_SPEFS)
 	@FLOW_SETTINGS=$(part_SETTINGS) FLOW_SDC=$(part_SDC) FLOW_THREADS=$(THREADS) \
 	 FLOW_INPUT=$(BUILD)/part/final.odb FLOW_OPEN=flow/open_design.tcl FLOW_CLOCK_TREE_BUILT=1 \
 	 FLOW_SPEF_DIR=$(BUILD)/part/spef \
 	 $(LAYOUT) flow/check_flow.tcl > $(BUILD)/part/reports/check_flow.log 2>&1 \
 	 || { tail -20 $(BUILD)/part/reports/check_flow.log; exit 1; }
+	@for corner in slow fast; do \
+	     FLOW_SETTINGS=flow/one_corner.tcl FLOW_LEVEL_SETTINGS=$(part_SETTINGS) FLOW_ONE_CORNER=$$corner \
+	     FLOW_SDC=$(part_SDC) FLOW_THREADS=$(THREADS) FLOW_INPUT=$(BUILD)/part/final.odb \
+	     FLOW_OPEN=flow/open_design.tcl FLOW_CLOCK_TREE_BUILT=1 FLOW_SPEF_DIR=$(BUILD)/part/spef \
+	     $(LAYOUT) flow/check_slack.tcl >> $(BUILD)/part/reports/check_flow.log 2>&1 \
+	     || { tail -20 $(BUILD)/part/reports/check_flow.log; exit 1; }; \
+	 done
 	python3 tests/flow_check.py --level dpu_part --log $(BUILD)/part/reports/check_flow.log \
 	 --drc $(BUILD)/part/reports/detail_route_drc.rpt --routed --config signoff/dpu_part.toml
 
@@ -113,6 +120,13 @@ top-flow-check: $(TOP_BUILD)/final.odb $(TOP_SPEFS)
 	 FLOW_CLOCK_TREE_BUILT=1 FLOW_SPEF_DIR=$(TOP_SPEF_DIR) FLOW_REPORTS=$(TOP_BUILD)/reports \
 	 $(LAYOUT) flow/check_flow.tcl > $(TOP_BUILD)/reports/check_flow.log 2>&1 \
 	 || { tail -20 $(TOP_BUILD)/reports/check_flow.log; exit 1; }
+	@for corner in slow fast; do \
+	     $(TOP_LAYOUT_ENV) FLOW_SETTINGS=flow/one_corner.tcl FLOW_LEVEL_SETTINGS=$(TOP_SETTINGS) \
+	     FLOW_ONE_CORNER=$$corner FLOW_INPUT=$(TOP_BUILD)/final.odb FLOW_OPEN=flow/top/open_top.tcl \
+	     FLOW_CLOCK_TREE_BUILT=1 FLOW_SPEF_DIR=$(TOP_SPEF_DIR) FLOW_REPORTS=$(TOP_BUILD)/reports \
+	     $(LAYOUT) flow/check_slack.tcl >> $(TOP_BUILD)/reports/check_flow.log 2>&1 \
+	     || { tail -20 $(TOP_BUILD)/reports/check_flow.log; exit 1; }; \
+	 done
 	python3 tests/flow_check.py --level dpu_top --log $(TOP_BUILD)/reports/check_flow.log \
 	 --drc $(TOP_BUILD)/reports/detail_route_drc.rpt --routed --config signoff/dpu_top.toml
 

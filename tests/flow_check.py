@@ -104,9 +104,9 @@ def main():
             ('unrouted_nets', lambda value: value > 0),
             ('drc_violations', lambda value: value > 0),
         ]
-    for name in sorted(figures):
-        if name.endswith('_slack_slow_ns') or name.endswith('_slack_fast_ns'):
-            rules.append((name, lambda value: value < 0))
+    for corner in ('slow', 'fast'):
+        for side in ('setup', 'hold'):
+            rules.append((f'{side}_slack_{corner}_ns', lambda value: value < 0))
 
     pending = read_pending(arguments.pending)
     passed = 0
