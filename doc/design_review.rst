@@ -398,3 +398,14 @@ reset tree. The findings are below.
        integration notes state the views' mode. A scripted check loads every
        view in a fresh session and fails on a broken one.
      - ``make handoff-check`` (R18)
+   * - DR-36
+     - Mutants survived at every level: the ECO'd lookup's rising and
+       falling margin compares, the APB slave's capture condition, and lost
+       resets and a peak compare in the partition and at the top.
+     - medium
+     - The bench gained a second breakpoint table in ``rate``, a step down
+       into entry 6 in ``corners`` and APB accesses with parked and
+       inverted lines, which catch the margin compares and the capture
+       condition. The RTL was not changed. Five survivors stand, which no
+       reset of the specified length can show (run record R17).
+     - sign-off ``mutants`` at all four configurations (R17, R20)
