@@ -162,49 +162,54 @@ and more, and gave 214 ps on 21 pins.
 -----------
 
 The figures below come from the whole sign-off of
-``signoff/dpu_part_eco.toml`` with ``--record`` on the final layout (run
-R15) and from the flow's own extraction (slow corner with the maximum RC
-rules, fast corner with the minimum). The figures before the ECO are those
-of the partition's own sign-off of ``build/part/final.def`` (run R12).
+``signoff/dpu_part_eco.toml`` on the final layout in the release run R20
+and from the flow's own extraction (slow corner with the maximum RC rules,
+fast corner with the minimum). The figures before the ECO are those of the
+partition's own sign-off of ``build/part/final.def`` in the same run. The
+partition was laid out again for release 1.0 with a front-end hold budget
+of -0.25 ns (specification, section 11), so its slack differs from runs R12
+and R15.
 
 ==========================================  ==============  ==============
 figure                                      before the ECO  after the ECO
 ==========================================  ==============  ==============
 synthesized cells                           18,772          20,036
 registers                                   3,704           3,748
-setup slack, flow extraction, slow          +0.193 ns       +0.186 ns
-hold slack, flow extraction, fast           +0.095 ns       +0.098 ns
-setup slack, sign-off, ss_100C_1v60         +0.326 ns       +0.322 ns
-hold slack, sign-off, ff_n40C_1v95          +0.078 ns       +0.100 ns
-clock slew, sign-off, tt_025C_1v80          105.9 ps        116.1 ps
-port skew, sign-off, ss_100C_1v60           0.063 ns        0.133 ns
+setup slack, flow extraction, slow          +0.392 ns       +0.275 ns
+hold slack, flow extraction, fast           +0.088 ns       +0.092 ns
+setup slack, sign-off, ss_100C_1v60         +0.541 ns       +0.474 ns
+hold slack, sign-off, ff_n40C_1v95          +0.082 ns       +0.091 ns
+clock slew, sign-off, tt_025C_1v80          105.8 ps        114.1 ps
+port skew, sign-off, ss_100C_1v60           0.039 ns        0.142 ns
 power, workload run, typical corner         23.5 mW         24.1 mW
-static drop                                 0.007%          0.009%
+static drop, worse rail                     0.008%          0.011%
 ==========================================  ==============  ==============
 
 The sign-off's comparison with the signed-off DEF counted the cells below.
-The partition held 20,973 cells besides taps and fill before the ECO, and
-holds 22,653 after it.
+The partition held 21,005 cells besides taps and fill before the ECO, and
+holds 22,711 after it.
 
 =======================================  =======  ==========
 cells                                    count    share
 =======================================  =======  ==========
-added (gates, flops, buffers, repair)    2,016    9.6%
+added (gates, flops, buffers, repair)    2,046    9.7%
 removed (old lookup cones)               340      1.6%
-resized                                  0        0%
+resized and moved (used spares)          2        0.0%
 moved                                    0        0%
 spares rewired in place                  76       0.4%
-changed in all                           2,432    11.6%
+changed in all                           2,464    11.7%
 =======================================  =======  ==========
 
-The cone patch copied 1,857 gates, of which 76 went on spares. The 44 new
+The cone patch copied 1,857 gates, of which 78 went on spares. Two of those
+spares were widened by the sizing and moved by less than 2 um in
+legalization, which the frozen table lists with the removed cells. The 44 new
 registers are new cells. The added cells are the copied gates, 44 flops, 11
 clock buffers and the repair and antenna cells. The sizing ahead of
-detailed routing took 11 new cells one drive up. Detailed routing ended
+detailed routing took 27 new cells one drive up. Detailed routing ended
 without violations, and the antenna check found none.
 
 Pins, pin order, ports and outline are unchanged, and no signed-off cell
-moved. The removed cells, the new flops and the new clock buffers are listed
+moved other than those two spares. The removed cells, the new flops and the new clock buffers are listed
 under ``except`` in ``signoff/dpu_part_eco.toml``, where
 ``flow/eco/frozen_except.py`` writes the removed cells' names from the two
 DEFs.
@@ -246,9 +251,10 @@ net of the layout marks the lookup's old outputs (synthesis keeps names
 only on register outputs), so the cut cannot be made at the lookup's
 ports. Reuse of signed-off logic was measured by simulating the patched
 netlist and the signed-off layout's netlist with the same 256 random words
-on every register output and input. 125 of the 1,669 copied gates drive a
+on every register output and input, before the re-spin (run R06). 125 of
+the 1,669 copied gates then drove a
 net equal to one of the layout, and taking those nets from the layout would
-leave 1,529 gates to copy (8% fewer). A trial of that reuse took nets from
+have left 1,529 gates to copy (8% fewer). A trial of that reuse took nets from
 the old population count and the rate monitors, outside the lookup's free
 area, and its netlist was not proved equivalent (the equivalence check
 ended undecided, exit 2), so the copy takes nothing from the layout. A
@@ -287,22 +293,24 @@ sign-off sees this path whole. ``flow/eco/top_reset_repair.tcl`` therefore
 sizes every single-drive buffer from ``rst_n`` through the multiplexer to a
 partition's reset pin up to ``buf_2``, routes the changed nets again and
 lays fill again. On the re-spun top, whose reset synchronizer stands at the
-middle of the context channel, the path has over 1.9 ns to spare before the
-stage. The stage still runs as the ECO's scripted step and resized six cells
-(three buffers and three hold buffers), with nine nets routed again and no
-antenna violation. The results are below (run R16).
+middle of the context channel, the path has about 2 ns to spare. The stage
+still runs as the ECO's scripted step. In the release run R20 it resized
+seven cells (five buffers and two hold buffers), with eleven nets routed
+again and no antenna violation. The results are below. The worst flat
+shift path, from ``rst_n`` to partition 0's rate registers, lost 0.39 ns
+with the ECO'd partition.
 
 ==============================  ===============  ================
 figure                          before the ECO   after the ECO
 ==============================  ===============  ================
-flat setup, func, slow          +0.166 ns        +0.165 ns
-flat setup, shift, slow         +1.962 ns        +2.285 ns
-flat hold, fast                 +0.010 ns        +0.010 ns
+flat setup, func, slow          +0.114 ns        +0.114 ns
+flat setup, shift, slow         +2.404 ns        +2.018 ns
+flat hold, fast                 +0.093 ns        +0.093 ns
 budgets, four instances         pass             pass
-top cells resized, moved        n/a              6, 0
+top cells resized, moved        n/a              7, 0
 ==============================  ===============  ================
 
-The top's frozen check passes with the six cells listed under ``except``,
+The top's frozen check passes with the seven cells listed under ``except``,
 which ``flow/eco/frozen_except.py`` writes from the two DEFs.
 
 4. Verification
@@ -320,8 +328,9 @@ bench, twelve runs                     15 of 15 items passed (sign-off ``bench``
 bench, frozen RTL, new cases           both fail (first ECO, R06); not run again after
                                        the re-spin
 equivalence (``make part-eco-equiv``)  equivalent, exit 0, with ``scan_en`` held at 0
-mutants (sign-off)                     27 of 30 caught (85% needed), control 19 of 20
-sign-off, whole, final layout          SIGNOFF PASS, 28 checks passed (run R15)
+mutants (sign-off)                     30 of 30 caught (85% needed), control 19 of 20
+                                       (release run R20; 27 of 30 in R15)
+sign-off, whole, final layout          SIGNOFF PASS, 30 checks passed (release run R20)
 =====================================  ===================================================
 
 The ``rate`` case gained a fifth phase, with a visit every shot and no
@@ -364,9 +373,10 @@ bits inverted, and the mutant check then caught both, and 30 of 30 in all
 (run R17). The lost reset of ``bin_update_q`` still survives. No run can
 show it, as run record R17 explains.
 
-The skew at the port registers rose from 0.063 to 0.133 ns (limit 0.3 ns),
-and the clock slew at register pins from 105.9 to 116.1 ps at the typical
-corner, because the new clock buffers load the tree nets that feed them.
+The skew at the port registers rose from 0.039 to 0.142 ns (limit 0.3 ns),
+and the clock slew at register pins from 105.8 to 114.1 ps at the typical
+corner (release run R20), because the new clock buffers load the tree nets
+that feed them.
 The project's own measurement of the slew at every pin of the clock tree
 was not run on this layout.
 

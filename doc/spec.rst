@@ -665,13 +665,13 @@ against each partition's clock pin plus the insertion delay of its timing
 view, so that on average the top's registers that meet partition ports take
 their clock with the partition's registers. Single registers sit on leaves
 of their own and spread around that mean, as the table below gives for the
-release layout (``make budgets``, midpoint of early and late arrival less
-the partition's mean, all four instances).
+release layout (``make budgets`` in run R20, midpoint of early and late
+arrival less the partition's mean, all four instances).
 
 ==========  =====================  ===================
 corner      spread                 average by instance
 ==========  =====================  ===================
-slow        -0.23 to +0.53 ns      +0.05 to +0.19 ns
+slow        -0.22 to +0.51 ns      +0.04 to +0.18 ns
 fast        -0.09 to +0.16 ns      -0.01 to +0.04 ns
 ==========  =====================  ===================
 

@@ -199,6 +199,15 @@ cause and fix of each run that decided something.
      - 0
      - n/a
      - budgets hold at both corners; flat hold from +0.010 to +0.077
+   * - R20
+     - both, ECO
+     - release 1.0: ``make signoff`` from a clean clone and an empty build folder
+     - +0.541 part, +0.256 top, +0.114 flat
+     - 0
+     - +0.082 part, +0.087 top, +0.093 flat (fast)
+     - n/a
+     - 0
+     - 24 passed, 0 failed in 1 h 2 min; SIGNOFF PASS at all four configurations
    * - R21
      - both
      - landing checks from an empty build folder on 8 of 15 cores
@@ -223,3 +232,8 @@ frozen again from commit 64e3453, at which both levels sign off (R12 and
 R14). The partition's outline is now 703.1 x 544.00 um (0.382 mm2) and the
 top's die 3,060.38 x 1,849.60 um (5.660 mm2). The ECO's patches were made
 again against the new sources.
+
+Release 1.0, commit 4d70c9c, changed no RTL. Both levels were laid out
+again for it, with the partition's front-end hold budget and the top's hold
+repair at the partitions' budgets (R19), and signed off from a clean clone
+(R20).
