@@ -216,7 +216,7 @@ cause and fix of each run that decided something.
      - n/a
      - n/a
      - n/a
-     - 19 passed, 0 failed in 17 min 47 s
+     - 19 passed, 0 failed: 17 min 47 s at 224abaf, 20 min 53 s at 4d70c9c
 
 2. RTL freeze
 =============
