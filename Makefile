@@ -205,6 +205,8 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 include flow/top/top.mk
 include eco/eco.mk
 include eco/top_eco.mk
+include eco/metal.mk
+include eco/top_metal.mk
 include tests/checks.mk
 
 # ---------------------------------------------------------------------------

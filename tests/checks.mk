@@ -135,11 +135,12 @@ top-flow-check: $(TOP_BUILD)/final.odb $(TOP_SPEFS)
 # ---------------------------------------------------------------------------
 handoff: part-views top-views
 handoff-eco: part-eco-views top-eco-views
+handoff-metal: part-metal-views top-metal-views masks-metal
 
 signoff-all:
 	bash tests/signoff_all.sh
 
-.PHONY: top-flow-check handoff handoff-eco signoff-all
+.PHONY: top-flow-check handoff handoff-eco handoff-metal signoff-all
 
 # ---------------------------------------------------------------------------
 # Hand-off views in fresh sessions
@@ -171,6 +172,12 @@ handoff-eco-check: handoff-eco
 	@$(PINNED) python3 tests/handoff/handoff_check.py $(call handoff_options,$(TOP_ECO_PART_VIEWS)) \
 	 --level dpu_part $(TOP_ECO_PART_VIEWS) --level dpu_top $(TOP_ECO_BUILD)/views_out --work $(HANDOFF_WORK)/eco_levels
 
+# The same check on the metal ECO's levels, which release 1.1 hands off
+handoff-metal-check: handoff-metal
+	@rm -rf $(HANDOFF_WORK)/metal_levels
+	@$(PINNED) python3 tests/handoff/handoff_check.py $(call handoff_options,$(TOP_METAL_PART_VIEWS)) \
+	 --level dpu_part $(TOP_METAL_PART_VIEWS) --level dpu_top $(TOP_METAL_BUILD)/views_out --work $(HANDOFF_WORK)/metal_levels
+
 # The check must fail on a copy of the partition's views with one fault: the
 # slow SPEF without the net of cfg_valid, or the func SDC with that port
 # renamed. Each case times that mode and corner alone.
@@ -194,4 +201,4 @@ handoff-check-broken: part-views
 	$(call handoff_broken,sdc,dpu_part_func.sdc,sdc $(PART_VIEWS)/dpu_part_func.sdc $(HANDOFF_WORK)/broken/sdc/views/dpu_part_func.sdc cfg_valid cfg_valid_renamed,cfg_valid_renamed)
 	@echo "handoff-check-broken: both cases failed as they must"
 
-.PHONY: handoff-check handoff-eco-check handoff-check-broken
+.PHONY: handoff-check handoff-eco-check handoff-metal-check handoff-check-broken
