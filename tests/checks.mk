@@ -48,6 +48,7 @@ apb-reset-check:
 SCAN_STAGE      ?= placed
 SCAN_PART_STAGE ?= final
 SCAN_DIR        := $(CHECKS)/scan/$(LEVEL)
+SCAN_PART_LEVEL := $(if $(filter top_metal,$(LEVEL)),part_metal,part)
 
 scan_netlist = SCAN_DATABASE=$(1) SCAN_NETLIST=$(2) $(LAYOUT) tests/scan/write_netlist.tcl > $(2).log 2>&1 \
 	|| { tail -20 $(2).log; exit 1; }
@@ -59,10 +60,18 @@ scan_top_netlists  := $(SCAN_DIR)/dpu_part.v $(SCAN_DIR)/dpu_top.v
 scan_top_trace     := --sub dpu_part --top dpu_top --through clk:u_part0,u_part1,u_part2,u_part3
 scan_top_defines   := -DSCAN_TOP $(SRAM_SIM_MODEL)
 
-scan-sim: $(BUILD)/$(LEVEL)/$(SCAN_STAGE).odb $(if $(filter top,$(LEVEL)),$(BUILD)/part/$(SCAN_PART_STAGE).odb)
+# The metal ECO's levels: its partition alone, and the top around it
+scan_part_metal_netlists := $(SCAN_DIR)/dpu_part_metal.v
+scan_part_metal_trace    := $(scan_part_trace)
+scan_part_metal_defines  :=
+scan_top_metal_netlists  := $(SCAN_DIR)/dpu_part.v $(SCAN_DIR)/dpu_top_metal.v
+scan_top_metal_trace     := $(scan_top_trace)
+scan_top_metal_defines   := $(scan_top_defines)
+
+scan-sim: $(BUILD)/$(LEVEL)/$(SCAN_STAGE).odb $(if $(filter top%,$(LEVEL)),$(BUILD)/$(SCAN_PART_LEVEL)/$(SCAN_PART_STAGE).odb)
 	@mkdir -p $(SCAN_DIR)
 	@rm -f $(SCAN_DIR)/*.v $(SCAN_DIR)/chains.f
-	@$(if $(filter top,$(LEVEL)),$(call scan_netlist,$(BUILD)/part/$(SCAN_PART_STAGE).odb,$(SCAN_DIR)/dpu_part.v))
+	@$(if $(filter top%,$(LEVEL)),$(call scan_netlist,$(BUILD)/$(SCAN_PART_LEVEL)/$(SCAN_PART_STAGE).odb,$(SCAN_DIR)/dpu_part.v))
 	@$(call scan_netlist,$<,$(SCAN_DIR)/dpu_$(LEVEL).v)
 	@python3 tests/scan/scan_chains.py $(addprefix --netlist ,$(scan_$(LEVEL)_netlists)) $(scan_$(LEVEL)_trace) \
 	 --spares 'spare_*' --not-last '*stage1_q*' \

@@ -36,6 +36,7 @@ check() {
 check model python3 -m pytest -q model
 check cases bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out build/ci/cases > /dev/null && diff -r -q tests/cases build/ci/cases'
 check lock signoff lock
+check metal_model make metal-model
 
 # ---------------------------------------------------------------------------
 # Function checks beside the flow
@@ -46,7 +47,10 @@ function_checks=lock,design,bench,coverage,mutants
   echo $? > "$logs/function_part.status"
   taskset -c $cpus_side signoff run signoff/dpu_top.toml --only $function_checks -j $cpus_side_count --out build/ci/function_top \
       > "$logs/function_top_run.log" 2>&1
-  echo $? > "$logs/function_top.status" ) &
+  echo $? > "$logs/function_top.status"
+  taskset -c $cpus_side signoff run signoff/dpu_part_metal.toml --only $function_checks -j $cpus_side_count \
+      --out build/ci/function_part_metal > "$logs/function_part_metal_run.log" 2>&1
+  echo $? > "$logs/function_part_metal.status" ) &
 function_job=$!
 
 # ---------------------------------------------------------------------------
@@ -75,7 +79,7 @@ check apb_reset make apb-reset-check CPUS="$cpus_main"
 # Function verdicts
 # ---------------------------------------------------------------------------
 wait $function_job
-for level in part top; do
+for level in part top part_metal; do
     check function_$level bash -c "cat $logs/function_${level}_run.log; test \"\$(cat $logs/function_$level.status)\" = 0 && grep -qE '^SIGNOFF (PARTIAL|PASS)' $logs/function_${level}_run.log"
 done
 

@@ -75,6 +75,19 @@ check top_eco_budgets make top-eco-budgets CPUS="$cores" THREADS=8
 check top_eco_frozen python3 flow/eco/frozen_except.py signoff/dpu_top_eco.toml build/top/final.def build/top_eco/final.def
 whole top_eco_signoff signoff/dpu_top_eco.toml
 
+# ---------------------------------------------------------------------------
+# Metal ECO
+# ---------------------------------------------------------------------------
+check metal_model make metal-model
+check metal_build make part-metal part-metal-extract part-metal-gds part-metal-views part-metal-equiv spares-metal CPUS="$cores" THREADS=8
+whole part_metal_signoff signoff/dpu_part_metal.toml
+check top_metal_build make top-metal top-metal-views CPUS="$cores" THREADS=8
+check metal_masks make masks-metal masks-metal-broken CPUS="$cores"
+check top_metal_handoff_check make handoff-metal-check CPUS="$cores" THREADS=8
+check top_metal_flat_timing make top-metal-flat-timing CPUS="$cores" THREADS=8
+check top_metal_budgets make top-metal-budgets CPUS="$cores" THREADS=8
+whole top_metal_signoff signoff/dpu_top_metal.toml
+
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed: ${failures[*]}"
 fi
