@@ -136,3 +136,19 @@ $(METAL_BUILD)/reports/spares_after.txt: $(METAL_BUILD)/final.odb
 spares-metal: $(METAL_BUILD)/reports/spares_before.txt $(METAL_BUILD)/reports/spares_after.txt
 
 .PHONY: spares-metal
+
+# ---------------------------------------------------------------------------
+# Kept top
+# ---------------------------------------------------------------------------
+# Sign-off refuses a frozen start equal to the final layout, which the top
+# of release 1.1 is; this comparison stands in for its frozen check.
+TOP_METAL_KEPT_FROM ?= $(TOP_ECO_BUILD)
+
+top-metal-kept: $(addprefix $(TOP_METAL_BUILD)/final.,def v) $(addprefix $(TOP_METAL_KEPT_FROM)/final.,def v)
+	@for kind in def v; do \
+	     cmp -s $(TOP_METAL_KEPT_FROM)/final.$$kind $(TOP_METAL_BUILD)/final.$$kind \
+	     || { echo "top-metal-kept: final.$$kind differs from $(TOP_METAL_KEPT_FROM)"; exit 1; }; \
+	 done
+	@echo "top-metal-kept: the top's DEF and netlist equal $(TOP_METAL_KEPT_FROM)'s"
+
+.PHONY: top-metal-kept

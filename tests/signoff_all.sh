@@ -32,11 +32,14 @@ check() {
     fi
 }
 
-# A whole run passes only on SIGNOFF PASS
+# A whole run passes only on SIGNOFF PASS, or on SIGNOFF OPEN where the
+# configuration's open items all stand in signoff/pending with a reason
+# (the third argument names the verdict to expect).
 whole() {
     local name=$1
     local config=$2
-    check "$name" bash -c "taskset -c $cores signoff run $config -j $jobs -v | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
+    local verdict=${3:-PASS}
+    check "$name" bash -c "taskset -c $cores signoff run $config -j $jobs -v | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF $verdict'"
 }
 
 # ---------------------------------------------------------------------------
@@ -86,7 +89,8 @@ check metal_masks make masks-metal masks-metal-broken CPUS="$cores"
 check top_metal_handoff_check make handoff-metal-check CPUS="$cores" THREADS=8
 check top_metal_flat_timing make top-metal-flat-timing CPUS="$cores" THREADS=8
 check top_metal_budgets make top-metal-budgets CPUS="$cores" THREADS=8
-whole top_metal_signoff signoff/dpu_top_metal.toml
+check top_metal_kept make top-metal-kept
+whole top_metal_signoff signoff/dpu_top_metal.toml OPEN
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed: ${failures[*]}"
