@@ -409,3 +409,72 @@ reset tree. The findings are below.
        condition. The RTL was not changed. Five survivors stand, which no
        reset of the specified length can show (run record R17).
      - sign-off ``mutants`` at all four configurations (R17, R20)
+
+6. Review of the full-scale change
+==================================
+
+The full-scale breakpoint rise of release 1.1 was reviewed by working the
+cases below through the rule, the RTL, the bench and the sign-off
+configurations before the layout was changed, and again on the results of
+run R22. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-37
+     - With ``R >= F`` alone, an entry of 4095 is entered but never counted
+       as reached, since the settled rate stays below ``64 x 4095`` at
+       ``FILTER_SHIFT`` 1 to 6. With ``BP0`` and ``BP7`` both at reset and
+       ``BP1`` to ``BP6`` programmed, the order cycles 2, 3, ..., 8, 2 one
+       entry a shot at a constant full-scale rate.
+     - high
+     - The full-scale term needs both ``R >= F`` and ``R >= 64 T``
+       (specification 13.1 and 13.3). The interface document states that
+       an unused entry holds 4095 with the highest used entry's settings,
+       since at ``FILTER_SHIFT`` 0 a saturated window reaches 4095.
+     - model tests; ``rate`` phases 8 to 10; fault
+       ``full_without_reached`` (R22)
+   * - DR-38
+     - A full-scale term added to the compare stage would lengthen the path
+       into ``rise_q``, which the hysteresis ECO closed only by sizing, and
+       no cell may be sized in a metal-only change.
+     - high
+     - The full-scale bit is registered apart from the compares in a spare
+       flop and combined in the write stage, where the step selects take
+       ``above_q`` within about 40 um of its register. The compares gain one
+       gate input on each rate bit and keep +0.290 ns at the slow corner in the
+       flow's extraction.
+     - ``doc/eco_metal.rst`` 3.2; sign-off ``slack`` (R22)
+   * - DR-39
+     - A bench with rates only at 262,080 and far below ``F`` passes a
+       detect of ``R[17:8]`` (from 261,888) or ``R[17:6]`` (from 262,080)
+       all ones.
+     - medium
+     - Phase 6 of ``rate`` holds rates of 261,888 to 262,015, where no
+       entry may be entered, and 262,016 and 262,017, where it must be.
+     - faults ``full_detect_bits_17_8``, ``full_detect_bits_17_6`` and
+       ``full_detect_bits_16_7`` (R22)
+   * - DR-40
+     - A frozen table of the top that keeps ports, pins and placement
+       alone lets the top's netlist, logic or clock tree change unseen,
+       although the top may not change at all.
+     - medium
+     - ``signoff/dpu_top_metal.toml`` keeps ports, pins, pin order,
+       outline, netlist, logic, clock tree, placement and base layers, with
+       no exception.
+     - sign-off ``frozen`` of ``dpu_top-metal`` (R22)
+   * - DR-41
+     - The router redrew 847 nets for 58 changed ones, so the rerouted
+       set, which the hand-off's review must cover, was mostly nets that
+       the change did not touch.
+     - low
+     - Every other net is held as special wires during the route, except
+       the 210 that pass within a micron of a used spare. 172 nets differ
+       from release 1.0.
+     - sign-off ``frozen``, ``nets_rerouted`` (R22)

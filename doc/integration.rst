@@ -9,14 +9,35 @@ SEXTANS-DPU integration notes
 1. Hand-off views
 =================
 
-The views handed off are those of the ECO'd design, which carries the
-breakpoint hysteresis (SEXTANS-DPU ECO record). ``make handoff-eco`` builds
-them from a clean checkout, into ``build/top_eco/views_out`` for the top and
-``build/part_eco/views`` for the partition. ``make handoff`` builds the same
-views of the design before the ECO, into ``build/top/views_out`` and
-``build/part/views``. The top is delivered as one hardened block with its
-partitions, SRAMs and GDS merged in. The partition's views serve flat timing
-across both levels. The file names are the same in every folder.
+The views handed off are those of release 1.1, which carries the
+breakpoint hysteresis and the full-scale breakpoint rise (SEXTANS-DPU
+partition ECO records). ``make handoff-metal`` builds them from a clean
+checkout, into ``build/top_metal/views_out`` for the top and
+``build/part_metal/views`` for the partition. ``make handoff-eco`` builds
+release 1.0's views into ``build/top_eco/views_out`` and
+``build/part_eco/views``, and ``make handoff`` those of the design before
+both ECOs into ``build/top/views_out`` and ``build/part/views``. The top is
+delivered as one hardened block with its partitions, SRAMs and GDS merged
+in. The partition's views serve flat timing across both levels. The file
+names are the same in every folder.
+
+Release 1.1 changes only metal layers of the partition, mcon to met4. The
+views that differ from release 1.0 are listed below. Every other view is
+the same file.
+
+=========  ======================================  ======================================
+level      views changed                           views unchanged
+=========  ======================================  ======================================
+partition  GDS, netlist, Liberty, SPEF, SDC        LEF
+top        GDS, Liberty                            LEF, netlist, SPEF, SDC
+=========  ======================================  ======================================
+
+The partition's SDCs differ only in the register whose clock pin the port
+budgets count from, which is chosen again on the new layout. Each level's
+views also hold a mask list (``dpu_part_masks.txt``, ``dpu_top_masks.txt``)
+from ``flow/eco/mask_diff.py``: the layer-by-layer comparison of its GDS
+with release 1.0's, which names every changed layer and fails on any layer
+below mcon.
 
 ================  =========================  ==========================  ===========================================
 view              top                        partition                   content
@@ -124,8 +145,10 @@ read once for each of ``u_part0`` to ``u_part3``.
 1.3 Check of the views
 ----------------------
 
-``make handoff-check`` and ``make handoff-eco-check`` load every view of
-both levels in fresh sessions of the open tools, before and after the ECO. The LEF, the three Liberty views and the netlist of each
+``make handoff-check``, ``make handoff-eco-check`` and
+``make handoff-metal-check`` load every view of both levels in fresh
+sessions of the open tools, for the design before the ECOs and for
+releases 1.0 and 1.1. The LEF, the three Liberty views and the netlist of each
 level must name the same signal pins, and the GDS must hold the top cell,
 with the LEF's outline and no empty or undefined cell below it. The netlist
 is timed with its SPEF and SDC at every corner and in both modes. A session
@@ -173,7 +196,10 @@ The ``clk`` domain has eight scan chains, ``scan_in[7:0]`` to
 The ``pclk`` domain has one chain, ``scan_in[8]`` to ``scan_out[8]``. In shift
 mode both clocks run at 40 ns with ``scan_en`` and ``test_mode`` high, and the
 scan ports carry 40% of that period outside the block. The chains' lengths are
-in the scan report that ``make scan-sim LEVEL=top`` writes.
+in the scan report that ``make scan-sim LEVEL=top`` writes, and for release
+1.1 ``make scan-sim LEVEL=top_metal SCAN_STAGE=final``. Release 1.1 adds the
+full-scale register to partition chain 0, between ``above_q[1]`` and
+``above_q[2]``, so that chain holds one flop more in each partition.
 
 5. Software
 ===========
@@ -184,3 +210,50 @@ the breakpoint table, the gate width and the filter shift first, and change
 the gate width only with ENABLE clear, discarding each row's first result
 after the change. The register map and the
 outcome of every request that can meet another are in the interface document.
+
+6. Spare cells
+==============
+
+The partition holds spare cells for metal-only changes, placed with the
+partition around the breakpoint lookup (``flow/spares.tcl``). Every input
+of a spare is tied low from a ``conb_1`` of its group, gates are kept from
+repair, and flops have no clock. The spares of release 1.1 are counted below
+(``make spares-metal``). The hysteresis ECO used 78 and the full-scale ECO 20.
+
+===========  ====  ====
+kind         free  used
+===========  ====  ====
+inv_2        16    24
+nand2_2      15    25
+nor2_2       17    23
+mux2_2       9     11
+xor2_2       11    8
+fa_2         13    6
+sdfrtp_1     18    1
+all          99    98
+===========  ====  ====
+
+The free spares stand by place as below, in tiles of 100 um of the
+partition's die. Most of them are in the group at x 595 to 660 um, y 165 to
+220 um, about 250 um from the lookup, where a change at the lookup pays for
+the wire. Within 100 um of the lookup's write stage no mux is left.
+
+=====================  ==============================================================
+tile (um)              free spares
+=====================  ==============================================================
+x 400-500, y 300-400   2 fa_2, 1 mux2_2, 3 sdfrtp_1, 2 xor2_2
+x 400-500, y 400-500   3 fa_2, 1 inv_2, 1 mux2_2, 1 nor2_2, 2 sdfrtp_1
+x 500-600, y 100-200   1 fa_2, 1 mux2_2, 1 xor2_2
+x 500-600, y 300-400   2 sdfrtp_1, 2 xor2_2
+x 500-600, y 400-500   2 sdfrtp_1
+x 500-600, y 500-600   1 fa_2, 1 inv_2, 1 nand2_2, 2 nor2_2, 1 sdfrtp_1
+x 600-700, y 100-200   4 fa_2, 12 inv_2, 4 mux2_2, 10 nand2_2, 12 nor2_2,
+                       6 sdfrtp_1, 5 xor2_2
+x 600-700, y 200-300   2 fa_2, 2 inv_2, 2 mux2_2, 4 nand2_2, 2 nor2_2,
+                       1 sdfrtp_1, 1 xor2_2
+x 600-700, y 400-500   1 sdfrtp_1
+=====================  ==============================================================
+
+The top holds no spare cells, so no metal-only change is possible at the
+top in this base. A change of the top's own logic needs new cells, and so
+base layers.

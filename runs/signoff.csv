@@ -31,6 +31,22 @@ dpu_part-eco,setup_slack_ns,0.473902
 dpu_part-eco,synth_cells,20036
 dpu_part-eco,timed_endpoints,18872
 dpu_part-eco,wire_length_um,919824
+dpu_part-metal,bench_cycles,20224
+dpu_part-metal,bench_subbins_per_cycle,128
+dpu_part-metal,bench_workload_end_ns,178020
+dpu_part-metal,bench_workload_start_ns,7340
+dpu_part-metal,cell_area_um2,247321
+dpu_part-metal,core_area_um2,369815
+dpu_part-metal,die_area_um2,382486
+dpu_part-metal,excepted_endpoints,0
+dpu_part-metal,exceptions,4
+dpu_part-metal,hold_slack_ns,0.090143
+dpu_part-metal,period_ns,9.259
+dpu_part-metal,power_mw,24.1306
+dpu_part-metal,setup_slack_ns,0.455617
+dpu_part-metal,synth_cells,20049
+dpu_part-metal,timed_endpoints,18878
+dpu_part-metal,wire_length_um,923625
 dpu_top,bench_cycles,20224
 dpu_top,bench_subbins_per_cycle,128
 dpu_top,bench_workload_end_ns,178020
@@ -65,3 +81,20 @@ dpu_top-eco,setup_slack_ns,0.255905
 dpu_top-eco,synth_cells,17321
 dpu_top-eco,timed_endpoints,35480
 dpu_top-eco,wire_length_um,2.50407e+06
+dpu_top-metal,bench_cycles,20224
+dpu_top-metal,bench_subbins_per_cycle,128
+dpu_top-metal,bench_workload_end_ns,178020
+dpu_top-metal,bench_workload_start_ns,7340
+dpu_top-metal,cell_area_um2,378897
+dpu_top-metal,core_area_um2,5.58017e+06
+dpu_top-metal,die_area_um2,5.66048e+06
+dpu_top-metal,excepted_endpoints,1734
+dpu_top-metal,exceptions,16
+dpu_top-metal,hold_slack_ns,0.087433
+dpu_top-metal,max_delays_ns,9.259
+dpu_top-metal,period_ns,9.259
+dpu_top-metal,power_mw,188.437
+dpu_top-metal,setup_slack_ns,0.255905
+dpu_top-metal,synth_cells,17321
+dpu_top-metal,timed_endpoints,35480
+dpu_top-metal,wire_length_um,2.50407e+06
