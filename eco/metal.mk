@@ -86,6 +86,9 @@ $(METAL_BUILD)/final.odb: $(METAL_BUILD)/final.sha256
 	 $(LAYOUT) flow/final.tcl > $(METAL_BUILD)/logs/final.log 2>&1 \
 	 || { tail -20 $(METAL_BUILD)/logs/final.log; exit 1; }
 
+# The final stage writes its DEF, netlist and constraints beside the database.
+$(addprefix $(METAL_BUILD)/final.,def v sdc): $(METAL_BUILD)/final.odb ;
+
 # ---------------------------------------------------------------------------
 # Parasitics, GDS, views and equivalence, as for the partition
 # ---------------------------------------------------------------------------

@@ -144,7 +144,7 @@ spares-metal: $(METAL_BUILD)/reports/spares_before.txt $(METAL_BUILD)/reports/sp
 # of release 1.1 is; this comparison stands in for its frozen check.
 TOP_METAL_KEPT_FROM ?= $(TOP_ECO_BUILD)
 
-top-metal-kept: $(addprefix $(TOP_METAL_BUILD)/final.,def v) $(addprefix $(TOP_METAL_KEPT_FROM)/final.,def v)
+top-metal-kept: $(addprefix $(TOP_METAL_BUILD)/final.,def v) $(TOP_METAL_KEPT_FROM)/final.odb
 	@for kind in def v; do \
 	     cmp -s $(TOP_METAL_KEPT_FROM)/final.$$kind $(TOP_METAL_BUILD)/final.$$kind \
 	     || { echo "top-metal-kept: final.$$kind differs from $(TOP_METAL_KEPT_FROM)"; exit 1; }; \
