@@ -82,7 +82,7 @@ whole top_eco_signoff signoff/dpu_top_eco.toml
 # Metal ECO
 # ---------------------------------------------------------------------------
 check metal_model make metal-model
-check metal_build make part-metal part-metal-extract part-metal-gds part-metal-views part-metal-equiv spares-metal CPUS="$cores" THREADS=8
+check metal_build make part-metal-synth part-metal part-metal-extract part-metal-gds part-metal-views part-metal-equiv spares-metal CPUS="$cores" THREADS=8
 whole part_metal_signoff signoff/dpu_part_metal.toml
 check top_metal_build make top-metal top-metal-views CPUS="$cores" THREADS=8
 check metal_masks make masks-metal masks-metal-broken CPUS="$cores"
