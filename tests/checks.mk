@@ -116,13 +116,19 @@ picture: $(BUILD)/top/final.gds $(BUILD)/part/final.gds
 	$(STREAM) -r flow/picture.py -rd gds=$(BUILD)/part/final.gds -rd png=doc/figures/dpu_part.png \
 	 -rd width=700 -rd layers=met3
 
+# doc/figures/dpu_part_metal_eco.png: the metal and vias that release 1.1
+# changed in the partition, against release 1.0's GDS
+picture-metal: $(ECO_BUILD)/final.gds $(METAL_BUILD)/final.gds
+	$(STREAM) -r flow/eco/mask_picture.py -rd old=$(ECO_BUILD)/final.gds -rd new=$(METAL_BUILD)/final.gds \
+	 -rd top=dpu_part -rd png=doc/figures/dpu_part_metal_eco.png -rd width=700
+
 # ---------------------------------------------------------------------------
 # Landing checks
 # ---------------------------------------------------------------------------
 ci:
 	bash tests/ci.sh
 
-.PHONY: part-flow-check picture ci
+.PHONY: part-flow-check picture picture-metal ci
 
 top-flow-check: $(TOP_BUILD)/final.odb $(TOP_SPEFS)
 	@$(TOP_LAYOUT_ENV) FLOW_INPUT=$(TOP_BUILD)/final.odb FLOW_OPEN=flow/top/open_top.tcl \
