@@ -116,17 +116,17 @@ path into ``rise_q`` is the one that the hysteresis ECO closed only by
 sizing, so the form that adds nothing to it was chosen: the only load that
 the change adds there is one gate input on each of the rate bits 7 to 17.
 
-===========================================  ==========  ==========
+===========================================  ===========  ===========
 paths                                        release 1.0  release 1.1
-===========================================  ==========  ==========
-into ``rise_q``, the compares                +0.376 ns   +0.290 ns
-into ``fall_q``                              +0.912 ns   +0.760 ns
-from ``rise_q``, the write stage             +2.362 ns   +2.106 ns
-through the step selects                     n/a         +0.644 ns
-from ``above_q``, the entry in force         +0.284 ns   +0.160 ns
-into ``full_q``                              n/a         +4.742 ns
-whole partition                              +0.275 ns   +0.160 ns
-===========================================  ==========  ==========
+===========================================  ===========  ===========
+into ``rise_q``, the compares                +0.376 ns    +0.290 ns
+into ``fall_q``                              +0.912 ns    +0.760 ns
+from ``rise_q``, the write stage             +2.362 ns    +2.106 ns
+through the step selects                     n/a          +0.644 ns
+from ``above_q``, the entry in force         +0.284 ns    +0.160 ns
+into ``full_q``                              n/a          +4.742 ns
+whole partition                              +0.275 ns    +0.160 ns
+===========================================  ===========  ===========
 
 ``above_q`` drives the entry-in-force logic from ``sdfrtp_1`` outputs, and
 its paths are the partition's worst. A first placement of the selects took
@@ -246,8 +246,18 @@ met4        71/20   396           1,045.9
 ==========  ======  ============  ============
 
 The partition is the only cell that differs in the top's GDS, so the top's
-list is the same, counted once for the four placements. The comparison
-fails as it must on the hysteresis ECO, whose cells moved
+list is the same, counted once for the four placements. The picture below
+shows the changed metal and vias of the partition on its outline
+(``make picture-metal``, from the GDS of release run R23). The changes lie
+around the lookup in the partition's north-east quarter, with one short
+piece further south.
+
+.. image:: figures/dpu_part_metal_eco.png
+   :width: 500
+   :alt: outline of the partition with the changed met1 to met4 wires of
+         release 1.1 around the breakpoint lookup
+
+The comparison fails as it must on the hysteresis ECO, whose cells moved
 (``make masks-metal-broken``: 15 base layers changed).
 
 4. Results
@@ -285,8 +295,8 @@ check                                        result
 ===========================================  =============================================
 model unit tests (``make metal-model``)      136 passed, 31 of them new
 bench, twelve runs, new RTL                  15 of 15 items passed (sign-off ``bench``)
-bench, hysteresis RTL, new cases             ``rate`` fails in phases 6 to 10 (212 reads),
-                                             the other eleven runs pass
+bench, hysteresis RTL, new cases             ``rate`` fails in phases 6 to 10 (212 reads,
+                                             R22)
 faults of the new logic (sign-off)           7 of 7 caught by ``rate``
 mutants (sign-off)                           30 of 30, control 19 of 20; no draw fell in
                                              the new lines

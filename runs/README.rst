@@ -217,6 +217,27 @@ cause and fix of each run that decided something.
      - n/a
      - n/a
      - 19 passed, 0 failed: 17 min 47 s at 224abaf, 20 min 53 s at 4d70c9c
+   * - R22
+     - both, metal ECO
+     - metal-only ECO on release 1.0's partition, routed with the other nets
+       held
+     - +0.456 part, +0.256 top, +0.114 flat
+     - 0
+     - +0.090 part, +0.087 top, +0.093 flat (fast)
+     - n/a
+     - 0
+     - 20 spares rewired, 0 cells added or moved, 172 nets rerouted; SIGNOFF
+       PASS partition, OPEN top (``frozen``, a limit of the sign-off command)
+   * - R23
+     - both, both ECOs
+     - release 1.1: ``make signoff`` from a clean clone and an empty build
+       folder
+     - +0.456 part, +0.256 top, +0.114 flat
+     - 0
+     - +0.090 part, +0.087 top, +0.093 flat (fast)
+     - n/a
+     - 0
+     - 34 passed, 0 failed in 1 h 42 min; SIGNOFF PASS at five configurations, OPEN at the top of 1.1 (``frozen``, ``tool:``)
 
 2. RTL freeze
 =============
@@ -237,3 +258,7 @@ Release 1.0, commit 4d70c9c, changed no RTL. Both levels were laid out
 again for it, with the partition's front-end hold budget and the top's hold
 repair at the partitions' budgets (R19), and signed off from a clean clone
 (R20).
+
+Release 1.1 changed the RTL of the partition alone, by the second patch
+series in ``eco/metal/``, and its layout on the metal layers alone (R22).
+The frozen sources and the hysteresis ECO's series stay as they are.
