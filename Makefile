@@ -5,6 +5,9 @@
 LEVEL ?= part
 BUILD := build
 
+# Constraints by mode; the second spin keeps its own in a folder of its own
+SDC_DIR := constraints
+
 include tools/tools.mk
 
 .DEFAULT_GOAL := place
@@ -18,7 +21,7 @@ LEVELS := part
 part_TOP        := dpu_part
 part_FILE_LIST  ?= rtl/files_part.f
 part_RESETS     := rst_n
-part_SDC        := constraints/dpu_part_func.sdc
+part_SDC        := $(SDC_DIR)/dpu_part_func.sdc
 part_SETTINGS   := flow/part/settings.tcl
 part_SIGNOFF    := signoff/dpu_part.toml
 part_STAGES     := floorplan scan_swap tapcell pdn global_place scan_stitch spares \
@@ -71,11 +74,14 @@ endef
 # ---------------------------------------------------------------------------
 # Each stage reads the last stage's database (the first reads the netlist)
 # and saves its own, with a DEF where another tool reads it.
+# A level may run its own script for a stage ($(LEVEL)_$(STAGE)_SCRIPT).
+stage_script = $(or $($(1)_$(2)_SCRIPT),flow/$(2).tcl)
+
 stage_input = $(if $(filter 1,$(3)),$(BUILD)/$(1)/synth/$($(1)_TOP).v,$(BUILD)/$(1)/$(word $(shell expr $(3) - 1),$($(1)_STAGES)).odb)
 
 define stage_rules
 $(BUILD)/$(1)/$(2).sha256: $(3) FORCE
-	$$(call refresh_hash,$$@,$(3) flow/$(2).tcl $(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$(LAYOUT_INPUTS),$$(LAYOUT_OPTIONS))
+	$$(call refresh_hash,$$@,$(3) $(call stage_script,$(1),$(2)) $(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$(LAYOUT_INPUTS),$$(LAYOUT_OPTIONS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
 	@echo "layout stage $(2) of $(1)"
@@ -83,7 +89,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
 	@FLOW_SETTINGS=$$($(1)_SETTINGS) FLOW_SDC=$$($(1)_SDC) FLOW_THREADS=$$(THREADS) \
 	 FLOW_INPUT=$(3) FLOW_OUTPUT=$$@ FLOW_REPORTS=$(BUILD)/$(1)/reports \
 	 FLOW_DEF=$(if $(filter $(2),$($(1)_DEF_STAGES)),$(BUILD)/$(1)/$(2).def) \
-	 $$(LAYOUT) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	 $$(LAYOUT) $(call stage_script,$(1),$(2)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
@@ -167,7 +173,7 @@ $(BUILD)/$(1)/views/$($(1)_TOP)_%.spef: $(BUILD)/$(1)/spef/$($(1)_TOP)_%.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(BUILD)/$(1)/views/$($(1)_TOP)_%.sdc: constraints/$($(1)_TOP)_%.sdc $$($(1)_SPEFS) $(BUILD)/$(1)/final.odb flow/mode_sdc.tcl
+$(BUILD)/$(1)/views/$($(1)_TOP)_%.sdc: $(SDC_DIR)/$($(1)_TOP)_%.sdc $$($(1)_SPEFS) $(BUILD)/$(1)/final.odb flow/mode_sdc.tcl
 	@mkdir -p $$(@D)
 	@FLOW_SETTINGS=$$($(1)_SETTINGS) FLOW_SDC=$$< FLOW_MODE=$$* FLOW_THREADS=$$(THREADS) \
 	 FLOW_INPUT=$(BUILD)/$(1)/final.odb FLOW_SPEF_ROOT=$(BUILD)/$(1)/spef/$($(1)_TOP) FLOW_OUTPUT=$$@ \
@@ -207,6 +213,7 @@ include eco/eco.mk
 include eco/top_eco.mk
 include eco/metal.mk
 include eco/top_metal.mk
+include spin/spin.mk
 include tests/checks.mk
 
 # ---------------------------------------------------------------------------

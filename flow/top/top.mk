@@ -7,12 +7,12 @@
 TOP_BUILD     := $(BUILD)/top
 TOP_NAME      := dpu_top
 TOP_FILE_LIST ?= rtl/files_top.f
-TOP_SDC       := constraints/dpu_top_func.sdc
-TOP_SHIFT_SDC := constraints/dpu_top_shift.sdc
+TOP_SDC       := $(SDC_DIR)/dpu_top_func.sdc
+TOP_SHIFT_SDC := $(SDC_DIR)/dpu_top_shift.sdc
 TOP_RESETS    := rst_n presetn
 TOP_SETTINGS  := flow/top/settings.tcl
 TOP_SIGNOFF   := signoff/dpu_top.toml
-BUDGET_SDC    := constraints/dpu_part_func.sdc
+BUDGET_SDC    := $(SDC_DIR)/dpu_part_func.sdc
 TOP_NETLIST   ?= $(TOP_BUILD)/synth/$(TOP_NAME).v
 TOP_STAGES    := floorplan scan_swap tapcell pdn global_place scan_stitch \
                  detail_place repair_timing placed clock_tree shift_repair global_route \
@@ -85,18 +85,21 @@ top-synth: $(TOP_BUILD)/synth/$(TOP_NAME).v
 # ---------------------------------------------------------------------------
 # Each stage reads the last stage's database (the first reads the netlist)
 # and saves its own, with a DEF where another tool reads it.
+# The second spin may run its own script for a stage (TOP_$(STAGE)_SCRIPT).
+top_stage_script = $(or $(TOP_$(1)_SCRIPT),flow/top/$(1).tcl)
+
 top_stage_input = $(if $(filter 1,$(1)),$(TOP_NETLIST),$(TOP_BUILD)/$(word $(shell expr $(1) - 1),$(TOP_STAGES)).odb)
 
 define top_stage_rules
 $(TOP_BUILD)/$(1).sha256: $(2) $(TOP_MACRO_LEFS) $(TOP_ALL_MACRO_LIBS) FORCE
-	$$(call refresh_hash,$$@,$(2) flow/top/$(1).tcl $(TOP_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_MACRO_LEFS) $(TOP_ALL_MACRO_LIBS) $$(LAYOUT_INPUTS),$$(LAYOUT_OPTIONS))
+	$$(call refresh_hash,$$@,$(2) $(call top_stage_script,$(1)) $(TOP_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_MACRO_LEFS) $(TOP_ALL_MACRO_LIBS) $$(LAYOUT_INPUTS),$$(LAYOUT_OPTIONS))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sha256
 	@echo "layout stage $(1) of $(TOP_NAME)"
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	@$(TOP_LAYOUT_ENV) FLOW_INPUT=$(2) FLOW_OUTPUT=$$@ \
 	 FLOW_DEF=$(if $(filter $(1),$(TOP_DEF_STAGES)),$(TOP_BUILD)/$(1).def) \
-	 $$(LAYOUT) flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	 $$(LAYOUT) $(call top_stage_script,$(1)) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 	 || { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 
 top-$(1): $(TOP_BUILD)/$(1).odb
@@ -160,7 +163,7 @@ $(1)/views_out/$(TOP_NAME)_%.lib: $(1)/final.odb $(1)/spef/$(TOP_NAME)_%.spef fl
 	 $$(LAYOUT) flow/top/timing_model.tcl > $(1)/logs/timing_model_$$*.log 2>&1 \
 	 || { tail -20 $(1)/logs/timing_model_$$*.log; exit 1; }
 
-$(1)/views_out/$(TOP_NAME)_%.sdc: constraints/$(TOP_NAME)_%.sdc $(1)/final.odb \
+$(1)/views_out/$(TOP_NAME)_%.sdc: $(SDC_DIR)/$(TOP_NAME)_%.sdc $(1)/final.odb \
                                   $(foreach corner,$(TOP_CORNERS),$(1)/spef/$(TOP_NAME)_$(corner).spef) \
                                   flow/top/mode_sdc.tcl $(SRAM_LIB) \
                                   $(foreach corner,$(TOP_CORNERS),$(2)/dpu_part_$(corner).lib)
@@ -198,14 +201,14 @@ FLAT_MODES   := func shift
 
 flat-timing: $(TOP_SPEFS)
 	@status=0; for mode in $(FLAT_MODES); do \
-	   $(FLAT_ENV) FLAT_MODE=$$mode FLAT_SDC=constraints/$(TOP_NAME)_$$mode.sdc \
+	   $(FLAT_ENV) FLAT_MODE=$$mode FLAT_SDC=$(SDC_DIR)/$(TOP_NAME)_$$mode.sdc \
 	   $(LAYOUT) flow/top/flat_timing.tcl > $(TOP_BUILD)/logs/flat_$$mode.log 2>&1 || status=1; \
 	   grep -E '^(flat|FAIL|Error)' $(TOP_BUILD)/logs/flat_$$mode.log; \
 	 done; exit $$status
 
 budgets: $(TOP_SPEFS)
 	@status=0; for corner in slow fast; do \
-	   $(FLAT_ENV) FLAT_MODE=func FLAT_CORNERS=$$corner FLAT_SDC=constraints/$(TOP_NAME)_func.sdc \
+	   $(FLAT_ENV) FLAT_MODE=func FLAT_CORNERS=$$corner FLAT_SDC=$(SDC_DIR)/$(TOP_NAME)_func.sdc \
 	   FLAT_PART_SDC=$(BUDGET_SDC) FLOW_REPORTS=$(TOP_BUILD)/reports/budgets_$$corner \
 	   $(LAYOUT) flow/top/budgets.tcl > $(TOP_BUILD)/logs/budgets_$$corner.log 2>&1 || status=1; \
 	   grep -E '^(budgets|FAIL|Error)' $(TOP_BUILD)/logs/budgets_$$corner.log; \
@@ -231,12 +234,13 @@ TOP_HELD          := scan_en=0
 TOP_SCAN_OUTS     := scan_out
 TOP_BLACKBOXES    := dpu_part
 TOP_REWIRED_PINS  := u_part0.scan_in=scan_in[7:0]
+TOP_SPARES        ?=
 
 top-equiv: $(TOP_BUILD)/final.odb $(SRAM_LIB)
 	@EQUIV_TOP=$(TOP_NAME) EQUIV_FILE_LIST=$(TOP_FILE_LIST) EQUIV_NETLIST=$(TOP_EQUIV_NETLIST) \
 	 EQUIV_LIBS='$(KIT_SLOW_LIB) $(SRAM_LIB)' EQUIV_CLOCKS='$(TOP_CLOCKS)' EQUIV_CONSTANTS='$(TOP_HELD)' \
 	 EQUIV_REMOVED_PORTS='$(TOP_SCAN_OUTS)' EQUIV_BLACKBOXES='$(TOP_BLACKBOXES)' \
-	 EQUIV_REWIRED_PINS='$(TOP_REWIRED_PINS)' \
+	 EQUIV_REWIRED_PINS='$(TOP_REWIRED_PINS)' EQUIV_SPARES='$(TOP_SPARES)' \
 	 EQUIV_WORK=$(TOP_EQUIV_WORK) EQUIV_BUDGET_S=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE)
 
 .PHONY: top-equiv
