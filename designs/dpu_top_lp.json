@@ -1,0 +1,100 @@
+{
+  "top": "dpu_top",
+  "files": [
+    "build/lp/src/rtl/lib/dpu_clock_gate.sv",
+    "rtl/lib/dpu_sync.sv",
+    "rtl/lib/dpu_reset_sync.sv",
+    "build/lp/src/rtl/part/dpu_part_config.sv",
+    "build/lp/src/rtl/part/dpu_shot_control.sv",
+    "build/lp/src/rtl/part/dpu_swap_control.sv",
+    "build/lp/src/rtl/part/dpu_breakpoint_lookup.sv",
+    "build/lp/src/rtl/part/dpu_macropixel_context.sv",
+    "build/lp/src/rtl/part/dpu_coincidence_filter.sv",
+    "build/lp/src/rtl/part/dpu_rate_monitor.sv",
+    "build/lp/src/rtl/part/dpu_gate_tracker.sv",
+    "build/lp/src/rtl/part/dpu_moment_accumulator.sv",
+    "build/lp/src/rtl/part/dpu_part.sv",
+    "rtl/top/dpu_sram.sv",
+    "rtl/top/dpu_sram_init.sv",
+    "rtl/top/dpu_ranger.sv",
+    "rtl/top/dpu_depth_link.sv",
+    "rtl/top/dpu_depth_fifo.sv",
+    "rtl/top/dpu_wave_pipe.sv",
+    "rtl/top/dpu_lane.sv",
+    "rtl/top/dpu_rcu.sv",
+    "rtl/top/dpu_apb_slave.sv",
+    "rtl/top/dpu_regs.sv",
+    "rtl/top/dpu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.259,
+      "target_ns": 9.259
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dpu_top_tb",
+    "files": [
+      "build/lp/src/tb/dpu_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/lp/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +cases=build/lp/src/tests/cases",
+      "+test=rows +cases=build/lp/src/tests/cases",
+      "+test=moving +cases=build/lp/src/tests/cases",
+      "+test=ambient +cases=build/lp/src/tests/cases",
+      "+test=rate +cases=build/lp/src/tests/cases",
+      "+test=init +cases=build/lp/src/tests/cases",
+      "+test=errors +cases=build/lp/src/tests/cases",
+      "+test=backpressure +cases=build/lp/src/tests/cases",
+      "+test=regs +cases=build/lp/src/tests/cases",
+      "+test=resets +cases=build/lp/src/tests/cases",
+      "+test=apb_reset +cases=build/lp/src/tests/cases",
+      "+test=corners +cases=build/lp/src/tests/cases"
+    ]
+  },
+  "spec": "build/lp/src/doc/spec.rst",
+  "model": "build/lp/src/model/dpu_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "dpu_part"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/spin/top_settings.tcl",
+    "sdc": [
+      "constraints/lp/dpu_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

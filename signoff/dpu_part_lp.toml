@@ -1,0 +1,70 @@
+# SEXTANS-DPU partition, second spin for power: sign-off configuration
+include = "signoff/dpu_part_lp.limits.toml"
+name    = "dpu_part-lp"
+design  = "designs/dpu_part_lp.json"
+
+# The spin's own build of the partition
+[files]
+synth = "build/lp/part/synth/dpu_part.v"
+def   = "build/lp/part/final.def"
+gds   = "build/lp/part/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/lp/dpu_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lp/dpu_part_shift.sdc"]
+
+# Port budgets, one set for all four placed instances
+[[timing.port]]
+name     = ["fe_*"]
+modes    = ["func"]
+input_ns = [0.0, 4.5]              # front end
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]             # 54% of the clk period
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drivers and loads
+[[timing.port]]
+name   = ["clk"]
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sky130_fd_sc_hd__buf_2"
+load_ff = 20.0
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan twins and stitched into chains in layout"
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# The partition holds no macro. The top's SRAM is named here because the
+# partition is tested where it stands, in the top's bench.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]", "test_mode"]
+reason = "the configuration bus is 32 bits wide for every entry, and no partition entry has fields in these bits; test_mode is a port of every level for the test controller, and the partition takes its reset already synchronized, so nothing inside it bypasses"

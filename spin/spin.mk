@@ -1,0 +1,61 @@
+# ---------------------------------------------------------------------------
+# spin.mk : second spin of both levels for power
+# ---------------------------------------------------------------------------
+
+# The spin's sources are release 1.1's (both ECO series) with a third
+# series on top. Its levels run the same make rules as release 1 in a make
+# of their own, with the build folder, settings, constraints and the few
+# stage scripts below replaced.
+LP_BUILD  := $(BUILD)/lp
+LP_SOURCE := $(LP_BUILD)/src
+LP_SERIES := spin/rtl.patch
+
+# ---------------------------------------------------------------------------
+# Patched sources
+# ---------------------------------------------------------------------------
+$(LP_SOURCE)/.applied: $(ECO_SERIES) $(METAL_SERIES) $(LP_SERIES) \
+                       $(shell find $(ECO_TREE) -type f -not -path 'tests/cases/*' 2>/dev/null)
+	@echo "patched sources in $(LP_SOURCE)"
+	@rm -rf $(LP_SOURCE)
+	@mkdir -p $(LP_SOURCE)
+	@tar -cf - $(ECO_TREE) | tar -xf - -C $(LP_SOURCE)
+	@for series in $(ECO_SERIES) $(METAL_SERIES) $(LP_SERIES); do \
+	     patch -d $(LP_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$series || exit 1; \
+	 done
+	@sed 's@^rtl/@$(LP_SOURCE)/rtl/@' rtl/files_part.f > $(LP_SOURCE)/rtl/files_part_lp.f
+	@sed 's@^rtl/@$(LP_SOURCE)/rtl/@' rtl/files_top.f > $(LP_SOURCE)/rtl/files_top_lp.f
+	@cd $(LP_SOURCE) && python3 tests/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	@touch $@
+
+lp-source: $(LP_SOURCE)/.applied
+
+# ---------------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------------
+# part_lp and top_lp are the partition and top of release 1 under these
+# names, built in build/lp/part and build/lp/top.
+LP_TOP_STAGES := floorplan scan_swap tapcell pdn global_place scan_stitch spares \
+                 detail_place repair_timing placed clock_tree shift_repair global_route \
+                 detail_route eco_repair fill final
+
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) SDC_DIR=constraints/lp \
+    part_FILE_LIST=$(LP_SOURCE)/rtl/files_part_lp.f \
+    part_SETTINGS=flow/spin/part_settings.tcl \
+    part_SIGNOFF=signoff/dpu_part_lp.toml \
+    part_floorplan_SCRIPT=flow/spin/floorplan.tcl \
+    part_spares_SCRIPT=flow/spin/spares.tcl \
+    TOP_FILE_LIST=$(LP_SOURCE)/rtl/files_top_lp.f \
+    TOP_SETTINGS=flow/spin/top_settings.tcl \
+    TOP_SIGNOFF=signoff/dpu_top_lp.toml \
+    TOP_STAGES='$(LP_TOP_STAGES)' \
+    TOP_spares_SCRIPT=flow/spin/top_spares.tcl \
+    TOP_SPARES='spare_*' \
+    FLOW_COMMON='$(FLOW_COMMON) flow/part/settings.tcl' \
+    TOP_COMMON='flow/top/open_top.tcl flow/kit.tcl flow/top/part_budgets.tcl flow/top/budget_timing.tcl $$(BUDGET_SDC) flow/top/settings.tcl'
+
+# Any target of release 1's rules, run on the spin: lp-part-final,
+# lp-top-final, lp-flat-timing, lp-budgets and so on.
+lp-%: $(LP_SOURCE)/.applied FORCE
+	@$(LP_MAKE) $*
+
+.PHONY: lp-source
