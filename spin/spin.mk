@@ -59,3 +59,29 @@ lp-%: $(LP_SOURCE)/.applied FORCE
 	@$(LP_MAKE) $*
 
 .PHONY: lp-source
+
+# ---------------------------------------------------------------------------
+# Power by unit, register group and clock tree
+# ---------------------------------------------------------------------------
+# Read from a sign-off run's power and activity results: release 1.1's
+# (power-report-11) or the spin's (power-report-lp).
+POWER_REPORT := python3 flow/spin/power_report.py
+SRAM_VIEW_LIB = $(notdir $(SRAM_LIB))
+
+# $(call power_report_rules,TARGET,PART RUN,TOP RUN,PART NETLIST,TOP NETLIST,SRAM LIBERTY)
+define power_report_rules
+$(1):
+	@mkdir -p $(BUILD)/power
+	$(POWER_REPORT) --title $(2) --instances $(BUILD)/signoff/$(2)/power/instances.tsv \
+	 --activity $(BUILD)/signoff/$(2)/activity/activity.tcl --netlist $(4) \
+	 --output $(BUILD)/power/$(2).txt
+	$(POWER_REPORT) --title $(3) --instances $(BUILD)/signoff/$(3)/power/instances.tsv \
+	 --activity $(BUILD)/signoff/$(3)/activity/activity.tcl --netlist $(5) \
+	 --sram-liberty $(6) --sram-limit-mw 5 --block dpu_part=$(BUILD)/signoff/$(2)/power/instances.tsv \
+	 --output $(BUILD)/power/$(3).txt
+
+.PHONY: $(1)
+endef
+
+$(eval $(call power_report_rules,power-report-11,dpu_part-metal,dpu_top-metal,$(BUILD)/part_metal/final.v,$(BUILD)/top/final.v,$(SRAM_LIB)))
+$(eval $(call power_report_rules,power-report-lp,dpu_part-lp,dpu_top-lp,$(LP_BUILD)/part/final.v,$(LP_BUILD)/top/final.v,$(LP_BUILD)/top/views/$(SRAM_VIEW_LIB)))
