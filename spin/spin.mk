@@ -85,3 +85,31 @@ endef
 
 $(eval $(call power_report_rules,power-report-11,dpu_part-metal,dpu_top-metal,$(BUILD)/part_metal/final.v,$(BUILD)/top/final.v,$(SRAM_LIB)))
 $(eval $(call power_report_rules,power-report-lp,dpu_part-lp,dpu_top-lp,$(LP_BUILD)/part/final.v,$(LP_BUILD)/top/final.v,$(LP_BUILD)/top/views/$(SRAM_VIEW_LIB)))
+
+# ---------------------------------------------------------------------------
+# Clock gate check
+# ---------------------------------------------------------------------------
+# Every clock gate of both spin levels takes its test enable from scan_en.
+# The second rule gives the check a database with one gate tied off, on
+# which it must fail on that gate alone.
+lp-gate-check: lp-part-placed lp-top-placed
+	@mkdir -p $(LP_BUILD)/checks
+	@status=0; for level in part top; do \
+	   FLOW_SETTINGS=flow/spin/$${level}_settings.tcl FLOW_INPUT=$(LP_BUILD)/$$level/placed.odb \
+	   $(LAYOUT) flow/spin/check_clock_gates.tcl > $(LP_BUILD)/checks/gates_$$level.log 2>&1 || status=1; \
+	   grep -E '^(PASS|FAIL|check_clock_gates)' $(LP_BUILD)/checks/gates_$$level.log; \
+	 done; exit $$status
+
+lp-gate-check-fault: lp-part-placed
+	@mkdir -p $(LP_BUILD)/checks
+	@FLOW_INPUT=$(LP_BUILD)/part/placed.odb FLOW_OUTPUT=$(LP_BUILD)/checks/broken_gate.odb \
+	 $(LAYOUT) flow/spin/break_gate.tcl > $(LP_BUILD)/checks/break_gate.log 2>&1
+	@grep '^break_gate' $(LP_BUILD)/checks/break_gate.log
+	@FLOW_SETTINGS=flow/spin/part_settings.tcl FLOW_INPUT=$(LP_BUILD)/checks/broken_gate.odb \
+	 $(LAYOUT) flow/spin/check_clock_gates.tcl > $(LP_BUILD)/checks/gates_broken.log 2>&1; \
+	 status=$$?; grep -E '^(PASS|FAIL|check_clock_gates)' $(LP_BUILD)/checks/gates_broken.log; \
+	 if test $$status -ne 0 && grep -q '^FAIL .* 1 of ' $(LP_BUILD)/checks/gates_broken.log; \
+	 then echo "lp-gate-check-fault: the check fails on a gate tied off, as it must"; \
+	 else echo "lp-gate-check-fault: FAIL the check passed a gate tied off"; exit 1; fi
+
+.PHONY: lp-gate-check lp-gate-check-fault
