@@ -113,3 +113,29 @@ lp-gate-check-fault: lp-part-placed
 	 else echo "lp-gate-check-fault: FAIL the check passed a gate tied off"; exit 1; fi
 
 .PHONY: lp-gate-check lp-gate-check-fault
+
+# ---------------------------------------------------------------------------
+# SRAM timing with the kit register's corner ratio
+# ---------------------------------------------------------------------------
+# The spin's top constraints on a routed top, flat with its partitions, one
+# corner a run: sram-timing-11 on release 1.1's top, lp-sram-timing on the
+# spin's own.
+# $(call sram_timing_rules,TARGET,TOP BUILD,PART VIEWS)
+define sram_timing_rules
+$(1):
+	@mkdir -p $(2)/reports/sram_timing
+	@status=0; for corner in slow fast; do \
+	   FLOW_SETTINGS=flow/spin/top_settings.tcl FLOW_THREADS=$(THREADS) FLOW_REPORTS=$(2)/reports/sram_timing \
+	   FLAT_TOP_NETLIST=$(2)/final.v FLAT_PART_NETLIST=$(3)/dpu_part.v \
+	   FLAT_TOP_SPEF_ROOT=$(2)/spef/dpu_top FLAT_PART_SPEF_ROOT=$(3)/dpu_part \
+	   FLAT_MACRO_LIBS='$(SRAM_LIB)' FLAT_MACRO_LEFS='$(SRAM_LEF)' \
+	   FLAT_MODE=func FLAT_CORNERS=$$$$corner FLAT_SDC=constraints/lp/dpu_top_func.sdc \
+	   $(LAYOUT) flow/spin/sram_timing.tcl > $(2)/reports/sram_timing/$$$$corner.log 2>&1 || status=1; \
+	   grep -E '^(sram_timing|FAIL)' $(2)/reports/sram_timing/$$$$corner.log; \
+	 done; exit $$$$status
+
+.PHONY: $(1)
+endef
+
+$(eval $(call sram_timing_rules,sram-timing-11,$(BUILD)/top,$(BUILD)/part_metal/views))
+$(eval $(call sram_timing_rules,sram-timing-lp,$(LP_BUILD)/top,$(LP_BUILD)/part/views))
