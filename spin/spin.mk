@@ -49,6 +49,7 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) SDC_DIR=constraints/lp 
     TOP_SIGNOFF=signoff/dpu_top_lp.toml \
     TOP_STAGES='$(LP_TOP_STAGES)' \
     TOP_spares_SCRIPT=flow/spin/top_spares.tcl \
+    TOP_clock_tree_SCRIPT=flow/spin/top_clock_tree.tcl \
     TOP_SPARES='spare_*' \
     FLOW_COMMON='$(FLOW_COMMON) flow/part/settings.tcl' \
     TOP_COMMON='flow/top/open_top.tcl flow/kit.tcl flow/top/part_budgets.tcl flow/top/budget_timing.tcl $$(BUDGET_SDC) flow/top/settings.tcl'

@@ -7,8 +7,9 @@ source [file join [file dirname [info script]] .. top settings.tcl]
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
-# About 0.5% of the top's cells, in the partition's mix, spread over the
-# cells of each lane and its ranger in the context channel.
+# About 0.5% of the top's cells, spread over the cells of each lane and its
+# ranger in the context channel. Every flop of the top is on a scan chain,
+# which the floorplan check holds to, so the top's spares are gates only.
 set top_spare_share 0.005
 set top_spare_anchor_patterns {u_rcu.u_lane%d.u_ranger* u_rcu.u_lane%d.buffer_q* u_rcu.u_lane%d.processed_q*}
 set top_spare_pitch_x 40.0
@@ -23,6 +24,6 @@ set spare_group {
     sky130_fd_sc_hd__mux2_2
     sky130_fd_sc_hd__xor2_2
     sky130_fd_sc_hd__fa_2
-    sky130_fd_sc_hd__sdfrtp_1
+    sky130_fd_sc_hd__mux2_2
 }
 set spare_name_pattern {spare_*}
