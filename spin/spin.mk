@@ -140,3 +140,13 @@ endef
 
 $(eval $(call sram_timing_rules,sram-timing-11,$(BUILD)/top,$(BUILD)/part_metal/views))
 $(eval $(call sram_timing_rules,sram-timing-lp,$(LP_BUILD)/top,$(LP_BUILD)/part/views))
+
+# ---------------------------------------------------------------------------
+# Partition budgets from the spin's four placed partitions
+# ---------------------------------------------------------------------------
+lp-derive-budgets: lp-budgets
+	@python3 flow/spin/derive_budgets.py $(LP_BUILD)/top/reports/budgets_slow/budgets_func.txt \
+	 $(LP_BUILD)/top/reports/budgets_fast/budgets_func.txt | tee $(LP_BUILD)/top/reports/derived_budgets.txt; \
+	 grep -q 'derive_budgets: PASS' $(LP_BUILD)/top/reports/derived_budgets.txt
+
+.PHONY: lp-derive-budgets
