@@ -8,23 +8,33 @@
 # stage scripts below replaced.
 LP_BUILD  := $(BUILD)/lp
 LP_SOURCE := $(LP_BUILD)/src
-LP_SERIES := spin/rtl.patch
+LP_SERIES := spin/rtl.patch spin/spec.patch
 
 # ---------------------------------------------------------------------------
 # Patched sources
 # ---------------------------------------------------------------------------
+# The copy is made beside the old one and takes its place only where it
+# differs, so that a run reading the old copy never sees it half written.
 $(LP_SOURCE)/.applied: $(ECO_SERIES) $(METAL_SERIES) $(LP_SERIES) \
                        $(shell find $(ECO_TREE) -type f -not -path 'tests/cases/*' 2>/dev/null)
 	@echo "patched sources in $(LP_SOURCE)"
-	@rm -rf $(LP_SOURCE)
-	@mkdir -p $(LP_SOURCE)
-	@tar -cf - $(ECO_TREE) | tar -xf - -C $(LP_SOURCE)
+	@rm -rf $(LP_SOURCE).new
+	@mkdir -p $(LP_SOURCE).new
+	@tar -cf - $(ECO_TREE) | tar -xf - -C $(LP_SOURCE).new
 	@for series in $(ECO_SERIES) $(METAL_SERIES) $(LP_SERIES); do \
-	     patch -d $(LP_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$series || exit 1; \
+	     patch -d $(LP_SOURCE).new -p1 --quiet --no-backup-if-mismatch < $$series || exit 1; \
 	 done
-	@sed 's@^rtl/@$(LP_SOURCE)/rtl/@' rtl/files_part.f > $(LP_SOURCE)/rtl/files_part_lp.f
-	@sed 's@^rtl/@$(LP_SOURCE)/rtl/@' rtl/files_top.f > $(LP_SOURCE)/rtl/files_top_lp.f
-	@cd $(LP_SOURCE) && python3 tests/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	@sed 's@^rtl/@$(LP_SOURCE)/rtl/@' rtl/files_part.f > $(LP_SOURCE).new/rtl/files_part_lp.f
+	@sed 's@^rtl/@$(LP_SOURCE)/rtl/@' rtl/files_top.f > $(LP_SOURCE).new/rtl/files_top_lp.f
+	@cd $(LP_SOURCE).new && python3 tests/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	@cd $(LP_SOURCE).new && python3 tests/spin/gen_cases.py > gen_spin_cases.log 2>&1 || { tail -20 gen_spin_cases.log; exit 1; }
+	@diff -r tests/cases/spin $(LP_SOURCE).new/tests/cases/spin > /dev/null \
+	 || { echo "tests/cases/spin differs from what tests/spin/gen_cases.py writes"; exit 1; }
+	@if test -d $(LP_SOURCE) && diff -rq -x .applied $(LP_SOURCE) $(LP_SOURCE).new > /dev/null; then \
+	     rm -rf $(LP_SOURCE).new; \
+	 else \
+	     rm -rf $(LP_SOURCE) && mv $(LP_SOURCE).new $(LP_SOURCE); \
+	 fi
 	@touch $@
 
 lp-source: $(LP_SOURCE)/.applied
