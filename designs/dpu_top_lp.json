@@ -2,8 +2,8 @@
   "top": "dpu_top",
   "files": [
     "build/lp/src/rtl/lib/dpu_clock_gate.sv",
-    "rtl/lib/dpu_sync.sv",
-    "rtl/lib/dpu_reset_sync.sv",
+    "build/lp/src/rtl/lib/dpu_sync.sv",
+    "build/lp/src/rtl/lib/dpu_reset_sync.sv",
     "build/lp/src/rtl/part/dpu_part_config.sv",
     "build/lp/src/rtl/part/dpu_shot_control.sv",
     "build/lp/src/rtl/part/dpu_swap_control.sv",
@@ -14,17 +14,17 @@
     "build/lp/src/rtl/part/dpu_gate_tracker.sv",
     "build/lp/src/rtl/part/dpu_moment_accumulator.sv",
     "build/lp/src/rtl/part/dpu_part.sv",
-    "rtl/top/dpu_sram.sv",
-    "rtl/top/dpu_sram_init.sv",
-    "rtl/top/dpu_ranger.sv",
-    "rtl/top/dpu_depth_link.sv",
-    "rtl/top/dpu_depth_fifo.sv",
-    "rtl/top/dpu_wave_pipe.sv",
-    "rtl/top/dpu_lane.sv",
-    "rtl/top/dpu_rcu.sv",
-    "rtl/top/dpu_apb_slave.sv",
-    "rtl/top/dpu_regs.sv",
-    "rtl/top/dpu_top.sv"
+    "build/lp/src/rtl/top/dpu_sram.sv",
+    "build/lp/src/rtl/top/dpu_sram_init.sv",
+    "build/lp/src/rtl/top/dpu_ranger.sv",
+    "build/lp/src/rtl/top/dpu_depth_link.sv",
+    "build/lp/src/rtl/top/dpu_depth_fifo.sv",
+    "build/lp/src/rtl/top/dpu_wave_pipe.sv",
+    "build/lp/src/rtl/top/dpu_lane.sv",
+    "build/lp/src/rtl/top/dpu_rcu.sv",
+    "build/lp/src/rtl/top/dpu_apb_slave.sv",
+    "build/lp/src/rtl/top/dpu_regs.sv",
+    "build/lp/src/rtl/top/dpu_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -68,3 +68,66 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 what   = "unread_input"
 names  = ["cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]", "test_mode"]
 reason = "the configuration bus is 32 bits wide for every entry, and no partition entry has fields in these bits; test_mode is a port of every level for the test controller, and the partition takes its reset already synchronized, so nothing inside it bypasses"
+
+
+# ---------------------------------------------------------------------------
+# Cases of the clock gates
+# ---------------------------------------------------------------------------
+# The release bench and its twelve cases run unchanged above. The spin's
+# own cases run the same bench on tests/cases/spin: a gate width written
+# while rows are loaded, and at the first sample that takes it.
+[[extra_bench]]
+top      = "dpu_top_tb"
+files    = ["build/lp/src/rtl/lib/dpu_sync.sv",
+            "build/lp/src/rtl/lib/dpu_reset_sync.sv",
+            "build/lp/src/rtl/top/dpu_sram.sv",
+            "build/lp/src/rtl/top/dpu_sram_init.sv",
+            "build/lp/src/rtl/top/dpu_ranger.sv",
+            "build/lp/src/rtl/top/dpu_depth_link.sv",
+            "build/lp/src/rtl/top/dpu_depth_fifo.sv",
+            "build/lp/src/rtl/top/dpu_wave_pipe.sv",
+            "build/lp/src/rtl/top/dpu_lane.sv",
+            "build/lp/src/rtl/top/dpu_rcu.sv",
+            "build/lp/src/rtl/top/dpu_apb_slave.sv",
+            "build/lp/src/rtl/top/dpu_regs.sv",
+            "build/lp/src/rtl/top/dpu_top.sv",
+            "build/lp/src/tb/dpu_top_tb.sv"]
+plusargs = ["+test=gate_width +cases=build/lp/src/tests/cases/spin", "+test=gate_exact +cases=build/lp/src/tests/cases/spin"]
+
+# ---------------------------------------------------------------------------
+# Faults of the clock gates
+# ---------------------------------------------------------------------------
+# Each patch plants one wrong enable in the patched RTL copy; the bench
+# must fail on it.
+
+[[fault]]
+patch = "tests/spin/faults/clk0_gate_without_access_cycle.patch"   # SRAM clock open only in the load cycle
+fails = "bench"
+
+[[fault]]
+patch = "tests/spin/faults/rate_gate_without_load.patch"   # rate_q gate without the context load
+fails = "bench"
+
+[[fault]]
+patch = "tests/spin/faults/settings_gate_without_lookup.patch"   # settings gate without the lookup write
+fails = "bench"
+
+[[fault]]
+patch = "tests/spin/faults/sums_gate_without_load.patch"   # count and moment sums gate without the context load
+fails = "bench"
+
+[[fault]]
+patch = "tests/spin/faults/product_gate_on_all_hits.patch"   # product gate on a hit in every sub-bin
+fails = "bench"
+
+[[fault]]
+patch = "tests/spin/faults/start_gate_on_load.patch"   # gate start gate on the context load only
+fails = "bench"
+
+[[fault]]
+patch = "tests/spin/faults/start_gate_after_load.patch"   # gate start taken a cycle after a context load only
+fails = "bench"
+
+[[fault]]
+patch = "tests/spin/faults/start_gate_a_cycle_late.patch"   # gate start taken a cycle after it changes
+fails = "bench"

@@ -100,3 +100,14 @@ hold   = { scan_en = 0, "u_part0/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan twins and stitched into chains in layout; each clk chain's top segment ends on u_part0's scan input, which only shift reads"
+
+# ---------------------------------------------------------------------------
+# Cases of the clock gates
+# ---------------------------------------------------------------------------
+# The release bench and its twelve cases run unchanged above. The spin's
+# own cases run the same bench on tests/cases/spin: a gate width written
+# while rows are loaded, and at the first sample that takes it.
+[[extra_bench]]
+top      = "dpu_top_tb"
+files    = ["build/lp/src/tb/dpu_top_tb.sv"]
+plusargs = ["+test=gate_width +cases=build/lp/src/tests/cases/spin", "+test=gate_exact +cases=build/lp/src/tests/cases/spin"]
