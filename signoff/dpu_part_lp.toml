@@ -125,9 +125,11 @@ patch = "tests/spin/faults/start_gate_on_load.patch"   # gate start gate on the 
 fails = "bench"
 
 [[fault]]
-patch = "tests/spin/faults/start_gate_after_load.patch"   # gate start taken a cycle after a context load only
-fails = "bench"
+patch   = "tests/spin/faults/start_gate_after_load.patch"   # gate start taken a cycle after a context load only
+command = "make spin-cases"                # only the spin's own cases reach it
+says    = "BENCH FAIL"
 
 [[fault]]
-patch = "tests/spin/faults/start_gate_a_cycle_late.patch"   # gate start taken a cycle after it changes
-fails = "bench"
+patch   = "tests/spin/faults/start_gate_a_cycle_late.patch"   # gate start taken a cycle after it changes
+command = "make spin-cases"                # only the spin's own cases reach it
+says    = "BENCH FAIL"

@@ -60,6 +60,7 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) SDC_DIR=constraints/lp 
     TOP_STAGES='$(LP_TOP_STAGES)' \
     TOP_spares_SCRIPT=flow/spin/top_spares.tcl \
     TOP_clock_tree_SCRIPT=flow/spin/top_clock_tree.tcl \
+    TOP_detail_route_SCRIPT=flow/spin/top_detail_route.tcl \
     TOP_SPARES='spare_*' \
     FLOW_COMMON='$(FLOW_COMMON) flow/part/settings.tcl' \
     TOP_COMMON='flow/top/open_top.tcl flow/kit.tcl flow/top/part_budgets.tcl flow/top/budget_timing.tcl $$(BUDGET_SDC) flow/top/settings.tcl'
@@ -160,3 +161,24 @@ lp-derive-budgets: lp-budgets
 	 grep -q 'derive_budgets: PASS' $(LP_BUILD)/top/reports/derived_budgets.txt
 
 .PHONY: lp-derive-budgets
+
+# ---------------------------------------------------------------------------
+# The spin's own cases
+# ---------------------------------------------------------------------------
+# The release testbench on tests/cases/spin, with the patched copy as it
+# stands and never made again here, so that a fault planted in the copy is
+# what runs. Sign-off's faults that only these cases catch call this.
+SPIN_CASES := gate_width gate_exact
+
+spin-cases:
+	@mkdir -p $(LP_BUILD)/checks/cases
+	@status=0; for case in $(SPIN_CASES); do \
+	   $(call simulate,dpu_top_tb,$(KIT_SIM_MODELS) $(SIM_RTL_DELAY) $(SRAM_SIM_MODEL) \
+	     -f $(LP_SOURCE)/rtl/files_top_lp.f $(LP_SOURCE)/tb/dpu_top_tb.sv \
+	     +test=$$case +cases=$(LP_SOURCE)/tests/cases/spin,$(LP_BUILD)/checks/cases/$$case.log); \
+	   if test $$? -eq 0 && test "$$(grep -E '^BENCH (PASS|FAIL)' $(LP_BUILD)/checks/cases/$$case.log | tail -1)" = "BENCH PASS"; \
+	   then echo "spin-cases: $$case BENCH PASS"; \
+	   else echo "spin-cases: $$case BENCH FAIL"; status=1; fi; \
+	 done; exit $$status
+
+.PHONY: spin-cases

@@ -27,3 +27,9 @@ set spare_group {
     sky130_fd_sc_hd__mux2_2
 }
 set spare_name_pattern {spare_*}
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+# Calls of the router at most, each while the last one gained
+set droute_calls 3
