@@ -182,3 +182,12 @@ spin-cases:
 	 done; exit $$status
 
 .PHONY: spin-cases
+
+# ---------------------------------------------------------------------------
+# Clock figures before and after
+# ---------------------------------------------------------------------------
+clock-figures:
+	@python3 flow/spin/clock_figures.py $(BUILD)/signoff/dpu_part-metal/report.json $(BUILD)/signoff/dpu_part-lp/report.json \
+	 $(BUILD)/signoff/dpu_top-metal/report.json $(BUILD)/signoff/dpu_top-lp/report.json
+
+.PHONY: clock-figures

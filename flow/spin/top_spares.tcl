@@ -26,8 +26,9 @@ set lane_count [expr {($spare_count + $lanes - 1) / $lanes}]
 # ---------------------------------------------------------------------------
 # Each lane gets an equal share on a grid over the middle of its own and
 # its ranger's cells, which stand in the context channel above its
-# partition. Every input is tied low; gates are kept from repair, flops
-# are left free for the clock tree builder.
+# partition. Every input is tied low from a tie cell beside its spare,
+# since a tie net shared along the grid would add long wires to the most
+# crowded band of the top. The spares are kept from repair.
 set core [$block getCoreArea]
 set site_width [ord::microns_to_dbu $kit_site_width]
 set row_height [ord::microns_to_dbu $kit_row_height]
@@ -64,13 +65,10 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set lines   [expr {($lane_count + $columns - 1) / $columns}]
     set y_start [expr {$y_mid - $lines * $pitch_y / 2}]
 
-    set tie_net ""
     for {set slot 0} {$slot < $lane_count && $index < $spare_count} {incr slot} {
-        if {$slot % $group_size == 0} {
-            set tie [odb::dbInst_create $block [$db findMaster $kit_tie_cell] "spare_tie_${lane}_$slot"]
-            set tie_net [odb::dbNet_create $block "spare_tie_low_${lane}_$slot"]
-            [$tie findITerm $kit_tie_low_pin] connect $tie_net
-        }
+        set tie [odb::dbInst_create $block [$db findMaster $kit_tie_cell] "spare_tie_$index"]
+        set tie_net [odb::dbNet_create $block "spare_tie_low_$index"]
+        [$tie findITerm $kit_tie_low_pin] connect $tie_net
         set master [$db findMaster [lindex $spare_group [expr {$slot % $group_size}]]]
         set inst [odb::dbInst_create $block $master "spare_$index"]
         foreach iterm [$inst getITerms] {
@@ -87,13 +85,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        if {$slot % $group_size == 0} {
-            $tie setLocation [expr {min([$core xMax] - 10 * $site_width, $x + [$master getWidth] + $site_width)}] $y
-            $tie setPlacementStatus PLACED
-        }
-        if {![string match ${kit_scan_flop_prefix}* [$master getName]]} {
-            $inst setDoNotTouch 1
-        }
+        $tie setLocation [expr {min([$core xMax] - 10 * $site_width, $x + [$master getWidth] + $site_width)}] $y
+        $tie setPlacementStatus PLACED
+        $inst setDoNotTouch 1
         incr index
     }
     puts [format "top_spares: lane %d, %d spares over x %.0f to %.0f um at y %.0f um" $lane $slot \
