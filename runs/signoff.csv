@@ -31,6 +31,22 @@ dpu_part-eco,setup_slack_ns,0.473902
 dpu_part-eco,synth_cells,20036
 dpu_part-eco,timed_endpoints,18872
 dpu_part-eco,wire_length_um,919824
+dpu_part-lp,bench_cycles,20224
+dpu_part-lp,bench_subbins_per_cycle,128
+dpu_part-lp,bench_workload_end_ns,178020
+dpu_part-lp,bench_workload_start_ns,7340
+dpu_part-lp,cell_area_um2,246848
+dpu_part-lp,core_area_um2,388683
+dpu_part-lp,die_area_um2,401611
+dpu_part-lp,excepted_endpoints,0
+dpu_part-lp,exceptions,4
+dpu_part-lp,hold_slack_ns,0.089106
+dpu_part-lp,period_ns,9.259
+dpu_part-lp,power_mw,17.566
+dpu_part-lp,setup_slack_ns,0.417853
+dpu_part-lp,synth_cells,19887
+dpu_part-lp,timed_endpoints,18974
+dpu_part-lp,wire_length_um,898310
 dpu_part-metal,bench_cycles,20224
 dpu_part-metal,bench_subbins_per_cycle,128
 dpu_part-metal,bench_workload_end_ns,178020

@@ -59,8 +59,8 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) SDC_DIR=constraints/lp 
     TOP_SIGNOFF=signoff/dpu_top_lp.toml \
     TOP_STAGES='$(LP_TOP_STAGES)' \
     TOP_spares_SCRIPT=flow/spin/top_spares.tcl \
-    TOP_clock_tree_SCRIPT=flow/spin/top_clock_tree.tcl \
     TOP_detail_route_SCRIPT=flow/spin/top_detail_route.tcl \
+    TOP_eco_repair_SCRIPT=flow/spin/top_eco_repair.tcl \
     TOP_SPARES='spare_*' \
     FLOW_COMMON='$(FLOW_COMMON) flow/part/settings.tcl' \
     TOP_COMMON='flow/top/open_top.tcl flow/kit.tcl flow/top/part_budgets.tcl flow/top/budget_timing.tcl $$(BUDGET_SDC) flow/top/settings.tcl'
@@ -191,3 +191,32 @@ clock-figures:
 	 $(BUILD)/signoff/dpu_top-metal/report.json $(BUILD)/signoff/dpu_top-lp/report.json
 
 .PHONY: clock-figures
+
+# ---------------------------------------------------------------------------
+# Hand-off views and pictures of the spin
+# ---------------------------------------------------------------------------
+handoff-lp: lp-handoff
+handoff-lp-check: lp-handoff-check
+
+# doc/figures/dpu_top_lp.png and dpu_part_lp.png are committed from this
+# rule's output, drawn as release 1's pictures are.
+picture-lp: lp-top-gds lp-part-gds
+	$(STREAM) -r flow/picture.py -rd gds=$(LP_BUILD)/top/final.gds -rd png=doc/figures/dpu_top_lp.png \
+	 -rd width=900 -rd layers=met2,met3
+	$(STREAM) -r flow/picture.py -rd gds=$(LP_BUILD)/part/final.gds -rd png=doc/figures/dpu_part_lp.png \
+	 -rd width=700 -rd layers=met3
+
+.PHONY: handoff-lp handoff-lp-check picture-lp
+
+# ---------------------------------------------------------------------------
+# Spare inventory of both spin levels
+# ---------------------------------------------------------------------------
+lp-spares: lp-part-final lp-top-final
+	@for level in part top; do \
+	   FLOW_SETTINGS=flow/spin/$${level}_settings.tcl FLOW_INPUT=$(LP_BUILD)/$$level/final.odb \
+	   FLOW_OUTPUT=$(LP_BUILD)/$$level/reports/spares.txt $(LAYOUT) flow/eco/spare_report.tcl \
+	   > $(LP_BUILD)/$$level/logs/spares_report.log 2>&1 || { tail -20 $(LP_BUILD)/$$level/logs/spares_report.log; exit 1; }; \
+	   grep '^spare_report' $(LP_BUILD)/$$level/logs/spares_report.log; \
+	 done
+
+.PHONY: lp-spares

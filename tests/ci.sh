@@ -50,8 +50,33 @@ function_checks=lock,design,bench,coverage,mutants
   echo $? > "$logs/function_top.status"
   taskset -c $cpus_side signoff run signoff/dpu_part_metal.toml --only $function_checks -j $cpus_side_count \
       --out build/ci/function_part_metal > "$logs/function_part_metal_run.log" 2>&1
-  echo $? > "$logs/function_part_metal.status" ) &
+  echo $? > "$logs/function_part_metal.status"
+  for level in part_lp top_lp; do
+      taskset -c $cpus_side signoff run signoff/dpu_$level.toml --only lock,design,bench -j $cpus_side_count \
+          --out build/ci/function_$level > "$logs/function_${level}_run.log" 2>&1
+      echo $? > "$logs/function_$level.status"
+  done ) &
 function_job=$!
+
+# ---------------------------------------------------------------------------
+# Second spin's flow beside release 1's
+# ---------------------------------------------------------------------------
+# Each step's exit status is kept, and the steps are counted at the end.
+spin_step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    "$@" > "$logs/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$logs/$name.status"
+}
+
+( spin_step spin_part_flow make lp-part-final lp-part-extract lp-part-views CPUS="$cpus_main" THREADS=8
+  spin_step spin_part_early make lp-part-early CPUS="$cpus_main" THREADS=8
+  spin_step spin_top_flow make lp-top-final lp-top-spef CPUS="$cpus_main" THREADS=8
+  spin_step spin_top_early make lp-top-early CPUS="$cpus_main" THREADS=8
+  spin_step spin_checks make lp-part-check lp-top-check lp-gate-check CPUS="$cpus_main" THREADS=8 ) &
+spin_job=$!
+spin_steps="spin_part_flow spin_part_early spin_top_flow spin_top_early spin_checks"
 
 # ---------------------------------------------------------------------------
 # Partition flow through detailed routing, then its checks
@@ -78,8 +103,13 @@ check apb_reset make apb-reset-check CPUS="$cpus_main"
 # ---------------------------------------------------------------------------
 # Function verdicts
 # ---------------------------------------------------------------------------
+wait $spin_job
+for name in $spin_steps; do
+    check $name bash -c "cat $logs/$name.log; test -f $logs/$name.status && test \"\$(cut -d' ' -f1 $logs/$name.status)\" = 0"
+done
+
 wait $function_job
-for level in part top part_metal; do
+for level in part top part_metal part_lp top_lp; do
     check function_$level bash -c "cat $logs/function_${level}_run.log; test \"\$(cat $logs/function_$level.status)\" = 0 && grep -qE '^SIGNOFF (PARTIAL|PASS)' $logs/function_${level}_run.log"
 done
 

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# top_detail_route.tcl : spin top detailed routing, to a clean route
+# top_detail_route.tcl : spin top detailed routing with a time budget
 # ---------------------------------------------------------------------------
 
 set all_corners 1
@@ -9,28 +9,12 @@ source [file join [file dirname [info script]] .. top open_top.tcl]
 set reports $::env(FLOW_REPORTS)
 lassign [split $routing_signal_layers -] bottom_layer top_layer
 
-proc violation_count {report} {
-    set channel [open $report r]
-    set count [regexp -all {violation type:} [read $channel]]
-    close $channel
-    return $count
-}
-
-# A call that stalls with violations left ends without closing the route.
-# The next call keeps the sound wires and routes the rest again, so the
-# route is called again while it gains.
-set left -1
-for {set call 1} {$call <= $droute_calls} {incr call} {
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -droute_end_iter $droute_iterations -or_seed $droute_seed \
-        -output_drc $reports/detail_route_drc.rpt -verbose 1
-    set count [violation_count $reports/detail_route_drc.rpt]
-    puts "detail_route: call $call leaves $count violations"
-    if {$count == 0 || ($left >= 0 && $count >= $left)} {
-        break
-    }
-    set left $count
-}
+# Without a time budget a route that stalls ends with violations left.
+# With one, the router makes new starts while they gain.
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $droute_iterations -or_seed $droute_seed \
+    -droute_time_limit $droute_time_limit \
+    -output_drc $reports/detail_route_drc.rpt -verbose 1
 
 check_antennas -report_file $reports/detail_route_antennas.rpt
 

@@ -31,5 +31,7 @@ set spare_name_pattern {spare_*}
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
-# Calls of the router at most, each while the last one gained
-set droute_calls 3
+# Wall time the router may spend on new starts while they gain. The spin's
+# first route stalled at 1,221 violations without one; with 1,500 s it
+# closed in 399 s.
+set droute_time_limit 1800
