@@ -92,6 +92,30 @@ check top_metal_budgets make top-metal-budgets CPUS="$cores" THREADS=8
 check top_metal_kept make top-metal-kept
 whole top_metal_signoff signoff/dpu_top_metal.toml OPEN
 
+# ---------------------------------------------------------------------------
+# Second spin for power
+# ---------------------------------------------------------------------------
+check lp_part_build make lp-part-final lp-part-extract lp-part-gds lp-part-views CPUS="$cores" THREADS=8
+check lp_part_flow_check make lp-part-flow-check CPUS="$cores" THREADS=8
+check lp_part_equiv make lp-part-equiv CPUS="$cores" THREADS=8
+check lp_part_scan make lp-scan-sim LEVEL=part SCAN_STAGE=final CPUS="$cores"
+check lp_spin_cases make spin-cases CPUS="$cores"
+whole lp_part_signoff signoff/dpu_part_lp.toml
+check lp_top_build make lp-top-final lp-top-spef lp-top-gds lp-top-views CPUS="$cores" THREADS=8
+check lp_handoff_check make handoff-lp-check CPUS="$cores" THREADS=8
+check lp_top_flow_check make lp-top-flow-check CPUS="$cores" THREADS=8
+check lp_floorplan_checks make lp-part-check lp-top-check lp-gate-check lp-gate-check-fault CPUS="$cores" THREADS=8
+check lp_top_scan make lp-scan-sim LEVEL=top SCAN_STAGE=final CPUS="$cores"
+check lp_flat_timing make lp-flat-timing CPUS="$cores" THREADS=8
+check lp_budgets make lp-derive-budgets CPUS="$cores" THREADS=8
+check lp_sram_timing make sram-timing-lp sram-timing-11 CPUS="$cores" THREADS=8
+check lp_xcheck make lp-xcheck lp-xcheck-netlist CPUS="$cores"
+check lp_apb_reset make lp-apb-reset-check CPUS="$cores"
+check lp_spares make lp-spares CPUS="$cores" THREADS=8
+whole lp_top_signoff signoff/dpu_top_lp.toml
+check lp_power_report make power-report-11 power-report-lp
+check lp_clock_figures make clock-figures
+
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed: ${failures[*]}"
 fi
