@@ -33,8 +33,9 @@ set_timing_derate -late  -net_delay  1.05
 # The SRAM has a typical view only. Its delays and checks are scaled by the
 # kit register's clock-to-output ratio between the corner in this session
 # and the typical one, lowest for early and highest for late, with OCV on
-# top (flow/spin/register_ratio.py gives the table). A session with the
-# slow library loaded takes the slow ratios.
+# top (flow/spin/register_ratio.py gives the table). Where that is milder
+# than 10% each way, the 10% of release 1 stands. A session with the slow
+# library loaded takes the slow ratios.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_ratio {
     slow    {1.849 2.027}
@@ -48,12 +49,14 @@ if {[llength [get_libs -quiet sky130_fd_sc_hd__ss_100C_1v60]]} {
 } else {
     set sram_corner typical
 }
-lassign [dict get $sram_ratio $sram_corner] sram_early sram_late
+lassign [dict get $sram_ratio $sram_corner] sram_low sram_high
+set sram_early [expr {min(0.90, 0.95 * $sram_low)}]
+set sram_late  [expr {max(1.10, 1.05 * $sram_high)}]
 set sram_cells [get_lib_cells */$sram_master]
-set_timing_derate -early -cell_delay [expr {0.95 * $sram_early}] $sram_cells
-set_timing_derate -late  -cell_delay [expr {1.05 * $sram_late}]  $sram_cells
-set_timing_derate -early -cell_check [expr {0.95 * $sram_early}] $sram_cells
-set_timing_derate -late  -cell_check [expr {1.05 * $sram_late}]  $sram_cells
+set_timing_derate -early -cell_delay $sram_early $sram_cells
+set_timing_derate -late  -cell_delay $sram_late  $sram_cells
+set_timing_derate -early -cell_check $sram_early $sram_cells
+set_timing_derate -late  -cell_check $sram_late  $sram_cells
 
 # ---------------------------------------------------------------------------
 # Mode
