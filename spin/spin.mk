@@ -62,6 +62,7 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) SDC_DIR=constraints/lp 
     TOP_detail_route_SCRIPT=flow/spin/top_detail_route.tcl \
     TOP_eco_repair_SCRIPT=flow/spin/top_eco_repair.tcl \
     TOP_SPARES='spare_*' \
+    HANDOFF_KNOWN='--known-warning dpu_top=469' \
     FLOW_COMMON='$(FLOW_COMMON) flow/part/settings.tcl' \
     TOP_COMMON='flow/top/open_top.tcl flow/kit.tcl flow/top/part_budgets.tcl flow/top/budget_timing.tcl $$(BUDGET_SDC) flow/top/settings.tcl'
 
@@ -195,6 +196,8 @@ clock-figures:
 # ---------------------------------------------------------------------------
 # Hand-off views and pictures of the spin
 # ---------------------------------------------------------------------------
+# The top's SDCs derate the SRAM by more than 2 at the slow corner, on
+# which the timer warns (its warning 469); the check notes it.
 handoff-lp: lp-handoff
 handoff-lp-check: lp-handoff-check
 

@@ -176,9 +176,12 @@ handoff_options     = --tech-lef $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef --cell-lef 
                       --macro-lib 'dpu_top=$(1)/dpu_part_{corner}.lib'
 HANDOFF_OPTIONS     = $(call handoff_options,$(PART_VIEWS))
 
+# A level's tool warnings that its views give by design (none in release 1)
+HANDOFF_KNOWN ?=
+
 handoff-check: handoff
 	@rm -rf $(HANDOFF_WORK)/levels
-	@$(PINNED) python3 tests/handoff/handoff_check.py $(HANDOFF_OPTIONS) \
+	@$(PINNED) python3 tests/handoff/handoff_check.py $(HANDOFF_OPTIONS) $(HANDOFF_KNOWN) \
 	 --level dpu_part $(PART_VIEWS) --level dpu_top $(TOP_VIEWS_OUT) --work $(HANDOFF_WORK)/levels
 
 # The same check on the ECO'd levels, which are the ones handed off

@@ -5,7 +5,8 @@
 """Load each level's hand-off views and time them in every mode and corner.
 
 Each session must exit 0, print its RESULT line and no FAIL line, and print
-no warning or error of its tool.
+no warning or error of its tool, but for a warning that --known-warning
+names by its number for that level.
 """
 
 import argparse
@@ -24,6 +25,9 @@ KLAYOUT = ["klayout", "-zz", "-r"]
 
 TOOL_MESSAGE = re.compile(r"^\s*\[?(warning|error)\b", re.IGNORECASE)
 OUTLINE = re.compile(r"(\d+\.\d+) x (\d+\.\d+) um")
+
+# Tool warnings that a level's views give by design, by number
+KNOWN_WARNINGS = {}
 
 
 def pairs(items):
@@ -76,7 +80,11 @@ class Session:
             elif line.startswith("handoff: "):
                 self.notes.append(line[len("handoff: "):])
             if TOOL_MESSAGE.match(line):
-                self.problems.append(line.strip())
+                numbers = KNOWN_WARNINGS.get(self.level, [])
+                if any(re.match(rf"\s*\[?warning\s+{number}:", line, re.IGNORECASE) for number in numbers):
+                    self.notes.append(line.strip())
+                else:
+                    self.problems.append(line.strip())
         if status is None:
             self.problems.append(f"no end after {timeout} s")
         elif status != 0:
@@ -159,7 +167,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=len(os.sched_getaffinity(0)))
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--known-warning", action="append", default=[], metavar="LEVEL=NUMBER")
     args = parser.parse_args()
+    KNOWN_WARNINGS.update(pairs(args.known_warning))
 
     corner_names = [pair.split("=", 1)[0] for pair in args.corner]
     corners = args.corners or corner_names
