@@ -34,8 +34,10 @@ set_timing_derate -late  -net_delay  1.05
 # kit register's clock-to-output ratio between the corner in this session
 # and the typical one, lowest for early and highest for late, with OCV on
 # top (flow/spin/register_ratio.py gives the table). Where that is milder
-# than 10% each way, the 10% of release 1 stands. A session with the slow
-# library loaded takes the slow ratios.
+# than 10% each way, the 10% of release 1 stands. Its setup and hold
+# checks both take the late factor, since a slower macro needs its pins
+# set up and held longer. A session with the slow library loaded takes the
+# slow ratios.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_ratio {
     slow    {1.849 2.027}
@@ -55,7 +57,7 @@ set sram_late  [expr {max(1.10, 1.05 * $sram_high)}]
 set sram_cells [get_lib_cells */$sram_master]
 set_timing_derate -early -cell_delay $sram_early $sram_cells
 set_timing_derate -late  -cell_delay $sram_late  $sram_cells
-set_timing_derate -early -cell_check $sram_early $sram_cells
+set_timing_derate -early -cell_check $sram_late  $sram_cells
 set_timing_derate -late  -cell_check $sram_late  $sram_cells
 
 # ---------------------------------------------------------------------------
