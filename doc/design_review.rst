@@ -478,3 +478,137 @@ run R22. The findings are below.
        the 210 that pass within a micron of a used spare. 172 nets differ
        from release 1.0.
      - sign-off ``frozen``, ``nets_rerouted`` (R22)
+
+7. Review of the second spin
+============================
+
+The second spin for power was reviewed before its RTL was written, by
+working the cases below through the plan, release 1.1's layouts and the
+power report of run R24, and again on the spin's results (runs R25 to
+R27). The first ten rows take up the findings of the plan's review
+(DR-42, DR-43 and DR-45 to DR-51 there); the last three were found in the
+spin's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-42
+     - Both ECOs folded into the RTL give about 20,000 cells against
+       18,772. In the released outline of 382,486 um2 the partition would
+       sit at 64% or more, against the 60% target.
+     - high
+     - The partition keeps its width of 703.1 um and takes its height
+       from the spin's synthesis at 60%, spares included: 571.2 um. The
+       top's bands move north by 27.2 um, to a die of 5.74 mm2.
+     - spin floorplan check, 59.35% of the core; top floorplan check,
+       die under 7 mm2 (R25)
+   * - DR-43
+     - At 8.333 ns the case generator's shortest reset (4.4 periods) is
+       under the specified 40 ns, and the bench in the tree is the one
+       before the ECOs, without the case folder argument.
+     - medium
+     - The spin runs at 9.259 ns, so the locked cases keep their meaning,
+       and its bench is release 1.1's, with both ECO series applied.
+     - sign-off ``bench`` of both spin levels, 12 release cases (R27)
+   * - DR-44
+     - The SRAM's typical view is derated by 10% at every corner, while
+       the kit's own register slows by about 2 from the typical to the
+       slow corner, and the half-period read capture rests on the 10%.
+     - medium
+     - The spin's top constraints scale the SRAM's delays and checks by
+       the register's corner ratio (1.849 to 2.027 slow, 0.507 to 0.667
+       fast), with OCV on top, and keep 10% each way where the ratio is
+       milder, as sign-off requires of a typical-only view. Release 1.1's
+       routed top, timed the same way, keeps +2.414 ns at the read capture
+       and +0.099 ns of hold at the pins. Both are estimates.
+     - ``make sram-timing-11`` and ``sram-timing-lp``; sign-off ``slack``
+       of the spin's top (R27)
+   * - DR-45
+     - A swap table with the new context in use at edges 7 to 14 would
+       leave two spare cycles of the 16-cycle guard, where the released
+       schedule gives edges 8 to 15 and one.
+     - low
+     - None needed: the specification's section 5.3 already gives edges 8
+       to 15, and the spin does not touch the swap.
+     - ``rows`` case in both spin levels' bench (R27)
+   * - DR-46
+     - Each SRAM takes about 8.0 mW, 2.98 of it from 13.81 pJ on every
+       ``clk0`` edge, selected or not. With every partition at 20.5 mW the
+       top would still be 173.9 mW.
+     - high
+     - Each bank's ``clk0`` is gated through the wrapper. The gate opens in
+       the cycle that loads an access into the pin registers and in the
+       cycle that performs it, about 13% of the workload's cycles.
+     - sign-off ``power`` and ``slack`` of the spin's top (R27)
+   * - DR-47
+     - A gate inferred by synthesis has its test enable tied low, so a
+       register group behind it misses the shift cycles of its chain, and
+       equivalence, which holds ``scan_en`` at 0, cannot see it.
+     - high
+     - Every new gate is written in the RTL through the wrapper with its
+       test enable on ``scan_en``, and synthesis infers none. The spin's
+       clock gate check fails on any gate whose test enable is not
+       ``scan_en``, and was seen to fail on one tied low.
+     - ``make lp-gate-check`` (74 and 125 gates) and
+       ``lp-gate-check-fault``; scan shift simulation through every chain
+       of both levels (R25)
+   * - DR-48
+     - A tree built to the 0.5 ns slew limit at the slow corner has about
+       240 ps of slew at the typical one, against sign-off's 150 ps at
+       every clock pin.
+     - medium
+     - The saving comes from gating and from the top's trunk, not from
+       slower edges. The tree builder's buffers on the trunk's shared nets
+       are taken out after the tree is built.
+     - sign-off ``clocks`` of both spin levels (R27)
+   * - DR-49
+     - A first list of groups to gate was already gated or did not hold,
+       worth about 3.3 mW against the 3.6 mW needed.
+     - medium
+     - The power report of release 1.1 confirmed the six groups
+       (``product_q``, the count and moment sums, the context settings,
+       ``step_q``, ``rate_q``, ``gate_start_q``): 1,064 flops whose clock
+       pins and leaves take 7.1 mW a partition.
+     - run R24; sign-off ``power`` of the spin's partition (R27)
+   * - DR-50
+     - ``make signoff`` cannot give SIGNOFF PASS on release 1.1's top,
+       whose ``frozen`` item stays open as a fault of the sign-off command.
+     - low
+     - The whole run reproduces release 1.1's verdicts, five PASS and the
+       top's ``frozen`` OPEN as a ``tool:`` row, and the spin is judged on
+       its own two configurations.
+     - release run of 2.0
+   * - DR-51
+     - With ``clk0`` gated and the pin registers on ``clk``, the netlist
+       simulation without delays lets the SRAM's model sample its pins
+       after they have taken the next access. 9 of 24 gatesim runs failed
+       (``ambient`` read depth 0x8707 for 0x87e3), and so did the mutant
+       runs on the RTL as synthesis reads it.
+     - high
+     - The pin registers share the macro's gated clock, so launch and
+       capture at the pins are one edge. The same simulation with
+       ``clk0`` ungated had passed, which placed the fault.
+     - sign-off ``gatesim`` and ``mutants`` of the spin's partition (R26,
+       R27)
+   * - DR-52
+     - Sign-off's faults check runs the main bench, whose twelve runs the
+       release cases fill, so a fault that only the spin's own cases
+       catch (a gate start taken a cycle late) passes it.
+     - medium
+     - The spin's cases run as an extra bench and as the project's own
+       check ``make spin-cases``, which those two faults call.
+     - sign-off ``faults`` of the spin's partition (R27)
+   * - DR-53
+     - A spare flop at the top stands on no chain, and the top's floorplan
+       check requires every scan flop to be on one (7,719 of 7,731).
+     - low
+     - The top's spares are gates only. A change at the top that needs a
+       register cannot be made in metal alone, as the integration notes
+       state.
+     - top floorplan check, scan coverage (R25)

@@ -257,3 +257,72 @@ x 600-700, y 400-500   1 sdfrtp_1
 The top holds no spare cells, so no metal-only change is possible at the
 top in this base. A change of the top's own logic needs new cells, and so
 base layers.
+
+7. Release 2.0
+==============
+
+Release 2.0 is the second spin of both levels for power, with new masks for
+both. Its function and its ports, pins, modes and constraints at the
+block's boundary are release 1.1's, so the notes of sections 2 to 5 hold
+for it. ``make handoff-lp`` builds its views into ``build/lp/top/views_out``
+and ``build/lp/part/views``, with the same file names as in section 1, and
+``make handoff-lp-check`` loads and times them as section 1.3 describes.
+Release 1.1's views stay as they are.
+
+The differences that integration sees are listed below.
+
+==========================  ==============================  ==============================
+item                        release 1.1                     release 2.0
+==========================  ==============================  ==============================
+top outline                 3,060.38 x 1,849.60 um          3,060.38 x 1,876.80 um
+partition outline           703.1 x 544.0 um                703.1 x 571.2 um
+top pins                    as placed                       27.2 um further north on the
+                                                            east and west edges, south
+                                                            edge unchanged
+clock gates                 26 a partition, 117 at the top  74 a partition, 109 at the top
+SRAM clock                  ``clk`` at every edge           gated, open in the cycle that
+                                                            loads an access and the one
+                                                            that performs it
+SRAM derate in the SDCs     10% each way                    the kit register's corner
+                                                            ratio, at least 10% each way
+spares                      partition only                  both levels (section 7.1)
+==========================  ==============================  ==============================
+
+The top's SDCs derate the SRAM by 2.128 late at the slow corner, above 2.0,
+on which the static timer prints its warning 469 when it reads them. The
+warning is expected. The west and east pins keep their order and spacing,
+and the whole band of them moves north with the SRAM rows.
+
+7.1 Spare cells
+---------------
+
+Both levels hold spares for metal-only changes, all free in this release
+(``make lp-spares``). Every input of a spare is tied low. At the top each
+spare has its own tie cell beside it, and in the partition each group of
+ten shares one.
+
+=========  =========  ===
+kind       partition  top
+=========  =========  ===
+inv_2      42         32
+nand2_2    40         30
+nor2_2     40         24
+mux2_2     27         24
+xor2_2     20         12
+fa_2       19         12
+sdfrtp_1   21         0
+all        209        134
+=========  =========  ===
+
+In the partition, a group of 17 (eight ``mux2_2``, two each of
+``nand2_2``, ``nor2_2``, ``inv_2`` and ``sdfrtp_1``, and one ``xor2_2``)
+stands at the centre of the lookup's write stage, at x 610.7, y 468.5 um.
+Legalization left its cells within 53 um of that point, and 38 spares, 10
+of them ``mux2_2``, stand within 40 um of it. The other spares stand on a
+grid over the lookup, at x 500 to 700 um, y 100 to 600 um.
+
+The top's spares stand in the context channel, 34 over each of lanes 0 to
+2 and 32 over lane 3, at y 600 to 800 um and over x 200 to 620, 930 to
+1,340, 1,720 to 2,100 and 2,260 to 2,620 um. Every flop of the top is on a
+scan chain, so the top holds no spare flop, and a change at the top that
+needs a register cannot be made in metal alone.
