@@ -46,7 +46,7 @@ lp-source: $(LP_SOURCE)/.applied
 # names, built in build/lp/part and build/lp/top.
 LP_TOP_STAGES := floorplan scan_swap tapcell pdn global_place scan_stitch spares \
                  detail_place repair_timing placed clock_tree shift_repair global_route \
-                 detail_route eco_repair fill final
+                 detail_route eco_repair antennas fill final
 
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) SDC_DIR=constraints/lp \
     part_FILE_LIST=$(LP_SOURCE)/rtl/files_part_lp.f \
@@ -61,6 +61,7 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) SDC_DIR=constraints/lp 
     TOP_spares_SCRIPT=flow/spin/top_spares.tcl \
     TOP_detail_route_SCRIPT=flow/spin/top_detail_route.tcl \
     TOP_eco_repair_SCRIPT=flow/spin/top_eco_repair.tcl \
+    TOP_antennas_SCRIPT=flow/spin/top_antennas.tcl \
     TOP_SPARES='spare_*' \
     HANDOFF_KNOWN='--known-warning dpu_top=469' \
     FLOW_COMMON='$(FLOW_COMMON) flow/part/settings.tcl' \
