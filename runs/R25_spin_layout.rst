@@ -49,12 +49,10 @@ partitions' clock pins were reached through seven buffers::
     clkbuf_leaf_0_clk_tap_0         2.589   (u_part0/clk at 2.596 ns)
 
 Runs b and c called ``remove_buffers`` on such buffers after the tree was
-built. The call was not checked in these runs, and in run a of R27 it
-found one buffer on the trunk and removed none::
-
-    clock_tree: 1 buffers of the builder on the trunk: clkbuf_0_clk
-    [WARNING RSZ-0097] Instance clkbuf_0_clk cannot be removed because it is not a buffer,
-    functions as a feedthrough port buffer, or is constrained
+built. The call was not checked in these runs. In run a of R27 the script
+found one buffer on the trunk, the one at the clock port, and the layout
+tool refused to remove it as a port buffer (``tools/README.rst``, section
+5).
 
 The routed top of that run still had the builder's buffers in pairs on the
 trunk's nets, and the script was dropped: the spin's top builds its tree
