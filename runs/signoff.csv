@@ -97,6 +97,23 @@ dpu_top-eco,setup_slack_ns,0.255905
 dpu_top-eco,synth_cells,17321
 dpu_top-eco,timed_endpoints,35480
 dpu_top-eco,wire_length_um,2.50407e+06
+dpu_top-lp,bench_cycles,20224
+dpu_top-lp,bench_subbins_per_cycle,128
+dpu_top-lp,bench_workload_end_ns,178020
+dpu_top-lp,bench_workload_start_ns,7340
+dpu_top-lp,cell_area_um2,385705
+dpu_top-lp,core_area_um2,5.66297e+06
+dpu_top-lp,die_area_um2,5.74372e+06
+dpu_top-lp,excepted_endpoints,1734
+dpu_top-lp,exceptions,16
+dpu_top-lp,hold_slack_ns,0.079303
+dpu_top-lp,max_delays_ns,9.259
+dpu_top-lp,period_ns,9.259
+dpu_top-lp,power_mw,140.153
+dpu_top-lp,setup_slack_ns,0.288231
+dpu_top-lp,synth_cells,16834
+dpu_top-lp,timed_endpoints,35464
+dpu_top-lp,wire_length_um,2.54086e+06
 dpu_top-metal,bench_cycles,20224
 dpu_top-metal,bench_subbins_per_cycle,128
 dpu_top-metal,bench_workload_end_ns,178020

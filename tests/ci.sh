@@ -105,7 +105,16 @@ check apb_reset make apb-reset-check CPUS="$cpus_main"
 # ---------------------------------------------------------------------------
 wait $spin_job
 for name in $spin_steps; do
-    check $name bash -c "cat $logs/$name.log; test -f $logs/$name.status && test \"\$(cut -d' ' -f1 $logs/$name.status)\" = 0"
+    read -r status seconds < "$logs/$name.status" || { status=missing; seconds=0; }
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS $name ($seconds s, beside release 1's flow)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($seconds s, beside release 1's flow), log $logs/$name.log"
+        tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+    fi
 done
 
 wait $function_job
