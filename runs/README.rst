@@ -238,6 +238,46 @@ cause and fix of each run that decided something.
      - n/a
      - 0
      - 34 passed, 0 failed in 1 h 42 min; SIGNOFF PASS at five configurations, OPEN at the top of 1.1 (``frozen``, ``tool:``)
+   * - R24
+     - both, release 1.1
+     - power report by unit, register group and clock level, from R23's
+       sign-off runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24.131 mW partition, 188.437 mW top; six groups 1,064 flops, 7.1 mW
+   * - R25
+     - both, spin
+     - first layouts of the spin: folded RTL, then the 48 gates; level
+       checks
+     - +0.350 part GR, +0.136 top GR, +0.047 flat
+     - 0
+     - +0.099 flat (fast)
+     - n/a
+     - 0
+     - 19,887 cells; 703.1 x 571.2 um partition, 5.744 mm2 top
+   * - R26
+     - part, spin
+     - sign-off of the partition; gatesim and mutants failed on an SRAM
+       sampling race, faults 6 of 8
+     - +0.418
+     - 0
+     - +0.089 (fast)
+     - n/a
+     - 0
+     - 17.56 mW; SIGNOFF FAIL, then PASS after the wrapper and case fixes
+   * - R27
+     - both, spin
+     - sign-off of both spin levels; top route, SRAM derate and antenna
+       fixes
+     - +0.418 part, +0.288 top, +0.121 flat
+     - 0
+     - +0.089 part, +0.079 top, +0.083 flat (fast)
+     - n/a
+     - 0
+     - SIGNOFF PASS at both; 17.57 mW partition, 140.15 mW top
 
 2. RTL freeze
 =============
@@ -262,3 +302,8 @@ repair at the partitions' budgets (R19), and signed off from a clean clone
 Release 1.1 changed the RTL of the partition alone, by the second patch
 series in ``eco/metal/``, and its layout on the metal layers alone (R22).
 The frozen sources and the hysteresis ECO's series stay as they are.
+
+Release 2.0 changes the RTL of both levels by a third series in ``spin/``
+(clock gates), applied after both ECO series to a copy of the sources, and
+lays both levels out anew (R25 to R27). Every earlier source and series
+stays as it is.
