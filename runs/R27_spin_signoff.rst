@@ -98,7 +98,8 @@ Clocks
 The clock figures of both levels at each corner, before and after, are
 below (``make clock-figures``; insertion is the mean arrival at the level's
 own registers, slew is the worst clock pin at the typical corner, the
-corner that sign-off holds to 150 ps).
+corner that sign-off holds to 150 ps). The tree's cells, the same at every
+corner, are counted by the power reports.
 
 ==========================  ==============  ===========  =============  ==========
 figure                      partition 1.1   partition    top 1.1        top
@@ -112,6 +113,7 @@ port skew, ff (ns)          0.062           0.037        0.129          0.084
 skew, worst (ns)            0.224           0.237        0.740          0.741
 clock pin slew, tt (ps)     122.7           108.1        141.4          112.2
 clock power (mW)            7.456           5.923        8.263          8.746
+tree cells, with gates      308             611          860            1,090
 ==========================  ==============  ===========  =============  ==========
 
 The partition's tree has 611 cells against 308 (R24): 74 gates, 25
