@@ -278,6 +278,16 @@ cause and fix of each run that decided something.
      - n/a
      - 0
      - SIGNOFF PASS at both; 17.57 mW partition, 140.15 mW top
+   * - R28
+     - both releases
+     - release 2.0: ``make signoff`` from a clean clone and an empty build
+       folder
+     - +0.418 part, +0.288 top, +0.121 flat (spin)
+     - 0
+     - +0.089 part, +0.079 top, +0.083 flat (spin, fast)
+     - n/a
+     - 0
+     - 54 passed, 0 failed in 1 h 59 min; SIGNOFF PASS at seven configurations, OPEN at the top of 1.1 (``frozen``, ``tool:``)
 
 2. RTL freeze
 =============
