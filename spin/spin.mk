@@ -224,3 +224,24 @@ lp-spares: lp-part-final lp-top-final
 	 done
 
 .PHONY: lp-spares
+
+# ---------------------------------------------------------------------------
+# Release 2.1: the spin's top as a level of its own
+# ---------------------------------------------------------------------------
+# dpu_top_lp_b is release 2.0's top laid out again beside it, in
+# build/lp/top_b, on release 2.0's partition (build/lp/part), with a
+# designed clock trunk and spare registers. Its stages are release 2.0's
+# but for the clock tree and the spares.
+LP_B_BUILD  := $(LP_BUILD)/top_b
+LP_B_CHECKS := $(LP_BUILD)/checks_b
+
+LP_B_MAKE = $(LP_MAKE) TOP_BUILD=$(LP_B_BUILD) CHECKS=$(LP_B_CHECKS) \
+    TOP_SIGNOFF=signoff/dpu_top_lp_b.toml \
+    TOP_SETTINGS=flow/spin/top_b_settings.tcl \
+    TOP_spares_SCRIPT=flow/spin/top_b_spares.tcl \
+    TOP_clock_tree_SCRIPT=flow/spin/top_b_clock_tree.tcl
+
+# Any target of release 1's top rules, run on the new top: lp-b-top-final,
+# lp-b-flat-timing, lp-b-budgets and so on.
+lp-b-%: $(LP_SOURCE)/.applied FORCE
+	@$(LP_B_MAKE) $*
