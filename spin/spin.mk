@@ -186,13 +186,58 @@ spin-cases:
 .PHONY: spin-cases
 
 # ---------------------------------------------------------------------------
-# Clock figures before and after
+# Clock figures against release 2.1's targets
 # ---------------------------------------------------------------------------
-clock-figures:
-	@python3 flow/spin/clock_figures.py $(BUILD)/signoff/dpu_part-metal/report.json $(BUILD)/signoff/dpu_part-lp/report.json \
-	 $(BUILD)/signoff/dpu_top-metal/report.json $(BUILD)/signoff/dpu_top-lp/report.json
+# Any routed top of the spin: CLOCK_TOP is its build folder and
+# CLOCK_REPORT its sign-off report. The trunk and tree are read one corner
+# a session, into build/clock_figures/ under the sign-off name. The
+# defaults are release 2.1's top.
+CLOCK_TOP        ?= $(LP_BUILD)/top_b
+CLOCK_REPORT     ?= $(BUILD)/signoff/dpu_top-lp-b/report.json
+CLOCK_PART_VIEWS ?= $(LP_BUILD)/part/views
+CLOCK_SETTINGS   ?= flow/spin/top_settings.tcl
 
-.PHONY: clock-figures
+# $(call clock_measure,TOP BUILD,OUTPUT)
+define clock_measure
+	@mkdir -p $(2)
+	@for corner in slow typical fast; do \
+	   FLOW_SETTINGS=flow/one_corner.tcl FLOW_LEVEL_SETTINGS=$(CLOCK_SETTINGS) FLOW_ONE_CORNER=$$corner \
+	   FLOW_OPEN=flow/top/open_top.tcl FLOW_THREADS=$(THREADS) FLOW_INPUT=$(1)/final.odb \
+	   FLOW_SDC=constraints/lp/dpu_top_func.sdc FLOW_SPEF_DIR=$(1)/spef FLOW_REPORTS=$(2) \
+	   FLOW_MACRO_LIBS='$(1)/views/$(SRAM_VIEW_LIB) $(CLOCK_PART_VIEWS)/dpu_part_slow.lib' \
+	   FLOW_TYPICAL_MACRO_LIBS='$(1)/views/$(SRAM_VIEW_LIB) $(CLOCK_PART_VIEWS)/dpu_part_typical.lib' \
+	   FLOW_FAST_MACRO_LIBS='$(1)/views/$(SRAM_VIEW_LIB) $(CLOCK_PART_VIEWS)/dpu_part_fast.lib' \
+	   CLOCK_OUTPUT=$(2) $(LAYOUT) flow/spin/clock_tree_report.tcl > $(2)/$$corner.log 2>&1 \
+	   || { tail -20 $(2)/$$corner.log; exit 1; }; \
+	   grep '^clock_tree_report' $(2)/$$corner.log; \
+	 done
+endef
+
+CLOCK_OUTPUT = $(BUILD)/clock_figures/$(notdir $(patsubst %/,%,$(dir $(CLOCK_REPORT))))
+
+clock-figures: clock-figures-listing
+	$(call clock_measure,$(CLOCK_TOP),$(CLOCK_OUTPUT))
+	@python3 flow/spin/clock_figures.py check --report $(CLOCK_REPORT) --measured $(CLOCK_OUTPUT) \
+	 --part-lib $(CLOCK_PART_VIEWS)/dpu_part_slow.lib --pending signoff/pending
+
+# Release 1.1's and 2.0's tops and partitions beside the new top, from
+# their sign-off reports
+clock-figures-listing:
+	@python3 flow/spin/clock_figures.py listing $(BUILD)/signoff/dpu_part-metal/report.json \
+	 $(BUILD)/signoff/dpu_part-lp/report.json $(BUILD)/signoff/dpu_top-metal/report.json \
+	 $(BUILD)/signoff/dpu_top-lp/report.json $(CLOCK_REPORT)
+
+# The check run on release 2.0's top, whose clock misses release 2.1's
+# targets. It passes only if the check fails there.
+clock-figures-20:
+	@$(MAKE) --no-print-directory clock-figures CLOCK_TOP=$(LP_BUILD)/top \
+	 CLOCK_REPORT=$(BUILD)/signoff/dpu_top-lp/report.json > $(BUILD)/clock_figures/release_20.log 2>&1; \
+	 status=$$?; cat $(BUILD)/clock_figures/release_20.log; \
+	 if test $$status -ne 0 && grep -q '^clock_figures: FAIL .* misses not listed' $(BUILD)/clock_figures/release_20.log; \
+	 then echo "clock-figures-20: the check fails on release 2.0's top, as it must"; \
+	 else echo "clock-figures-20: FAIL the check did not fail on its misses on release 2.0's top"; exit 1; fi
+
+.PHONY: clock-figures clock-figures-listing clock-figures-20
 
 # ---------------------------------------------------------------------------
 # Hand-off views and pictures of the spin
