@@ -133,3 +133,14 @@ says    = "BENCH FAIL"
 patch   = "tests/spin/faults/start_gate_a_cycle_late.patch"   # gate start taken a cycle after it changes
 command = "make spin-cases"                # only the spin's own cases reach it
 says    = "BENCH FAIL"
+
+# A gate width write a cycle either side of its specified edge
+[[fault]]
+patch   = "tests/spin/faults/width_write_a_cycle_early.patch"   # gate width copy loaded straight from the bus
+command = "make spin-cases"                # only the spin's own cases reach it
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "tests/spin/faults/width_write_a_cycle_late.patch"   # gate width copy loaded a cycle late
+command = "make spin-cases"                # only the spin's own cases reach it
+says    = "BENCH FAIL"

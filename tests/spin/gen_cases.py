@@ -14,7 +14,7 @@ spec = importlib.util.spec_from_file_location('release_cases', os.path.join(ROOT
 release = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(release)
 
-from dpu_model import pack_settings                # noqa: E402
+from dpu_model import gate_start, pack_settings    # noqa: E402
 
 Case        = release.Case
 PARTITIONS  = release.PARTITIONS
@@ -117,34 +117,97 @@ def case_gate_width(case):
 
 
 # ---------------------------------------------------------------------------
-# Gate width taken at its exact cycle
+# Bench clocking
 # ---------------------------------------------------------------------------
-# A single cycle of echoes is placed on the first sample that the partitions
-# take with a new width, so that a start register taking the new start even a
-# cycle late mixes the old start with the new limit there. That cycle is not
-# bounded by the register rules but measured on release 1.1's RTL: the clk
-# cycles from the launch of each write below to that sample, in the bench's
-# own clock phases. A change of the APB or configuration bus latency moves it.
-EXACT_WRITES = ((128, 9), (64, 8))
+# The bench's clk half period (4.6295 ns) is rounded to its 1 ps precision,
+# so its rising edges are 9.260 ns apart from 5.630 ns on. Program cycle c is
+# read at rising edge 24 + c, counted from 1, and its sample is driven just
+# after that edge. The master puts an access's setup phase out at the first
+# pclk edge after the edge that reads it, and the slave samples it at the
+# next one.
+BENCH_CLK_FIRST_PS  = 5630
+BENCH_CLK_PS        = 9260
+BENCH_PCLK_FIRST_PS = 13100
+BENCH_PCLK_PS       = 20000
+BENCH_FIRST_EDGE    = 24
+
+# Least time between the request and a clk edge, so that the first
+# synchronizer stage takes it at a known edge, and between the edge that reads
+# an access and the next pclk edge, which the bench orders by time alone
+REQUEST_MARGIN_PS = 1000
+LAUNCH_MARGIN_PS  = 100
+
+# clk edges from the pclk edge that raises the request to the edge that
+# takes it, and from there to the edge that takes the first sample gated
+# with a new width
+REQUEST_EDGES = 3
+SAMPLE_EDGES  = 4
+
+
+def clk_edge_ps(edge):
+    return BENCH_CLK_FIRST_PS + (edge - 1) * BENCH_CLK_PS
+
+
+def next_clk_edge(time_ps):
+    edge = (time_ps - BENCH_CLK_FIRST_PS) // BENCH_CLK_PS + 2
+    assert clk_edge_ps(edge) - time_ps >= REQUEST_MARGIN_PS, 'request at %d ps meets a clk edge' % time_ps
+    assert time_ps - clk_edge_ps(edge - 1) >= REQUEST_MARGIN_PS, 'request at %d ps meets a clk edge' % time_ps
+    return edge
+
+
+def first_width_sample(launch):
+    # Program cycle of the first sample gated with the width that an access
+    # launched in program cycle launch writes, the previous acknowledge long
+    # since low
+    launch_ps = clk_edge_ps(BENCH_FIRST_EDGE + launch)
+    setup_ps = BENCH_PCLK_FIRST_PS + ((launch_ps - BENCH_PCLK_FIRST_PS) // BENCH_PCLK_PS + 1) * BENCH_PCLK_PS
+    assert setup_ps - launch_ps >= LAUNCH_MARGIN_PS, 'launch at %d ps meets a pclk edge' % launch_ps
+    request_ps = setup_ps + BENCH_PCLK_PS
+    taken = next_clk_edge(request_ps) + REQUEST_EDGES - 1
+    return taken + SAMPLE_EDGES - 1 - BENCH_FIRST_EDGE
+
+
+# ---------------------------------------------------------------------------
+# Gate width taken at its exact sample
+# ---------------------------------------------------------------------------
+# Echoes are placed on the first sample gated with a new width and on the one
+# before it, which the partitions gate from the old start with the new width.
+# The model has no such sample and gates it with the old width, so its echo
+# lies where the two gates agree. The starts differ, so a write path a cycle
+# shorter moves the offsets of the earlier sample and one a cycle longer those
+# of the later one. Each write is launched in the shot cycle given with its
+# width, so that the two requests rise early and late in a clk period (7.47
+# and 1.57 ns before the next edge).
+EXACT_WRITES = ((128, 123), (64, 121))
 EXACT_GATE_BIN = 8
-EXACT_CYCLE = 132
 
 
-def exact_change(case, width, delay):
-    launch = EXACT_CYCLE - delay
+def exact_change(case, width, launch):
+    old_width = case.model.gate_width
+    first = first_width_sample(case.cycle + launch) - case.cycle
+
+    old_start = gate_start(EXACT_GATE_BIN, old_width)
+    new_start = gate_start(EXACT_GATE_BIN, width)
+    echo = 4 * (first - 1)
+    assert old_start != new_start
+    assert old_start <= echo and echo + 4 <= old_start + min(old_width, width)
+    assert new_start <= echo + 4 and echo + 8 <= new_start + width
 
     def launch_write():
         case.apb(True, GATE_WIDTH, width - 1, False)
-        # The window rule would refuse the echo below, which is placed in this
-        # access's window on purpose, so the access is let through it.
+        # The window rule would refuse the echoes below, which are placed in
+        # this access's window on purpose, so the access is let through it.
         case.apb_log[-1]['loaded'] = False
+
+    def echoes():
+        for partition in range(PARTITIONS):
+            case.klass(partition, TABLE_ZERO, TABLE_NINE, echo, 0, 8)
 
     def take():
         case.model.apb_write(GATE_WIDTH, width - 1)
-        for partition in range(PARTITIONS):
-            case.klass(partition, TABLE_ZERO, TABLE_NINE, 4 * EXACT_CYCLE, 0, 4)
 
-    case.shot(actions=[(launch, launch_write), (EXACT_CYCLE, take), (EXACT_CYCLE + 1, lambda: quiet(case))])
+    case.shot(actions=[(launch, launch_write), (first - 1, echoes), (first, take),
+                       (first + 1, lambda: quiet(case))])
 
 
 def case_gate_exact(case):
@@ -160,12 +223,12 @@ def case_gate_exact(case):
 
     case.phase(3)
     quiet(case)
-    for row, (width, delay) in zip((1, 2), EXACT_WRITES):
+    for row, (width, launch) in zip((1, 2), EXACT_WRITES):
         case.shot(row)
         case.settle()
         case.write(CTRL, 0)
         case.wait_apb()
-        exact_change(case, width, delay)
+        exact_change(case, width, launch)
         case.write(CTRL, 1)
         case.wait_apb()
     case.shot(3)
