@@ -134,7 +134,8 @@ patch   = "tests/spin/faults/start_gate_a_cycle_late.patch"   # gate start taken
 command = "make spin-cases"                # only the spin's own cases reach it
 says    = "BENCH FAIL"
 
-# A gate width write a cycle either side of its specified edge
+# A gate width write a cycle either side of its specified edge, and gate
+# limits that take it a cycle after the start
 [[fault]]
 patch   = "tests/spin/faults/width_write_a_cycle_early.patch"   # gate width copy loaded straight from the bus
 command = "make spin-cases"                # only the spin's own cases reach it
@@ -142,5 +143,10 @@ says    = "BENCH FAIL"
 
 [[fault]]
 patch   = "tests/spin/faults/width_write_a_cycle_late.patch"   # gate width copy loaded a cycle late
+command = "make spin-cases"                # only the spin's own cases reach it
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "tests/spin/faults/width_limit_a_cycle_late.patch"   # gate limits a cycle behind the start
 command = "make spin-cases"                # only the spin's own cases reach it
 says    = "BENCH FAIL"

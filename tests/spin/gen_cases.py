@@ -210,6 +210,34 @@ def exact_change(case, width, launch):
                        (first + 1, lambda: quiet(case))])
 
 
+# A third write moves the width by one sub-bin and leaves the start where it
+# is, so the sample before the first new one already has the new gate. Its
+# echo is on the one sub-bin that only the new width holds, so a limit that
+# reaches the samples a cycle after the start is caught as well.
+END_WRITE = (65, 136)
+
+
+def end_change(case, width, launch):
+    old_width = case.model.gate_width
+    first = first_width_sample(case.cycle + launch) - case.cycle
+
+    start = gate_start(EXACT_GATE_BIN, old_width)
+    echo = start + old_width
+    assert gate_start(EXACT_GATE_BIN, width) == start and width == old_width + 1
+    assert echo // 4 == first - 1
+
+    def launch_write():
+        case.apb(True, GATE_WIDTH, width - 1, False)
+        case.apb_log[-1]['loaded'] = False
+
+    def take():
+        case.model.apb_write(GATE_WIDTH, width - 1)
+        for partition in range(PARTITIONS):
+            case.klass(partition, TABLE_ZERO, TABLE_NINE, echo, 0, 1)
+
+    case.shot(actions=[(launch, launch_write), (first - 1, take), (first, lambda: quiet(case))])
+
+
 def case_gate_exact(case):
     case.start(visits=1, gate_width=64, shift=3, breakpoints=bands([(0, 1, 1)]))
 
@@ -217,21 +245,23 @@ def case_gate_exact(case):
     for partition in range(PARTITIONS):
         for macropixel in range(MACROPIXELS):
             settings = pack_settings(0, 1, 0, EXACT_GATE_BIN, 0, 0)
-            for row in (1, 2, 3):
+            for row in (1, 2, 3, 4):
                 case.ctx_write(partition, SETTINGS_BANK, row, macropixel, settings)
     case.wait_apb()
 
     case.phase(3)
     quiet(case)
-    for row, (width, launch) in zip((1, 2), EXACT_WRITES):
+    changes = [(exact_change, width, launch) for width, launch in EXACT_WRITES]
+    changes.append((end_change,) + END_WRITE)
+    for row, (change, width, launch) in zip((1, 2, 3), changes):
         case.shot(row)
         case.settle()
         case.write(CTRL, 0)
         case.wait_apb()
-        exact_change(case, width, launch)
+        change(case, width, launch)
         case.write(CTRL, 1)
         case.wait_apb()
-    case.shot(3)
+    case.shot(4)
     case.settle()
     case.drain()
     case.apb_idle()
