@@ -230,6 +230,7 @@ clock-figures-listing:
 # The check run on release 2.0's top, whose clock misses release 2.1's
 # targets. It passes only if the check fails there.
 clock-figures-20:
+	@mkdir -p $(BUILD)/clock_figures
 	@$(MAKE) --no-print-directory clock-figures CLOCK_TOP=$(LP_BUILD)/top \
 	 CLOCK_REPORT=$(BUILD)/signoff/dpu_top-lp/report.json > $(BUILD)/clock_figures/release_20.log 2>&1; \
 	 status=$$?; cat $(BUILD)/clock_figures/release_20.log; \
@@ -290,3 +291,26 @@ LP_B_MAKE = $(LP_MAKE) TOP_BUILD=$(LP_B_BUILD) CHECKS=$(LP_B_CHECKS) \
 # lp-b-flat-timing, lp-b-budgets and so on.
 lp-b-%: $(LP_SOURCE)/.applied FORCE
 	@$(LP_B_MAKE) $*
+
+# Clock gate check, SRAM timing, derived budgets and picture of the new top
+lp-b-gate-check: lp-b-top-placed
+	@mkdir -p $(LP_B_CHECKS)
+	@FLOW_SETTINGS=flow/spin/top_b_settings.tcl FLOW_INPUT=$(LP_B_BUILD)/placed.odb \
+	 $(LAYOUT) flow/spin/check_clock_gates.tcl > $(LP_B_CHECKS)/gates_top.log 2>&1; \
+	 status=$$?; grep -E '^(PASS|FAIL|check_clock_gates)' $(LP_B_CHECKS)/gates_top.log; exit $$status
+
+$(eval $(call sram_timing_rules,sram-timing-lp-b,$(LP_B_BUILD),$(LP_BUILD)/part/views))
+
+lp-b-derive-budgets: lp-b-budgets
+	@python3 flow/spin/derive_budgets.py $(LP_B_BUILD)/reports/budgets_slow/budgets_func.txt \
+	 $(LP_B_BUILD)/reports/budgets_fast/budgets_func.txt | tee $(LP_B_BUILD)/reports/derived_budgets.txt; \
+	 grep -q 'derive_budgets: PASS' $(LP_B_BUILD)/reports/derived_budgets.txt
+
+handoff-lp-b-check: lp-b-handoff-check
+
+# doc/figures/dpu_top_lp_b.png is committed from this rule's output.
+picture-lp-b: lp-b-top-gds
+	$(STREAM) -r flow/picture.py -rd gds=$(LP_B_BUILD)/final.gds -rd png=doc/figures/dpu_top_lp_b.png \
+	 -rd width=900 -rd layers=met2,met3
+
+.PHONY: lp-b-gate-check lp-b-derive-budgets handoff-lp-b-check picture-lp-b

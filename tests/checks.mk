@@ -21,9 +21,9 @@ xcheck:
 
 # The same benches on the synthesized netlists, where an unknown condition
 # spreads as it would in the gates
-xcheck-netlist: $(BUILD)/part/synth/dpu_part.v $(BUILD)/top/synth/dpu_top.v
+xcheck-netlist: $(BUILD)/part/synth/dpu_part.v $(TOP_BUILD)/synth/dpu_top.v
 	$(call xcheck_run,dpu_part_xcheck_tb,$(KIT_SIM_MODELS) $(SIM_GATE_DELAY) $(BUILD)/part/synth/dpu_part.v tests/xcheck/dpu_part_xcheck_tb.sv,$(CHECKS)/xcheck/part_netlist.log)
-	$(call xcheck_run,dpu_xcheck_tb,$(KIT_SIM_MODELS) $(SIM_GATE_DELAY) $(SRAM_SIM_MODEL) $(BUILD)/part/synth/dpu_part.v $(BUILD)/top/synth/dpu_top.v tests/xcheck/dpu_xcheck_tb.sv,$(CHECKS)/xcheck/top_netlist.log)
+	$(call xcheck_run,dpu_xcheck_tb,$(KIT_SIM_MODELS) $(SIM_GATE_DELAY) $(SRAM_SIM_MODEL) $(BUILD)/part/synth/dpu_part.v $(TOP_BUILD)/synth/dpu_top.v tests/xcheck/dpu_xcheck_tb.sv,$(CHECKS)/xcheck/top_netlist.log)
 
 # ---------------------------------------------------------------------------
 # APB request across a pclk-domain reset

@@ -114,7 +114,23 @@ check lp_apb_reset make lp-apb-reset-check CPUS="$cores"
 check lp_spares make lp-spares CPUS="$cores" THREADS=8
 whole lp_top_signoff signoff/dpu_top_lp.toml
 check lp_power_report make power-report-11 power-report-lp
-check lp_clock_figures make clock-figures
+
+# ---------------------------------------------------------------------------
+# Release 2.1: the spin's top as a level of its own
+# ---------------------------------------------------------------------------
+check lp_b_top_build make lp-b-top-final lp-b-top-spef lp-b-top-gds lp-b-top-views CPUS="$cores" THREADS=8
+check lp_b_handoff_check make handoff-lp-b-check CPUS="$cores" THREADS=8
+check lp_b_top_flow_check make lp-b-top-flow-check CPUS="$cores" THREADS=8
+check lp_b_floorplan_checks make lp-b-top-check lp-b-gate-check CPUS="$cores" THREADS=8
+check lp_b_top_scan make lp-b-scan-sim LEVEL=top_b SCAN_STAGE=final CPUS="$cores"
+check lp_b_top_equiv make lp-b-top-equiv CPUS="$cores" THREADS=8
+check lp_b_flat_timing make lp-b-flat-timing CPUS="$cores" THREADS=8
+check lp_b_budgets make lp-b-derive-budgets CPUS="$cores" THREADS=8
+check lp_b_sram_timing make sram-timing-lp-b CPUS="$cores" THREADS=8
+check lp_b_xcheck make lp-b-xcheck lp-b-xcheck-netlist CPUS="$cores"
+check lp_b_spares make lp-b-spares CPUS="$cores" THREADS=8
+whole lp_b_top_signoff signoff/dpu_top_lp_b.toml
+check lp_b_clock_figures make clock-figures clock-figures-20 CPUS="$cores" THREADS=8
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -71,10 +71,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Antenna diodes stay free, so that legalization can move one that a new
+# cell's padding needs; a diode that moves takes its net's wires with it.
 proc lock_kept_cells {status} {
     foreach name $::start_placed {
         set inst [$::block findInst $name]
-        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $::start_master($name)} {
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $::start_master($name) \
+                && $::start_master($name) ne $::kit_diode_cell} {
             $inst setPlacementStatus $status
         }
     }
