@@ -221,8 +221,10 @@ proc is_gate {inst} {
     string match $::cts_gate_pattern [[$inst getMaster] getName]
 }
 
+# Cells of the tree: any buffer that the builder or repair put on a clock
+# net, not the designed ones under dont_touch
 proc is_tree_cell {inst} {
-    expr {[lsearch -exact $::cts_buffers [[$inst getMaster] getName]] >= 0 && ![$inst isDoNotTouch]}
+    expr {[string match $::cts_tree_cell_pattern [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
 }
 
 # Clock sinks below a net: register and macro clock pins, through the
@@ -235,7 +237,7 @@ proc sinks_below {net {through_gates 1}} {
         if {[is_tree_cell $inst]} {
             lappend sinks {*}[sinks_below [[output_iterm $inst] getNet] $through_gates]
         } elseif {[is_gate $inst]} {
-            if {$through_gates && [$iterm getMTerm] eq [[$inst getMaster] findMTerm $::cts_gate_clock_in]} {
+            if {$through_gates && [[$iterm getMTerm] getName] eq $::cts_gate_clock_in} {
                 lappend sinks {*}[sinks_below [[$inst findITerm $::cts_gate_output] getNet] $through_gates]
             }
         } elseif {[[$inst getMaster] isBlock] || [$inst findITerm $::cts_gate_clock_in] ne "NULL"} {
@@ -339,7 +341,9 @@ proc lift_gates {} {
             lassign $branch clock_in net
             set chain [ancestors $clock_in $column_net]
             if {![llength $chain]} continue
-            set late [expr {[mean_arrival [sinks_below $net]] - $goal}]
+            set mean [mean_arrival [sinks_below $net]]
+            if {$mean eq ""} continue
+            set late [expr {$mean - $goal}]
             if {$late < $::cts_lift_min} continue
             set aim [expr {[late_arrival $clock_in] - $late}]
             set best [lindex $chain 0]

@@ -30,3 +30,6 @@ set cts_column_delay_step 0.15
 
 # Each column's root stands this far east of its partition's clock pin
 set cts_column_offset  10.0
+
+# Buffers that the tree builder and repair add on clock nets
+set cts_tree_cell_pattern sky130_fd_sc_hd__*buf_*
