@@ -50,8 +50,13 @@ gatesyn ref "${ref_options[@]}" --findings "$work/in/findings.txt" \
 # Each removed output becomes an inner wire of the same width. Spare cells
 # (EQUIV_SPARES, a name pattern) leave the copy where they form a group whose
 # nets reach nothing else: such a group cannot change any output, and the
-# checker would take its flops for unmatched registers. A spare that an ECO
-# has wired in stays.
+# checker would take its flops for unmatched registers. A spare flop on a
+# scan chain, whose output reaches nothing but the scan data pins (SCD) of
+# other flops, leaves too: the loads of its output take its own scan data
+# net, which closes the chain as it was before the spare went in. That is sound
+# only with scan_en held at 0, where no flop reads its scan data pin; a load
+# that did would see a different register there and fail the check. A spare
+# that an ECO has wired in stays.
 # A black-box pin in EQUIV_REWIRED_PINS gets the connection that the RTL
 # gives it, in place of the netlist's. The caller must show that the box
 # ignores that pin in the compared mode, since the check no longer sees it.
@@ -73,14 +78,76 @@ names = [name.strip() for name in header.group(1).split(",")]
 # Spare groups
 instance_pattern = re.compile(r"^ (\S+) (\\\S+ |\S+) \((.*?)\);\n", re.S | re.M)
 connection_pattern = re.compile(r"\.\w+\(([^()]*)\)")
-users = {}
-instances = {}
-for match in instance_pattern.finditer(text):
-    name = match.group(2).strip()
-    nets = {net.strip() for net in connection_pattern.findall(match.group(3)) if net.strip()}
-    instances[name] = (match.span(), nets)
-    for net in nets:
-        users.setdefault(net, set()).add(name)
+pin_pattern = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+def read_instances(text):
+    users = {}
+    instances = {}
+    for match in instance_pattern.finditer(text):
+        name = match.group(2).strip()
+        nets = {net.strip() for net in connection_pattern.findall(match.group(3)) if net.strip()}
+        instances[name] = (match.span(), nets)
+        for net in nets:
+            users.setdefault(net, set()).add(name)
+    return instances, users
+
+# An escaped name keeps the space that ends it where it is written back.
+def pins(name):
+    start, end = instances[name][0]
+    return [(match.group(1), match.group(2).strip(), match.span(2), match.group(2))
+            for match in pin_pattern.finditer(text, start, end)]
+
+instances, users = read_instances(text)
+
+# Spare flops on a chain. Repair may leave buffers and inverters (a cell
+# with pins A and X or A and Y alone) between a spare and the next flop.
+def reaches_scan_data_only(net, driver):
+    pending = [(net, driver)]
+    seen = set()
+    while pending:
+        net, driver = pending.pop()
+        if net in seen or re.sub(r"\[.*$", "", net) in names:
+            return False
+        seen.add(net)
+        for user in users.get(net, set()) - {driver}:
+            connections = {pin: other for pin, other, _, _ in pins(user)}
+            for pin, other in connections.items():
+                if other != net:
+                    continue
+                if pin == "A" and set(connections) in ({"A", "X"}, {"A", "Y"}):
+                    pending.append((connections["X" if "X" in connections else "Y"], user))
+                elif pin != "SCD":
+                    return False
+    return True
+
+bridges = {}
+written = {}
+for name in instances:
+    if not spares or not fnmatch.fnmatchcase(name, spares):
+        continue
+    connections = {pin: net for pin, net, _, _ in pins(name)}
+    output, scan_data = connections.get("Q"), connections.get("SCD")
+    if not output or not scan_data or re.sub(r"\[.*$", "", output) in names:
+        continue
+    loads = [(user, pin, span) for user in users[output] - {name}
+             for pin, net, span, _ in pins(user) if net == output]
+    if loads and reaches_scan_data_only(output, name):
+        bridges[name] = (output, scan_data, loads)
+        written[scan_data] = next(raw for pin, _, _, raw in pins(name) if pin == "SCD")
+if bridges:
+    sources = {output: scan_data for output, scan_data, _ in bridges.values()}
+    def source(net):
+        while net in sources:
+            net = sources[net]
+        return net
+    edits = [(instances[name][0], "") for name in bridges]
+    edits += [(span, written[source(output)]) for output, _, loads in bridges.values()
+              for user, _, span in loads if user not in bridges]
+    for (start, end), replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    instances, users = read_instances(text)
+    print(f"equiv.sh: {len(bridges)} spare flops taken off their scan chains in the netlist copy")
+
 group = {name for name in instances if spares and fnmatch.fnmatchcase(name, spares)}
 while True:
     leaving = {name for name in group
