@@ -326,3 +326,51 @@ The top's spares stand in the context channel, 34 over each of lanes 0 to
 1,340, 1,720 to 2,100 and 2,260 to 2,620 um. Every flop of the top is on a
 scan chain, so the top holds no spare flop, and a change at the top that
 needs a register cannot be made in metal alone.
+
+Release 2.1's top (``dpu_top_lp_b``) holds release 2.0's 134 spare gates
+in the same places and adds 24 spare registers beside them (``make
+lp-b-spares``). Each register is a scan flop on a ``clk`` chain, three to
+each of chains 0 to 7, whose data pin is tied low from its own tie cell. A
+reset register's clear pin is tied high from the same cell, so it shifts
+like the others. Its clock pin is a sink of the clk tree, and its scan
+enable is that of the next flop on its chain. A register can then be added
+at the top in metal alone, by moving the data pin, and the clear pin where
+one is needed, from the tie cell to the new logic. The chain is not
+touched.
+
+The top's spares of both releases are listed below by kind. Repair sized
+up four of the registers that drive long scan wires, which gives the
+``_2`` kinds.
+
+=========  ===========  ===========
+kind       release 2.0  release 2.1
+=========  ===========  ===========
+inv_2      32           32
+nand2_2    30           30
+nor2_2     24           24
+mux2_2     24           24
+xor2_2     12           12
+fa_2       12           12
+sdfxtp_1   0            13
+sdfxtp_2   0            3
+sdfrtp_1   0            7
+sdfrtp_2   0            1
+all        134          158
+=========  ===========  ===========
+
+The registers stand six over each lane, evenly spread over the x range of
+the lane's spare gates, half a grid pitch (10.9 um) above the middle of
+them. They lie at y 693.6 to 701.8 um over lane 0 and 712.6 to 720.8 um
+over lanes 1 to 3, at x 259 to 589, 961 to 1,308, 1,748 to 2,065 and 2,289
+to 2,589 um. They are given to chains 0 to 7 in turn from west to east, so
+each chain takes its three from three different lanes. A register splits
+the link of its chain that it lengthens least. The band of chain 0 lies
+above the channel, over the SRAM rows, so its registers add about 296, 558
+and 1,074 um of scan wire, and those of chains 1 to 7 add 183 um at most.
+
+The top segments of the clk chains hold 958 flops on chain 0 and 957 on
+chains 1 to 7 (955 and 954 in release 2.0). Through the four partitions,
+the whole chains hold 2,829 to 2,834 flops. ``make lp-b-scan-sim`` with
+``LEVEL=top_b`` shifts through every chain of the placed or final netlist.
+The places, kinds and lengths above are those of the layout built with
+release 2.0's clock tree script, before release 2.1's trunk.

@@ -245,3 +245,12 @@ LP_B_MAKE = $(LP_MAKE) TOP_BUILD=$(LP_B_BUILD) CHECKS=$(LP_B_CHECKS) \
 # lp-b-flat-timing, lp-b-budgets and so on.
 lp-b-%: $(LP_SOURCE)/.applied FORCE
 	@$(LP_B_MAKE) $*
+
+# Spare inventory of the new top
+lp-b-spares: lp-b-top-final
+	@FLOW_SETTINGS=flow/spin/top_b_settings.tcl FLOW_INPUT=$(LP_B_BUILD)/final.odb \
+	 FLOW_OUTPUT=$(LP_B_BUILD)/reports/spares.txt $(LAYOUT) flow/eco/spare_report.tcl \
+	 > $(LP_B_BUILD)/logs/spares_report.log 2>&1 || { tail -20 $(LP_B_BUILD)/logs/spares_report.log; exit 1; }
+	@grep '^spare_report' $(LP_B_BUILD)/logs/spares_report.log
+
+.PHONY: lp-b-spares

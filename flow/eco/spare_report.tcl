@@ -8,8 +8,13 @@ read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
 
 # A spare is free while every input is on a spare tie net and no output
-# drives anything.
+# drives anything. A spare register on a scan chain is free while its data,
+# set and clear pins are on spare tie nets and its output drives scan data
+# pins alone: its clock and scan pins are the chain's.
 proc is_free {inst} {
+    if {[is_chain_spare $inst]} {
+        return 1
+    }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
@@ -22,6 +27,54 @@ proc is_free {inst} {
         }
     }
     return 1
+}
+
+# Repair may put buffers and inverters on the chain
+proc is_repeater {inst} {
+    foreach pattern [concat $::kit_buffer_cells $::kit_inverter_cells] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc is_chain_spare {inst} {
+    if {![string match ${::kit_scan_flop_prefix}* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set loads 0
+    set pending [list [[$inst findITerm Q] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {$load eq $inst || ![$iterm isInputSignal]} continue
+            if {[is_repeater $load]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq $::kit_scan_data_pin} {
+                incr loads
+            } else {
+                return 0
+            }
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || $pin in [list CLK $::kit_scan_data_pin $::kit_scan_enable_pin]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match spare_tie_* [$net getName]]} {
+            return 0
+        }
+    }
+    expr {$loads > 0}
 }
 
 # Places are tiles of 100 um of the die
