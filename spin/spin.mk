@@ -314,3 +314,12 @@ picture-lp-b: lp-b-top-gds
 	 -rd width=900 -rd layers=met2,met3
 
 .PHONY: lp-b-gate-check lp-b-derive-budgets handoff-lp-b-check picture-lp-b
+
+# Spare inventory of the new top
+lp-b-spares: lp-b-top-final
+	@FLOW_SETTINGS=flow/spin/top_b_settings.tcl FLOW_INPUT=$(LP_B_BUILD)/final.odb \
+	 FLOW_OUTPUT=$(LP_B_BUILD)/reports/spares.txt $(LAYOUT) flow/eco/spare_report.tcl \
+	 > $(LP_B_BUILD)/logs/spares_report.log 2>&1 || { tail -20 $(LP_B_BUILD)/logs/spares_report.log; exit 1; }
+	@grep '^spare_report' $(LP_B_BUILD)/logs/spares_report.log
+
+.PHONY: lp-b-spares
