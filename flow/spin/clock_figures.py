@@ -180,9 +180,16 @@ def check(arguments):
     # Partition pins and trunk stages, slow corner
     paths = {}
     trunk_pins = {}
+    trunk_nets = {}
     for corner in LAYOUT_CORNERS:
         where = f"{arguments.measured}/trunk_{corner}.tsv"
-        for fields in read_rows(where, {"pin", "path"}):
+        for fields in read_rows(where, {"pin", "path", "net"}):
+            if fields[0] == "net":
+                if len(fields) != 4:
+                    raise Unreadable(f"{where}: net line of {len(fields)} fields")
+                if corner == "slow":
+                    trunk_nets[fields[2]] = number(fields[3], where)
+                continue
             if fields[0] == "path":
                 if len(fields) != 7:
                     raise Unreadable(f"{where}: path line of {len(fields)} fields")
@@ -224,6 +231,14 @@ def check(arguments):
     highest = max(value[0] for value in worst.values())
     judge("trunk_slew", "worst trunk pin slew", text, f"{TRUNK_SLEW_NS} ns at most",
           round(highest, 3) <= TRUNK_SLEW_NS, "not measured")
+
+    # Load of the trunk's nets, which the plan holds to about 120 fF; shown,
+    # not judged
+    if not trunk_nets:
+        raise Unreadable(f"{arguments.measured}/trunk_slow.tsv: no trunk nets")
+    heaviest = max(trunk_nets, key=trunk_nets.get)
+    print(f"trunk nets at the slow corner: {len(trunk_nets)}, the heaviest {heaviest} "
+          f"at {trunk_nets[heaviest] * 1000:.1f} fF (wire and pins, the flow's extraction)")
 
     # Skew with the partition's insertion from its slow view
     table = insertion_table(arguments.part_lib)

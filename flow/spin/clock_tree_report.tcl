@@ -171,6 +171,10 @@ foreach name $partition_names {
             lappend cells_on_path "[[$iterm getInst] getName]([role [[$iterm getInst] getMaster]])"
         }
         puts $trunk [join [list pin $name [pin_name $iterm] [slew $iterm] [arrival $iterm]] \t]
+        if {[$iterm isOutputSignal]} {
+            set driven [$iterm getNet]
+            puts $trunk [join [list net $name [$driven getName] [get_property [get_nets [$driven getName]] capacitance]] \t]
+        }
     }
     puts $trunk [join [list path $name $reached $stages [arrival $pin] [slew $pin] [join $cells_on_path " "]] \t]
     puts "clock_tree_report: $corner $name reached the port $reached, $stages stages, arrival [arrival $pin] ns"

@@ -100,8 +100,10 @@ foreach inst $trunk_buffers {
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
-# The builder works below the taps alone, on the tap nets, on the nets
-# behind the clock gates and on pclk.
+# The builder works below the taps alone: behind the clock gates, below
+# each column's root and on pclk. The gates themselves are reached by
+# designed nets, and every branch is then brought within a window of the
+# latest by delay cells.
 proc gated_nets {} {
     set nets {}
     foreach inst [$::block getInsts] {
@@ -142,55 +144,6 @@ proc report_arrivals {stage} {
     puts [format "%s: top registers %d, arrival mean %.3f min %.3f max %.3f ns" $stage [llength $times] \
         [expr {$total / [llength $times]}] [lindex $sorted 0] [lindex $sorted end]]
 }
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-# One build on the tap nets, the nets behind the clock gates and pclk.
-# The partitions' clock pins stay off the build, so that each is driven
-# by its tap alone.
-set partition_iterms [lmap name $partition_names { [$block findInst $name] findITerm $partition_clock_pin }]
-foreach iterm $partition_iterms {
-    $iterm disconnect
-}
-set gate_nets [gated_nets]
-set tree_nets [concat $tap_nets $gate_nets [list [[$block findBTerm $scan_pclk_port] getNet]]]
-puts "clock_tree: trees on [llength $tree_nets] nets, [llength $gate_nets] of them behind clock gates"
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
-    -clk_nets [lmap net $tree_nets { $net getName }]
-# Each column's root stands beside its tap and takes every sink of the
-# tap but the partition's clock pin, so that the four taps drive alike.
-set column_nets {}
-foreach iterm $partition_iterms net $tap_nets {
-    set loads [lmap load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        sta::db_to_sta_pin $load
-    }]
-    lassign [$iterm getAvgXY] - x y
-    set name [string map {clk_tap_ clk_column_} [[[lindex [lmap driver [$net getITerms] { if {![$driver isOutputSignal]} continue; set driver }] 0] getInst] getName]]
-    set root [insert_buffer -buffer_cell $cts_trunk_buffer \
-        -location [list [um [expr {$x + [dbu $cts_column_offset]}]] [um [expr {$y + [dbu $cts_trunk_lift]}]]] \
-        -buffer_name $name -net_name ${name}_net -load_pins $loads]
-    lappend column_nets [[output_iterm [sta::sta_to_db_inst $root]] getNet]
-    $iterm connect $net
-}
-set clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
-
-# ---------------------------------------------------------------------------
-# Gated branches
-# ---------------------------------------------------------------------------
-# The builder does not balance a gated branch against the rest of its
-# column: the gate, and the tree behind it, come on top of a register's
-# place in the tree. Each gate is therefore taken off the tree higher up,
-# at the net whose arrival best takes back what its registers are late
-# against the column's ungated registers.
 proc late_arrival {iterm} {
     set value [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
     if {$value eq "" || abs($value) >= 1e6} {
@@ -263,164 +216,204 @@ proc mean_arrival {iterms} {
     expr {$total / $count}
 }
 
-# Drop tree buffers left without loads, and their nets
-proc drop_unloaded {inst} {
-    set out [output_iterm $inst]
-    set net [$out getNet]
-    if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                return
-            }
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
     }
-    set in [input_iterm $inst]
-    set upstream [expr {$in eq "NULL" ? "NULL" : [$in getNet]}]
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-    }
-    if {$upstream ne "NULL"} {
-        foreach iterm [$upstream getITerms] {
-            if {[$iterm isOutputSignal] && [is_tree_cell [$iterm getInst]]} {
-                drop_unloaded [$iterm getInst]
-            }
-        }
-    }
+    return NULL
 }
 
-proc partition_arrival {column} {
-    set pin [lindex $::partition_iterms $column]
-    expr {[late_arrival $pin] + ($::part_early_insertion + $::part_late_insertion) / 2 * $::budget_late_derate}
+# The partitions' clock pins stay off the builds, so that each is driven
+# by its tap alone.
+set partition_iterms [lmap name $partition_names { [$block findInst $name] findITerm $partition_clock_pin }]
+foreach iterm $partition_iterms {
+    $iterm disconnect
 }
 
-# A branch's ancestors up to its column's root, each with the arrival at
-# its driver, or nothing if the branch is not in that column's tree
-proc ancestors {clock_in column_net} {
-    set chain {}
-    set net [$clock_in getNet]
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
+# Trees behind the clock gates
+set gate_nets [gated_nets]
+puts "clock_tree: trees behind [llength $gate_nets] clock gates"
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
+    -clk_nets [lmap net $gate_nets { $net getName }]
+
+# Each column's clock gates are reached by designed nets: a root beside
+# the tap drives one buffer at the middle of each group of nearby gates,
+# and a second root does so for the groups at the north SRAMs, the
+# farthest. The column's other sinks hang on a third root beside the tap,
+# below which the builder grows their tree. Every column has all three, so
+# that the four taps drive alike.
+proc gate_groups {gates} {
+    set left [lmap iterm $gates { lassign [$iterm getAvgXY] - x y; list $iterm $x $y }]
+    set groups {}
+    set reach [dbu $::cts_gate_group_reach]
+    while {[llength $left]} {
+        set left [lsort -integer -index 1 $left]
+        lassign [lindex $left 0] - seed_x seed_y
+        set near {}
+        set far {}
+        foreach entry $left {
+            lassign $entry - x y
+            set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+            if {$distance <= $reach} {
+                lappend near [list {*}$entry $distance]
+            } else {
+                lappend far $entry
+            }
         }
-        if {$driver eq ""} {
-            return {}
+        set near [lsort -integer -index 3 $near]
+        foreach entry [lrange $near $::cts_gate_group_size end] {
+            lappend far [lrange $entry 0 2]
         }
-        lappend chain [list $net [late_arrival $driver]]
-        if {$net eq $column_net} {
-            return $chain
-        }
-        if {![is_tree_cell [$driver getInst]]} {
-            return {}
-        }
-        set net [[input_iterm [$driver getInst]] getNet]
+        lappend groups [lmap entry [lrange $near 0 [expr {$::cts_gate_group_size - 1}]] { lindex $entry 0 }]
+        set left $far
     }
-    return {}
+    return $groups
 }
 
-# Gates whose registers arrive late against the ungated registers of
-# their column are moved to the ancestor whose arrival best takes that
-# back. Aimed at the partitions' registers instead, the gates' new wires
-# from far up the tree made every column later (run R29). The moves are chosen
-# on one timing of the tree and then made.
-proc lift_gates {} {
-    set moves {}
-    for {set column 0} {$column < [llength $::column_nets]} {incr column} {
-        set column_net [lindex $::column_nets $column]
-        set goal [mean_arrival [sinks_below $column_net 0]]
-        set branches {}
-        foreach net $::gate_nets {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    lappend branches [list [[$iterm getInst] findITerm $::cts_gate_clock_in] $net]
-                }
-            }
-        }
-        foreach branch $branches {
-            lassign $branch clock_in net
-            set chain [ancestors $clock_in $column_net]
-            if {![llength $chain]} continue
-            set mean [mean_arrival [sinks_below $net]]
-            if {$mean eq ""} continue
-            set late [expr {$mean - $goal}]
-            if {$late < $::cts_lift_min} continue
-            set aim [expr {[late_arrival $clock_in] - $late}]
-            set best [lindex $chain 0]
-            foreach entry $chain {
-                if {abs([lindex $entry 1] - $aim) < abs([lindex $best 1] - $aim)} {
-                    set best $entry
-                }
-            }
-            set old [$clock_in getNet]
-            if {[lindex $best 0] eq $old} continue
-            $clock_in disconnect
-            $clock_in connect [lindex $best 0]
-            foreach iterm [$old getITerms] {
-                if {[$iterm isOutputSignal] && [is_tree_cell [$iterm getInst]]} {
-                    drop_unloaded [$iterm getInst]
-                }
-            }
-            lappend moves [list $clock_in $late]
+set gate_root_nets {}
+set column_nets {}
+set group_cells {}
+foreach net $tap_nets iterm $partition_iterms {
+    set gates {}
+    set others {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[is_gate [$load getInst]]} {
+            lappend gates $load
+        } else {
+            lappend others [sta::db_to_sta_pin $load]
         }
     }
-    puts "clock_tree: [llength $moves] clock gates taken off higher up"
-    estimate_parasitics -placement
+    lassign [$iterm getAvgXY] - x y
+    set column [string range [lindex [split [[driver_inst $net] getName] _] 2] 0 0]
+
+    # A buffer at the middle of each group of nearby gates. Groups in the
+    # north, at the second row of SRAMs, hang on a root of their own.
+    set group_inputs {}
+    set north_inputs {}
+    set index 0
+    foreach group [gate_groups $gates] {
+        set sum_x 0
+        set sum_y 0
+        foreach gate_pin $group {
+            lassign [$gate_pin getAvgXY] - gx gy
+            incr sum_x $gx
+            incr sum_y $gy
+        }
+        set name clk_gates_${column}_$index
+        set cell [insert_buffer -buffer_cell $cts_gate_group_buffer \
+            -location [list [um [expr {$sum_x / [llength $group]}]] [um [expr {$sum_y / [llength $group]}]]] \
+            -buffer_name $name -net_name ${name}_net -load_pins [lmap pin $group { sta::db_to_sta_pin $pin }]]
+        lappend group_cells $cell
+        if {$sum_y / [llength $group] > [dbu $cts_north_y]} {
+            lappend north_inputs [sta::db_to_sta_pin [input_iterm [sta::sta_to_db_inst $cell]]]
+        } else {
+            lappend group_inputs [sta::db_to_sta_pin [input_iterm [sta::sta_to_db_inst $cell]]]
+        }
+        incr index
+    }
+
+    foreach {kind loads offset} [list gates $group_inputs $cts_gate_root_offset north $north_inputs $cts_north_root_offset \
+                                      column $others $cts_column_offset] {
+        if {![llength $loads]} {
+            error "clock_tree: column $column has no sinks for its $kind root"
+        }
+        set name clk_${kind}_$column
+        set root [insert_buffer -buffer_cell $cts_trunk_buffer \
+            -location [list [um [expr {$x + [dbu $offset]}]] [um [expr {$y + [dbu $cts_trunk_lift]}]]] \
+            -buffer_name $name -net_name ${name}_net -load_pins $loads]
+        set root_net [[output_iterm [sta::sta_to_db_inst $root]] getNet]
+        if {$kind ne "column"} {
+            lappend gate_root_nets $root_net
+        } else {
+            lappend column_nets $root_net
+        }
+    }
+    puts "clock_tree: column $column, [llength $gates] clock gates in $index groups ([llength $north_inputs] north), [llength $others] other sinks"
 }
-lift_gates
+foreach cell $group_cells {
+    set_dont_touch $cell
+}
+detailed_placement
+
+set tree_nets [concat $column_nets [list [[$block findBTerm $scan_pclk_port] getNet]]]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
+    -clk_nets [lmap net $tree_nets { $net getName }]
+foreach iterm $partition_iterms net $tap_nets {
+    $iterm connect $net
+}
+
+# Long clock wires, as to the far pins of an SRAM, get repeaters before
+# the branches are balanced.
+repair_clock_nets -max_wire_length $cts_max_wire_length
+set clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Column delay
+# Branch delay
 # ---------------------------------------------------------------------------
-# The top's registers meet the partitions' registers: each column's root
-# gets delay cells ahead of it until the top's mean arrival reaches the
-# partitions' mean, the clock pin's arrival and the view's insertion with
-# the late derate.
+# Every clock gate, and each column's other sinks, is brought within a
+# window of the latest branch by delay cells ahead of it: at the gate's
+# clock pin, or ahead of the column's root. The branches are timed by
+# their registers alone.
 set delay_cells {}
-set short [lrepeat [llength $column_nets] 1]
-for {set stage 0} {$stage <= $cts_column_delay_max} {incr stage} {
-    set added 0
-    for {set column 0} {$column < [llength $column_nets]} {incr column} {
-        set net  [lindex $column_nets $column]
-        set goal [partition_arrival $column]
-        set now  [mean_arrival [sinks_below $net]]
-        puts [format "clock_tree: column %d, %d delay cells, top registers %.3f ns, partition's registers %.3f ns" \
-            $column $stage $now $goal]
-        if {![lindex $short $column] || $now >= $goal - $cts_column_delay_step / 2 || $stage == $cts_column_delay_max} {
-            lset short $column 0
-            continue
-        }
-        # A delay cell ahead of the column's root
-        set root ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set root [$iterm getInst] } }
-        set root_in [input_iterm $root]
-        lassign [$root getLocation] x y
-        set name [format "clk_delay_%d_%d" $column $stage]
-        lappend delay_cells [insert_buffer -buffer_cell $cts_delay_buffer \
-            -location [list [um [expr {$x - [dbu 6]}]] [um $y]] \
-            -buffer_name $name -net_name ${name}_net -load_pins [list [sta::db_to_sta_pin $root_in]]]
-        incr added
+proc delay_ahead {iterm tag} {
+    lassign [$iterm getAvgXY] - x y
+    set name [format "clk_delay_%s_%d" $tag [llength $::delay_cells]]
+    lappend ::delay_cells [insert_buffer -buffer_cell $::cts_delay_buffer \
+        -location [list [um [expr {$x - [dbu 4]}]] [um $y]] \
+        -buffer_name $name -net_name ${name}_net -load_pins [list [sta::db_to_sta_pin $iterm]]]
+}
+proc branches {} {
+    set branches {}
+    foreach net $::gate_nets {
+        set gate [driver_inst $net]
+        lappend branches [list [$gate findITerm $::cts_gate_clock_in] $net gate]
     }
+    foreach net $::column_nets {
+        set root [driver_inst $net]
+        lappend branches [list [input_iterm $root] $net column]
+    }
+    return $branches
+}
+for {set round 0} {$round < $cts_balance_rounds} {incr round} {
+    set means {}
+    foreach branch [branches] {
+        lassign $branch pin net kind
+        set registers [lmap sink [sinks_below $net] { if {[[[$sink getInst] getMaster] isBlock]} continue; set sink }]
+        lappend means [list $pin [mean_arrival $registers] $kind]
+    }
+    set goal [tcl::mathfunc::max {*}[lmap entry $means { lindex $entry 1 }]]
+    set added 0
+    foreach entry $means {
+        lassign $entry pin mean kind
+        if {$mean < $goal - $cts_balance_window} {
+            delay_ahead $pin $kind
+            incr added
+        }
+    }
+    set latest [lindex [lsort -real -index 1 $means] end]
+    puts [format "clock_tree: round %d, latest branch %s at %.3f ns, %d branches delayed" \
+        $round [[[lindex $latest 0] getInst] getName] $goal $added]
     if {!$added} break
     estimate_parasitics -placement
 }
-# The taps' nets, the delay cells and the columns' roots are kept as built.
+
+# The taps' nets, the roots and the delay cells are kept as built.
 foreach cell $delay_cells {
     set_dont_touch $cell
 }
-foreach net $tap_nets column $column_nets {
+foreach net [concat $gate_root_nets $column_nets] {
+    set_dont_touch [sta::db_to_sta_inst [driver_inst $net]]
+}
+foreach net $tap_nets {
     set_dont_touch [sta::db_to_sta_net $net]
-    foreach iterm [$column getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set_dont_touch [sta::db_to_sta_inst [$iterm getInst]]
-        }
-    }
 }
 detailed_placement
 report_arrivals clock_tree_balanced
-
-# A tap's first wire can run far to the SRAMs of its column
-repair_clock_nets -max_wire_length $cts_max_wire_length
 
 # Port budgets now count from the tree's mean arrival, so the SDC is read
 # again with the clocks propagated.

@@ -16,19 +16,29 @@ set cts_arm_offset     12.0
 set cts_gate_pattern   sky130_fd_sc_hd__*dlclkp_*
 set cts_gate_output    GCLK
 
-# A clock gate whose registers come this much later than the ungated
-# registers of its column is taken off the tree higher up.
-set cts_lift_min         0.10
 set cts_gate_clock_in    CLK
 
-# Delay cells ahead of each column's root, up to this many, each about
-# this long at the slow corner
-set cts_delay_buffer     sky130_fd_sc_hd__clkbuf_4
-set cts_column_delay_max 12
-set cts_column_delay_step 0.15
+# Clock gates are reached by designed nets: a buffer at the middle of each
+# group of gates within this reach of each other, up to this many a group.
+# A group north of this height, at the second row of SRAMs, hangs on a
+# root of its own.
+set cts_gate_group_reach  150.0
+set cts_gate_group_size   12
+set cts_gate_group_buffer sky130_fd_sc_hd__clkbuf_8
+set cts_north_y           1270.0
 
-# Each column's root stands this far east of its partition's clock pin
-set cts_column_offset  10.0
+# Each column's three roots stand this far east of its partition's clock
+# pin: the gates', the north gates' and the other sinks'.
+set cts_gate_root_offset  -10.0
+set cts_north_root_offset -20.0
+set cts_column_offset      10.0
+
+# Every branch is brought within this window of the latest by delay cells
+# ahead of it, in at most this many rounds. A delay cell adds about
+# 0.2 to 0.3 ns at the slow corner, so a narrower window overshoots.
+set cts_delay_buffer      sky130_fd_sc_hd__clkbuf_4
+set cts_balance_window    0.50
+set cts_balance_rounds    12
 
 # Buffers that the tree builder and repair add on clock nets
 set cts_tree_cell_pattern sky130_fd_sc_hd__*buf_*
