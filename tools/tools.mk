@@ -52,10 +52,18 @@ SYNTHESIS_INPUTS = tools/synth.tcl tools/tools.mk
 # ---------------------------------------------------------------------------
 # Layout (laypnr)
 # ---------------------------------------------------------------------------
-# The flow's scripts keep to OpenROAD's commands; laypnr runs them.
+# laypnr runs the flow's scripts. They hold OpenROAD's commands and options
+# and reach laypnr's own through the hooks of layout_hooks.tcl, which
+# flow/kit.tcl sources. make layout-options checks them against OpenROAD's
+# help.
 LAYOUT         = $(PINNED) laypnr -exit
-LAYOUT_INPUTS  = tools/tools.mk
+LAYOUT_INPUTS  = tools/tools.mk tools/layout_hooks.tcl
 LAYOUT_OPTIONS =
+
+layout-options:
+	@$(PINNED) python3 tools/check_layout_options.py
+
+.PHONY: layout-options
 
 # ---------------------------------------------------------------------------
 # GDS merge (KLayout)
