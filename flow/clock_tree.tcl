@@ -12,7 +12,7 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+hook_clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers
 
 # Port budgets now count from the tree's mean arrival, so the SDC is read
 # again with the clock propagated.

@@ -2,6 +2,9 @@
 # kit.tcl : sky130hd libraries, sites and cell roles
 # ---------------------------------------------------------------------------
 
+# Layout tool's own commands and options, behind hooks
+source [file join [file dirname [file dirname [file normalize [info script]]]] tools layout_hooks.tcl]
+
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------

@@ -285,10 +285,7 @@ global_route -end_incremental
 # the copies go once the route is done.
 proc hold_net {net} {
     set swire [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
+    hook_foreach_wire_shape shape [$net getWire] {
         if {[$shape isVia]} {
             set via [$shape getTechVia]
             if {$via eq "NULL"} {
@@ -331,10 +328,7 @@ proc passes_spares {net} {
     if {![near_spare [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]} {
         return 0
     }
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
+    hook_foreach_wire_shape shape [$net getWire] {
         if {[near_spare [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
             return 1
         }
@@ -357,8 +351,8 @@ puts "metal_patch: [expr {[llength $held] / 2}] nets held, [llength $freed] near
 
 lassign [split $routing_signal_layers -] bottom_layer top_layer
 # No cell may be added, so antenna faults are cured by metal bridges alone.
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -droute_end_iter $droute_iterations -or_seed $droute_seed -bridge_antennas \
+hook_detailed_route_bridges -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $droute_iterations -or_seed $droute_seed \
     -output_drc $reports/metal_route_drc.rpt -verbose 1
 check_cells "in routing"
 
@@ -369,7 +363,7 @@ foreach {net swire} $held {
 
 # The route's own count includes the copies, so the restored wiring is
 # checked again.
-detailed_route -check_only -output_drc $reports/metal_route_check.rpt
+hook_check_route $reports/metal_route_check.rpt
 if {[file size $reports/metal_route_check.rpt] > 0} {
     error "metal_patch: routing violations, see $reports/metal_route_check.rpt"
 }

@@ -11,9 +11,8 @@ lassign [split $routing_signal_layers -] bottom_layer top_layer
 
 # Without a time budget a route that stalls ends with violations left.
 # With one, the router makes new starts while they gain.
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+hook_detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_end_iter $droute_iterations -or_seed $droute_seed \
-    -droute_time_limit $droute_time_limit \
     -output_drc $reports/detail_route_drc.rpt -verbose 1
 
 check_antennas -report_file $reports/detail_route_antennas.rpt

@@ -42,7 +42,7 @@ foreach iterm [$clock_net getITerms] {
     while {$column < [llength $part_pins] - 1 && $x > ([lindex $part_pins $column] + [lindex $part_pins $column+1]) / 2} {
         incr column
     }
-    lset columns $column [concat [lindex $columns $column] [list [sta::db_to_sta_pin $iterm]]]
+    lset columns $column [concat [lindex $columns $column] [list [hook_sta_pin $iterm]]]
 }
 
 set trunk_buffers {}
@@ -88,7 +88,7 @@ foreach inst $trunk_buffers {
 # which is under dont_touch, and adds its own cells below the taps, so
 # that the registers behind clock gates and the partitions' registers
 # behind their insertion delay are balanced in one tree.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+hook_clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers
 
 # A tap's first wire can run far to the SRAMs of its column
 repair_clock_nets -max_wire_length $cts_max_wire_length
@@ -108,7 +108,7 @@ report_figures clock_tree_built
 # ---------------------------------------------------------------------------
 # scan_en reaches every scan flop and clock gate, and each mode holds it by
 # case analysis, which would leave its port net unbuffered.
-repair_design -case_ports
+hook_repair_design
 
 # Setup repair may otherwise retime the tree for near misses, which moves
 # a partition's clock away from the top's registers that it meets.

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] open_top.tcl]
 
 set_routing_layers -signal $routing_signal_layers -clock $routing_clock_layers
 
-global_placement -timing_driven -density $place_density -random_seed $place_random_seed
+hook_global_placement -timing_driven -density $place_density
 
 # The regions steer global placement only. Kept as fences, they push the
 # buffers that repair adds beside their cells out to the nearest free rows,

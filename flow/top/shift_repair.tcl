@@ -16,7 +16,7 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 estimate_parasitics -placement
 report_figures shift_repair_first
 
-repair_design -case_ports
+hook_repair_design
 repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp
 
 detailed_placement
