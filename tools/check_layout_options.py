@@ -258,7 +258,8 @@ def openroad_help(names, openroad):
                 parsers[current] = set(fields[2:])
             elif fields[1] == "end":
                 ended = True
-        elif current and text.startswith(current + " ") or text == current:
+            continue
+        if current and (text.startswith(current + " ") or text == current):
             options[current] = set()
         if current and options[current] is not None:
             options[current].update(HELP_OPTION.findall(text))
