@@ -41,7 +41,7 @@ proc role {master} {
 }
 
 proc arrival {iterm} {
-    set value [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    set value [get_property [hook_sta_pin $iterm] arrival_max_rise]
     if {$value eq "" || $value < -1e6 || $value > 1e6} {
         return nan
     }
@@ -49,7 +49,7 @@ proc arrival {iterm} {
 }
 
 proc slew {iterm} {
-    set value [get_property [sta::db_to_sta_pin $iterm] slew_max]
+    set value [get_property [hook_sta_pin $iterm] slew_max]
     if {$value eq ""} {
         return nan
     }

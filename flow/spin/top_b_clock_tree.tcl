@@ -44,7 +44,7 @@ foreach iterm [$clock_net getITerms] {
     while {$column < [llength $part_pins] - 1 && $x > ([lindex $part_pins $column] + [lindex $part_pins $column+1]) / 2} {
         incr column
     }
-    lset columns $column [concat [lindex $columns $column] [list [sta::db_to_sta_pin $iterm]]]
+    lset columns $column [concat [lindex $columns $column] [list [hook_sta_pin $iterm]]]
 }
 
 set trunk_buffers {}
@@ -90,7 +90,7 @@ foreach inst $trunk_buffers {
     set_dont_touch $inst
 }
 foreach net $trunk_nets {
-    set_dont_touch [sta::db_to_sta_net $net]
+    set_dont_touch [get_nets [$net getName]]
 }
 detailed_placement
 foreach inst $trunk_buffers {
@@ -145,7 +145,7 @@ proc report_arrivals {stage} {
         [expr {$total / [llength $times]}] [lindex $sorted 0] [lindex $sorted end]]
 }
 proc late_arrival {iterm} {
-    set value [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    set value [get_property [hook_sta_pin $iterm] arrival_max_rise]
     if {$value eq "" || abs($value) >= 1e6} {
         return ""
     }
@@ -235,7 +235,7 @@ foreach iterm $partition_iterms {
 # Trees behind the clock gates
 set gate_nets [gated_nets]
 puts "clock_tree: trees behind [llength $gate_nets] clock gates"
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
+hook_clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -clk_nets [lmap net $gate_nets { $net getName }]
 
 # Each column's clock gates are reached by designed nets: a root beside
@@ -283,7 +283,7 @@ foreach net $tap_nets iterm $partition_iterms {
         if {[is_gate [$load getInst]]} {
             lappend gates $load
         } else {
-            lappend others [sta::db_to_sta_pin $load]
+            lappend others [hook_sta_pin $load]
         }
     }
     lassign [$iterm getAvgXY] - x y
@@ -305,12 +305,12 @@ foreach net $tap_nets iterm $partition_iterms {
         set name clk_gates_${column}_$index
         set cell [insert_buffer -buffer_cell $cts_gate_group_buffer \
             -location [list [um [expr {$sum_x / [llength $group]}]] [um [expr {$sum_y / [llength $group]}]]] \
-            -buffer_name $name -net_name ${name}_net -load_pins [lmap pin $group { sta::db_to_sta_pin $pin }]]
+            -buffer_name $name -net_name ${name}_net -load_pins [lmap pin $group { hook_sta_pin $pin }]]
         lappend group_cells $cell
         if {$sum_y / [llength $group] > [dbu $cts_north_y]} {
-            lappend north_inputs [sta::db_to_sta_pin [input_iterm [sta::sta_to_db_inst $cell]]]
+            lappend north_inputs [hook_sta_pin [input_iterm [sta::sta_to_db_inst $cell]]]
         } else {
-            lappend group_inputs [sta::db_to_sta_pin [input_iterm [sta::sta_to_db_inst $cell]]]
+            lappend group_inputs [hook_sta_pin [input_iterm [sta::sta_to_db_inst $cell]]]
         }
         incr index
     }
@@ -339,7 +339,7 @@ foreach cell $group_cells {
 detailed_placement
 
 set tree_nets [concat $column_nets [list [[$block findBTerm $scan_pclk_port] getNet]]]
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
+hook_clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -clk_nets [lmap net $tree_nets { $net getName }]
 foreach iterm $partition_iterms net $tap_nets {
     $iterm connect $net
@@ -365,7 +365,7 @@ proc delay_ahead {iterm tag} {
     set name [format "clk_delay_%s_%d" $tag [llength $::delay_cells]]
     lappend ::delay_cells [insert_buffer -buffer_cell $::cts_delay_buffer \
         -location [list [um [expr {$x - [dbu 4]}]] [um $y]] \
-        -buffer_name $name -net_name ${name}_net -load_pins [list [sta::db_to_sta_pin $iterm]]]
+        -buffer_name $name -net_name ${name}_net -load_pins [list [hook_sta_pin $iterm]]]
 }
 proc branches {} {
     set branches {}
@@ -407,10 +407,10 @@ foreach cell $delay_cells {
     set_dont_touch $cell
 }
 foreach net [concat $gate_root_nets $column_nets] {
-    set_dont_touch [sta::db_to_sta_inst [driver_inst $net]]
+    set_dont_touch [get_cells [[driver_inst $net] getName]]
 }
 foreach net $tap_nets {
-    set_dont_touch [sta::db_to_sta_net $net]
+    set_dont_touch [get_nets [$net getName]]
 }
 detailed_placement
 report_arrivals clock_tree_balanced
@@ -432,7 +432,7 @@ report_arrivals clock_tree_built
 # ---------------------------------------------------------------------------
 # scan_en reaches every scan flop and clock gate, and each mode holds it by
 # case analysis, which would leave its port net unbuffered.
-repair_design -case_ports
+hook_repair_design
 
 # Setup repair may otherwise retime the tree for near misses, which moves
 # a partition's clock away from the top's registers that it meets.
