@@ -612,3 +612,138 @@ spin's own runs.
        register cannot be made in metal alone, as the integration notes
        state.
      - top floorplan check, scan coverage (R25)
+
+8. Review of the top clock distribution
+=======================================
+
+Release 2.1's plan for the spin's top (a level of its own with a designed
+clock trunk and spare registers) was reviewed by working the cases below
+through it and through release 2.0's routed top (run R29). The first
+three rows take up the findings of the plan's review (DR-52 to DR-54
+there); the others were found in the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-54
+     - Built into ``dpu_top_lp`` and its build folder, release 2.1 would
+       leave release 2.0's top, its recorded figures (140.153 mW,
+       +0.288 ns) and a start for a metal ECO on its masks buildable only
+       from an old checkout, and a change in release 1's tree script would
+       move both earlier tops as well.
+     - high
+     - Release 2.1's top is ``dpu_top_lp_b``, a level of its own in
+       ``build/lp/top_b`` on release 2.0's partition, with a configuration
+       that includes the locked ``dpu_top_lp`` limits unchanged. Its tree
+       and spares stages are the spin's own scripts
+       (``flow/spin/top_b_*``); release 1's tree script is unchanged.
+     - release run: release 1.1's and 2.0's layouts byte for byte, their
+       verdicts again, SIGNOFF PASS of the new top
+   * - DR-55
+     - Never buffered again, the riser's output would drive about 1.5 mm
+       of wire to both branch points (193 to 334 fF), 0.31 to 0.51 ns of
+       slew at the slow corner on cells under dont_touch, while
+       sign-off's 150 ps check reads only the registers' clock pins.
+     - high
+     - Two arm drivers stand at the top of the riser, one for each half,
+       so the trunk has five stages: root, riser, arm, branch point, tap.
+       ``make clock-figures`` reads the slew at every pin of the paths to
+       the partitions at every corner, and the load of every trunk net.
+     - clock figures at every corner; sign-off ``clocks``
+   * - DR-56
+     - The clock figures script failed only on a missing figure and
+       reported neither the partitions' pin arrival nor the trunk's
+       stages, and no locked limit holds 4.2 ns, 0.741 ns or 8.746 mW, so
+       a top at 5.1 ns would pass every check.
+     - medium
+     - ``make clock-figures`` measures every figure of the plan's table
+       and fails on a miss that ``signoff/pending`` does not list under a
+       key ``clock-figures/NAME/FIGURE``.
+     - ``make clock-figures-20``: the check fails on release 2.0's top
+       (3 misses)
+   * - DR-57
+     - Given the nets to build on, the tree builder leaves the trunk
+       alone but does not balance the trees behind the clock gates
+       against the rest: gated branches came 1.1 to 1.5 ns late. Given
+       none, it buffers the trunk again, dont_touch on its nets or not.
+       With the gates' trees built first, each column waits for its
+       slowest gate (4.5 to 5.0 ns).
+     - high
+     - The builder grows the trees behind the gates, below one root per
+       column for the other sinks, and on pclk. The gates are reached by
+       designed nets (a buffer at the middle of each group of gates, from
+       a root beside the tap, the north SRAMs' groups from a root of their
+       own), and every branch is brought within 0.5 ns of the latest by
+       delay cells ahead of it, after repeaters are put on long clock
+       wires.
+     - run R29 (25 attempts); clock figures of the new top
+   * - DR-58
+     - A partition's clock pin on a net that the builder works on goes
+       behind two of its buffers (0.49 ns after the tap), and without a
+       root beside the tap the slew repair put repeaters before the pins
+       (1.98 to 2.80 ns).
+     - medium
+     - The pins are taken off the tap nets while the trees are built and
+       put back after, each tap drives its pin and three roots beside it
+       over the same short wire in every column, and the tap nets are
+       kept under dont_touch.
+     - clock figures, pin spread and trunk stages
+   * - DR-59
+     - The layout scripts used options that OpenROAD does not have
+       (``clock_tree_synthesis -max_skew``, ``global_placement
+       -random_seed``, ``repair_design -case_ports``, ``detailed_route
+       -droute_time_limit``, ``-check_only`` and ``-bridge_antennas``) and
+       two commands it lacks, while the tool notes said they kept to
+       OpenROAD's commands.
+     - medium
+     - The layout tool's own options and commands stand in hooks in
+       ``tools/``, which the stage scripts call, with their values in the
+       settings by stage; ``make layout-options`` checks every script
+       against OpenROAD's help. Every layout of releases 1.1 and 2.0
+       rebuilt byte for byte after the change.
+     - ``make layout-options`` (seen to fail on the old scripts and on a
+       scratch script), in CI; release run
+   * - DR-60
+     - The case ``gate_exact`` relied on write delays measured in the
+       bench, and its first write put the echo one sample late, so only
+       its second write checked the bound and a write path one cycle
+       shorter passed.
+     - medium
+     - The specification states the edge at which a gate width write
+       reaches the samples (section 14.6); the case checks it there with
+       three writes, one with an unmoved gate start.
+     - sign-off ``faults`` of ``dpu_part_lp``: a write path a cycle
+       early, a cycle late and a gate limit a cycle late, each caught
+       by ``gate_exact`` alone
+   * - DR-61
+     - A spare register spliced into a scan chain has no twin in the RTL,
+       and the equivalence checker gave up on it (unmatched registers).
+     - medium
+     - The equivalence script takes a spare register whose output reaches
+       only scan data pins off the netlist copy, its loads taking its own
+       scan data net, which restores the chain as it was; sound only with
+       ``scan_en`` held at 0, as the check holds it.
+     - equivalence of the new top; netlist copies of the other levels
+       unchanged
+   * - DR-62
+     - In the ECO repair stage of the spin's top, a kept antenna diode
+       beside a new tie cell's padding stopped legalization (DPL-0033).
+     - low
+     - Antenna diodes stay free in that legalization, and a diode that
+       moves takes its net's wires with it. Release 2.0's layout rebuilt
+       byte for byte with the change.
+     - the new top's ``eco_repair`` stage; release run
+   * - DR-63
+     - Spare registers under dont_touch cannot be clocked by the tree
+       builder (RSZ-3006).
+     - low
+     - The spare registers are left without dont_touch, and repair sized
+       four of them up to ``_2`` for their long scan wires; the inventory
+       gives their kinds as built.
+     - spare inventory (``make lp-b-spares``)

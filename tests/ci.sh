@@ -38,6 +38,7 @@ check cases bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out b
 check spin_cases make lp-source
 check lock signoff lock
 check metal_model make metal-model
+check layout_options make layout-options
 
 # ---------------------------------------------------------------------------
 # Function checks beside the flow
