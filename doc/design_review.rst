@@ -678,11 +678,11 @@ there); the others were found in the work.
      - The builder grows the trees behind the gates, below one root per
        column for the other sinks, and on pclk. The gates are reached by
        designed nets (a buffer at the middle of each group of gates, from
-       a root beside the tap, the north SRAMs' groups from a root of their
-       own), and every branch is brought within 0.5 ns of the latest by
-       delay cells ahead of it, after repeaters are put on long clock
-       wires.
-     - run R29 (25 attempts); clock figures of the new top
+       a root beside the tap, the north SRAMs' groups and those of the
+       deepest gates from roots of their own), and every branch is
+       brought within 0.4 ns of the latest by delay cells ahead of it,
+       after repeaters are put on long clock wires.
+     - run R29 (30 attempts); clock figures of the new top
    * - DR-58
      - A partition's clock pin on a net that the builder works on goes
        behind two of its buffers (0.49 ns after the tap), and without a
@@ -690,7 +690,7 @@ there); the others were found in the work.
        (1.98 to 2.80 ns).
      - medium
      - The pins are taken off the tap nets while the trees are built and
-       put back after, each tap drives its pin and three roots beside it
+       put back after, each tap drives its pin and the roots beside it
        over the same short wire in every column, and the tap nets are
        kept under dont_touch.
      - clock figures, pin spread and trunk stages
@@ -747,3 +747,14 @@ there); the others were found in the work.
        four of them up to ``_2`` for their long scan wires; the inventory
        gives their kinds as built.
      - spare inventory (``make lp-b-spares``)
+   * - DR-64
+     - The top's registers now come after the partitions' and take their
+       outputs later. Lane 2's store group, which balancing had delayed
+       by three cells (0.64 ns), took ``u_part2``'s ``ctx_store_data``
+       0.089 ns inside the outputs' min budget at the slow corner (12
+       ports), which the flow's hold repair did not time.
+     - medium
+     - The tree stage's hold repair times the partitions' outputs at
+       their min budgets, with the slow view's insertion, and balancing
+       gives no cell to a branch within half a cell of its window.
+     - ``make lp-b-derive-budgets`` at both corners (R30)

@@ -8,7 +8,7 @@ R29 Clock tree of the spin's top: cause and attempts
 Release 2.0's top (run R27, commit fecaea1) reaches its registers at a mean
 of 5.117 ns at the slow corner, with 17 tree levels. This run found why,
 and then built release 2.1's tree stage (``flow/spin/top_b_clock_tree.tcl``)
-in 25 attempts on the new top's placed database, each judged at the tree
+in 30 attempts on the new top's placed database, each judged at the tree
 stage. The stages before the tree were release 2.0's: the new top's placed
 DEF was byte for byte release 2.0's. The 24 spare registers came after
 these attempts, and add 24 sinks to the tree.
@@ -107,6 +107,17 @@ r20    release 2.0's tree stage                            5.215   0.604   0.741
 24     as 23, the north SRAMs' gate groups on a root of    4.377   0.311   0.646         1.94
        their own
 25     as 24, window 0.50 ns                               4.204   0.510   0.645         1.94
+a      run 25 with the spare registers, hooks and the      4.266   0.553   0.725         1.94
+       final stages (sign-off run R30a)
+26     as a, window 0.40 ns, and no delay cell for a       4.255   0.553   0.725         1.94
+       branch within half a cell of the window
+27     as 26, the window counted from the latest branch    4.279   0.543   0.725         1.94
+       before any delay cell
+28     as 27, window 0.50 ns                               4.176   0.744   0.744         1.94
+29     as 27, gates 250 um or more from the middle of      4.368   0.638   0.819         1.94
+       their registers moved there
+30     as 27, the groups of the deepest gates (over        4.204   0.526   0.662         1.94-1.95
+       1.15 ns behind the gate) on a root of their own
 =====  ==================================================  ======  ======  ============  ==========
 
 The means marked * are over every register clock pin at the top, pclk's
@@ -149,8 +160,26 @@ What decided the stage:
   0.5 ns leaves the earliest branches up to 0.5 ns early, which lowers the
   mean (run 25 against run 24).
 
-Run 25's stage is the one release 2.1 builds (commit fdb56a7 and the hook
-commit after it). It adds no delay cell ahead of a partition: the top's
-registers come after the partitions' (3.94 ns here), which the plan asks
-for, and the stage's delay cells are never put on the tap nets. Sign-off's
-figures for the routed layout are in the release 2.1 record.
+Run a, run 25's stage on the new top with its spare registers, was routed
+and signed off (R30a): sign-off read a mean of 4.236 ns and a top skew of
+0.765 ns, so the routed layout adds about 0.21 ns to this estimate's
+range. Its budgets failed on 12 outputs of ``u_part2`` (``ctx_store_data``,
+0.089 ns short at the slow corner), whose capturing registers in lane 2's
+store group had taken three delay cells (+0.64 ns). Runs 26 to 30 follow
+from that:
+
+- A branch within half a delay cell of the window's floor gets no cell,
+  and the window counts from the latest branch before any cell, so the
+  goal no longer climbs (runs 26, 27). Lane 2's store group then took two.
+- The stage times the partitions' outputs at their min budgets during its
+  hold repair, with the slow view's insertion, which the flow had left to
+  the partition's view.
+- The depth FIFO's 30 gates, whose registers spread over 700 um of the
+  east strip, were the latest branch (4.64 ns). Moving them to the middle
+  of their registers made them later (run 29); a root of their own took
+  the latest branch to the north SRAMs' (4.61 ns, run 30).
+
+Run 30's stage is the one release 2.1 builds. It adds no delay cell ahead
+of a partition, and none on the tap nets: the top's registers come after
+the partitions' (3.94 ns here). Sign-off's figures for the routed layout
+are in run record R30.

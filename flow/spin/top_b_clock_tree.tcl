@@ -238,12 +238,22 @@ puts "clock_tree: trees behind [llength $gate_nets] clock gates"
 hook_clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -clk_nets [lmap net $gate_nets { $net getName }]
 
+# The time from each gate's output to its registers
+estimate_parasitics -placement
+array set gate_depth {}
+foreach net $gate_nets {
+    set gate [driver_inst $net]
+    set gate_depth([$gate getName]) [expr {[mean_arrival [sinks_below $net]] - [late_arrival [$gate findITerm $cts_gate_output]]}]
+}
+
 # Each column's clock gates are reached by designed nets: a root beside
-# the tap drives one buffer at the middle of each group of nearby gates,
-# and a second root does so for the groups at the north SRAMs, the
-# farthest. The column's other sinks hang on a third root beside the tap,
-# below which the builder grows their tree. Every column has all three, so
-# that the four taps drive alike.
+# the tap drives one buffer at the middle of each group of nearby gates, a
+# second root does so for the groups at the north SRAMs, the farthest, and
+# a third, where there are any, for the groups with the deepest trees
+# behind their gates (the depth FIFO's, whose registers spread over the
+# east strip). The column's other sinks hang on a last root beside the
+# tap, below which the builder grows their tree. The taps drive alike: a
+# third gate root adds only its input beside the tap.
 proc gate_groups {gates} {
     set left [lmap iterm $gates { lassign [$iterm getAvgXY] - x y; list $iterm $x $y }]
     set groups {}
@@ -293,6 +303,7 @@ foreach net $tap_nets iterm $partition_iterms {
     # north, at the second row of SRAMs, hang on a root of their own.
     set group_inputs {}
     set north_inputs {}
+    set deep_inputs {}
     set index 0
     foreach group [gate_groups $gates] {
         set sum_x 0
@@ -307,7 +318,10 @@ foreach net $tap_nets iterm $partition_iterms {
             -location [list [um [expr {$sum_x / [llength $group]}]] [um [expr {$sum_y / [llength $group]}]]] \
             -buffer_name $name -net_name ${name}_net -load_pins [lmap pin $group { hook_sta_pin $pin }]]
         lappend group_cells $cell
-        if {$sum_y / [llength $group] > [dbu $cts_north_y]} {
+        set deepest [tcl::mathfunc::max {*}[lmap pin $group { set gate_depth([[$pin getInst] getName]) }]]
+        if {$deepest > $cts_gate_deep} {
+            lappend deep_inputs [hook_sta_pin [input_iterm [sta::sta_to_db_inst $cell]]]
+        } elseif {$sum_y / [llength $group] > [dbu $cts_north_y]} {
             lappend north_inputs [hook_sta_pin [input_iterm [sta::sta_to_db_inst $cell]]]
         } else {
             lappend group_inputs [hook_sta_pin [input_iterm [sta::sta_to_db_inst $cell]]]
@@ -316,8 +330,9 @@ foreach net $tap_nets iterm $partition_iterms {
     }
 
     foreach {kind loads offset} [list gates $group_inputs $cts_gate_root_offset north $north_inputs $cts_north_root_offset \
-                                      column $others $cts_column_offset] {
+                                      deep $deep_inputs $cts_deep_root_offset column $others $cts_column_offset] {
         if {![llength $loads]} {
+            if {$kind eq "deep"} continue
             error "clock_tree: column $column has no sinks for its $kind root"
         }
         set name clk_${kind}_$column
@@ -331,7 +346,7 @@ foreach net $tap_nets iterm $partition_iterms {
             lappend column_nets $root_net
         }
     }
-    puts "clock_tree: column $column, [llength $gates] clock gates in $index groups ([llength $north_inputs] north), [llength $others] other sinks"
+    puts "clock_tree: column $column, [llength $gates] clock gates in $index groups ([llength $north_inputs] north, [llength $deep_inputs] deep), [llength $others] other sinks"
 }
 foreach cell $group_cells {
     set_dont_touch $cell
@@ -358,7 +373,10 @@ estimate_parasitics -placement
 # Every clock gate, and each column's other sinks, is brought within a
 # window of the latest branch by delay cells ahead of it: at the gate's
 # clock pin, or ahead of the column's root. The branches are timed by
-# their registers alone.
+# their registers alone, and the window counts from the latest branch
+# before any delay cell. A branch within half a delay cell of the window
+# gets none, since one more would take it past the window's floor, and
+# its registers later against the partitions' outputs that they take.
 set delay_cells {}
 proc delay_ahead {iterm tag} {
     lassign [$iterm getAvgXY] - x y
@@ -386,18 +404,20 @@ for {set round 0} {$round < $cts_balance_rounds} {incr round} {
         set registers [lmap sink [sinks_below $net] { if {[[[$sink getInst] getMaster] isBlock]} continue; set sink }]
         lappend means [list $pin [mean_arrival $registers] $kind]
     }
-    set goal [tcl::mathfunc::max {*}[lmap entry $means { lindex $entry 1 }]]
+    if {$round == 0} {
+        set goal [tcl::mathfunc::max {*}[lmap entry $means { lindex $entry 1 }]]
+    }
     set added 0
     foreach entry $means {
         lassign $entry pin mean kind
-        if {$mean < $goal - $cts_balance_window} {
+        if {$mean < $goal - $cts_balance_window - $cts_delay_step / 2} {
             delay_ahead $pin $kind
             incr added
         }
     }
     set latest [lindex [lsort -real -index 1 $means] end]
-    puts [format "clock_tree: round %d, latest branch %s at %.3f ns, %d branches delayed" \
-        $round [[[lindex $latest 0] getInst] getName] $goal $added]
+    puts [format "clock_tree: round %d, latest branch %s at %.3f ns against %.3f ns at the start, %d branches delayed" \
+        $round [[[lindex $latest 0] getInst] getName] [lindex $latest 1] $goal $added]
     if {!$added} break
     estimate_parasitics -placement
 }
@@ -430,6 +450,39 @@ report_arrivals clock_tree_built
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
+# A partition's output may change as early as its registers' mean clock
+# plus the hold margin, less its min budget; the top's registers that take
+# it, which the tree may put after the partitions' registers, are held to
+# that. One delay serves both loaded corners, so it takes the slow view's
+# insertion, under which the fast corner is looser than it stands.
+set budget_hold_outputs {}
+foreach instance $partition_names {
+    set clock_pin [get_pins $instance/$partition_clock_pin]
+    foreach pin [get_pins $instance/*] {
+        if {[get_property $pin direction] ne "output"} continue
+        set port [string range [get_full_name $pin] [string length $instance/] end]
+        if {[is_constant $port]} continue
+        set budget [budget_of $port output min]
+        if {$budget eq ""} {
+            error "clock_tree: no output min budget for $port"
+        }
+        lappend budget_hold_outputs [list $pin $clock_pin $budget]
+    }
+}
+proc time_output_hold_budgets {} {
+    set insertion [dict get $::part_hold_insertion slow]
+    foreach entry $::budget_hold_outputs {
+        lassign $entry pin clock_pin budget
+        set_input_delay -clock clk -reference_pin $clock_pin -min \
+            [expr {$insertion + $::budget_hold_margin - $budget}] $pin
+    }
+}
+proc untime_output_hold_budgets {} {
+    foreach entry $::budget_hold_outputs {
+        unset_input_delay -clock clk -min [lindex $entry 0]
+    }
+}
+
 # scan_en reaches every scan flop and clock gate, and each mode holds it by
 # case analysis, which would leave its port net unbuffered.
 hook_repair_design
@@ -441,7 +494,9 @@ repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp
 # takes a path past its budget.
 time_budgets
 time_hold_budgets
+time_output_hold_budgets
 repair_timing -hold -hold_margin $repair_hold_margin
+untime_output_hold_budgets
 untime_hold_budgets
 untime_budgets
 

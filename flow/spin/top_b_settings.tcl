@@ -27,17 +27,24 @@ set cts_gate_group_size   12
 set cts_gate_group_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_north_y           1270.0
 
-# Each column's three roots stand this far east of its partition's clock
-# pin: the gates', the north gates' and the other sinks'.
+# A group with a gate whose registers come this long after its output
+# hangs on a root of its own.
+set cts_gate_deep         1.15
+
+# Each column's roots stand this far east of its partition's clock pin:
+# the gates', the north gates', the deep gates' and the other sinks'.
 set cts_gate_root_offset  -10.0
 set cts_north_root_offset -20.0
+set cts_deep_root_offset   20.0
 set cts_column_offset      10.0
 
 # Every branch is brought within this window of the latest by delay cells
-# ahead of it, in at most this many rounds. A delay cell adds about
-# 0.2 to 0.3 ns at the slow corner, so a narrower window overshoots.
+# ahead of it, less half a delay cell, in at most this many rounds. A
+# delay cell adds about 0.2 to 0.3 ns at the slow corner, so a narrower
+# window overshoots.
 set cts_delay_buffer      sky130_fd_sc_hd__clkbuf_4
-set cts_balance_window    0.50
+set cts_delay_step        0.22
+set cts_balance_window    0.40
 set cts_balance_rounds    12
 
 # Buffers that the tree builder and repair add on clock nets
