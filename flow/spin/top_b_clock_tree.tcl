@@ -477,6 +477,15 @@ proc time_output_hold_budgets {} {
             [expr {$insertion + $::budget_hold_margin - $budget}] $pin
     }
 }
+# The clk ports' budgets count from the register nearest the mean clock
+# arrival, which in the flat timing of both levels is nearer the
+# partitions' registers, before the top's. The inputs' min delays are
+# lowered by that much for hold repair, since their registers at the top
+# come later.
+proc time_port_hold_margin {} {
+    set inputs [concat $::front_end_inputs $::depth_inputs $::wave_inputs]
+    set_input_delay {*}$::clk_outside -min [expr {-$::cts_port_hold_margin}] $inputs
+}
 proc untime_output_hold_budgets {} {
     foreach entry $::budget_hold_outputs {
         unset_input_delay -clock clk -min [lindex $entry 0]
@@ -495,10 +504,12 @@ repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp
 time_budgets
 time_hold_budgets
 time_output_hold_budgets
+time_port_hold_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 untime_output_hold_budgets
 untime_hold_budgets
 untime_budgets
+read_sdc $::env(FLOW_SDC)
 
 detailed_placement
 optimize_mirroring

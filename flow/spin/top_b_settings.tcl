@@ -47,6 +47,12 @@ set cts_delay_step        0.22
 set cts_balance_window    0.40
 set cts_balance_rounds    12
 
+# The flat timing of both levels counts the clk ports' budgets from a
+# register about this much earlier than the top's own mean, since the
+# partitions' registers come first; hold repair at the tree keeps the
+# inputs that much in hand.
+set cts_port_hold_margin  0.30
+
 # Buffers that the tree builder and repair add on clock nets
 set cts_tree_cell_pattern sky130_fd_sc_hd__*buf_*
 
