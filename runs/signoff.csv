@@ -114,6 +114,23 @@ dpu_top-lp,setup_slack_ns,0.288231
 dpu_top-lp,synth_cells,16834
 dpu_top-lp,timed_endpoints,35464
 dpu_top-lp,wire_length_um,2.54086e+06
+dpu_top-lp-b,bench_cycles,20224
+dpu_top-lp-b,bench_subbins_per_cycle,128
+dpu_top-lp-b,bench_workload_end_ns,178020
+dpu_top-lp-b,bench_workload_start_ns,7340
+dpu_top-lp-b,cell_area_um2,396049
+dpu_top-lp-b,core_area_um2,5.66297e+06
+dpu_top-lp-b,die_area_um2,5.74372e+06
+dpu_top-lp-b,excepted_endpoints,1734
+dpu_top-lp-b,exceptions,16
+dpu_top-lp-b,hold_slack_ns,0.084403
+dpu_top-lp-b,max_delays_ns,9.259
+dpu_top-lp-b,period_ns,9.259
+dpu_top-lp-b,power_mw,140.273
+dpu_top-lp-b,setup_slack_ns,0.286885
+dpu_top-lp-b,synth_cells,16834
+dpu_top-lp-b,timed_endpoints,35512
+dpu_top-lp-b,wire_length_um,2.47213e+06
 dpu_top-metal,bench_cycles,20224
 dpu_top-metal,bench_subbins_per_cycle,128
 dpu_top-metal,bench_workload_end_ns,178020
