@@ -372,5 +372,36 @@ The top segments of the clk chains hold 958 flops on chain 0 and 957 on
 chains 1 to 7 (955 and 954 in release 2.0). Through the four partitions,
 the whole chains hold 2,829 to 2,834 flops. ``make lp-b-scan-sim`` with
 ``LEVEL=top_b`` shifts through every chain of the placed or final netlist.
-The places, kinds and lengths above are those of the layout built with
-release 2.0's clock tree script, before release 2.1's trunk.
+The places, kinds and lengths above are those of release 2.1's signed-off
+layout (run R30).
+
+8. Release 2.1
+==============
+
+Release 2.1 lays release 2.0's top out again as a level of its own,
+``dpu_top_lp_b``, on release 2.0's partition and its views, with a
+designed clock trunk and 24 spare registers (section 7.1). Its RTL,
+function, pins, outline, modes and constraints are release 2.0's, so the
+notes of section 7 hold for it. ``make handoff-lp-b-check`` builds its
+views into ``build/lp/top_b/views_out``, with the partition's from
+``build/lp/part/views``, and loads and times them as section 1.3
+describes. Release 2.0's views stay as they are.
+
+The chip's clock tree must balance ``clk`` at the block's pin to the
+insertion below, the mean arrival at the top's registers, which the
+timing view carries. The partitions' registers are reached a little
+earlier, and the port budgets count from the mean.
+
+=========================  ===========  ===========  ===========
+figure (sign-off, R30)     slow         typical      fast
+=========================  ===========  ===========  ===========
+insertion, release 2.1     4.032 ns     2.249 ns     1.501 ns
+insertion, release 2.0     5.117 ns     2.837 ns     1.891 ns
+port register skew         0.183 ns     0.111 ns     0.080 ns
+=========================  ===========  ===========  ===========
+
+At the slow corner, without derates, the four partitions' clock pins are
+reached at 1.791 to 1.815 ns through five trunk stages, and their
+registers at 3.86 to 3.89 ns; the top's registers at 3.77 to 4.34 ns
+(``make clock-figures``, R30).
+

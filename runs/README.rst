@@ -288,6 +288,26 @@ cause and fix of each run that decided something.
      - n/a
      - 0
      - 54 passed, 0 failed in 1 h 59 min; SIGNOFF PASS at seven configurations, OPEN at the top of 1.1 (``frozen``, ``tool:``)
+   * - R29
+     - top, release 2.1
+     - cause of release 2.0's 5.117 ns insertion; 30 attempts at the new
+       top's tree stage, judged on its database
+     - +0.351 after the tree (run 30's stage on R30 c)
+     - 0
+     - +0.041 (fast)
+     - n/a
+     - n/a
+     - tree stage estimate 4.204 ns mean, 0.526 ns range (run 30)
+   * - R30
+     - top, release 2.1
+     - three layouts of ``dpu_top_lp_b`` and their sign-off; a: budgets
+       and clock figures failed, b: flat hold failed, c: signed off
+     - +0.287 (c), +0.125 flat
+     - 0
+     - +0.084 (c, fast), +0.091 flat
+     - 0
+     - 0
+     - SIGNOFF PASS (c); 4.032 ns insertion, 0.603 ns skew, 140.27 mW
 
 2. RTL freeze
 =============
@@ -317,3 +337,7 @@ Release 2.0 changes the RTL of both levels by a third series in ``spin/``
 (clock gates), applied after both ECO series to a copy of the sources, and
 lays both levels out anew (R25 to R27). Every earlier source and series
 stays as it is.
+
+Release 2.1 changes no RTL. It lays release 2.0's top out again as a
+level of its own (R29, R30); the spin's specification patch gains section
+14.6 and its own cases a third write.
