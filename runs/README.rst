@@ -308,6 +308,16 @@ cause and fix of each run that decided something.
      - 0
      - 0
      - SIGNOFF PASS (c); 4.032 ns insertion, 0.603 ns skew, 140.27 mW
+   * - R31
+     - three releases
+     - release 2.1: ``make signoff`` from a clean clone and an empty build
+       folder
+     - +0.287 top, +0.125 flat (2.1)
+     - 0
+     - +0.084 top, +0.091 flat (2.1, fast)
+     - n/a
+     - 0
+     - 66 passed, 0 failed in 3 h 2 min; SIGNOFF PASS at eight configurations, OPEN at the top of 1.1 (``frozen``, ``tool:``)
 
 2. RTL freeze
 =============
