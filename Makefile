@@ -214,6 +214,7 @@ include eco/top_eco.mk
 include eco/metal.mk
 include eco/top_metal.mk
 include spin/spin.mk
+include spin/drain.mk
 include tests/checks.mk
 
 # ---------------------------------------------------------------------------

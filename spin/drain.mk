@@ -1,0 +1,36 @@
+# ---------------------------------------------------------------------------
+# drain.mk : drain status bit, a metal-only change of release 2.1's top
+# ---------------------------------------------------------------------------
+
+# The sources are the spin's with a fourth series on top: RTL, specification
+# and interface document, model and tests.
+DRAIN_BUILD  := $(LP_BUILD)/drain
+DRAIN_SOURCE := $(DRAIN_BUILD)/src
+DRAIN_SERIES := $(wildcard spin/drain/rtl.patch spin/drain/spec.patch spin/drain/model.patch spin/drain/tests.patch)
+
+# ---------------------------------------------------------------------------
+# Patched sources
+# ---------------------------------------------------------------------------
+$(DRAIN_SOURCE)/.applied: $(ECO_SERIES) $(METAL_SERIES) $(LP_SERIES) $(DRAIN_SERIES) \
+                          $(shell find $(ECO_TREE) -type f -not -path 'tests/cases/*' 2>/dev/null)
+	@echo "patched sources in $(DRAIN_SOURCE)"
+	@rm -rf $(DRAIN_SOURCE).new
+	@mkdir -p $(DRAIN_SOURCE).new
+	@tar -cf - $(ECO_TREE) | tar -xf - -C $(DRAIN_SOURCE).new
+	@for series in $(ECO_SERIES) $(METAL_SERIES) $(LP_SERIES) $(DRAIN_SERIES); do \
+	     patch -d $(DRAIN_SOURCE).new -p1 --quiet --no-backup-if-mismatch < $$series || exit 1; \
+	 done
+	@sed 's@^rtl/@$(DRAIN_SOURCE)/rtl/@' rtl/files_part.f > $(DRAIN_SOURCE).new/rtl/files_part_drain.f
+	@sed 's@^rtl/@$(DRAIN_SOURCE)/rtl/@' rtl/files_top.f > $(DRAIN_SOURCE).new/rtl/files_top_drain.f
+	@cd $(DRAIN_SOURCE).new && python3 tests/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	@cd $(DRAIN_SOURCE).new && python3 tests/spin/gen_cases.py > gen_spin_cases.log 2>&1 || { tail -20 gen_spin_cases.log; exit 1; }
+	@if test -d $(DRAIN_SOURCE) && diff -rq -x .applied $(DRAIN_SOURCE) $(DRAIN_SOURCE).new > /dev/null; then \
+	     rm -rf $(DRAIN_SOURCE).new; \
+	 else \
+	     rm -rf $(DRAIN_SOURCE) && mv $(DRAIN_SOURCE).new $(DRAIN_SOURCE); \
+	 fi
+	@touch $@
+
+drain-source: $(DRAIN_SOURCE)/.applied
+
+.PHONY: drain-source
