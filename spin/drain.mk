@@ -34,3 +34,19 @@ $(DRAIN_SOURCE)/.applied: $(ECO_SERIES) $(METAL_SERIES) $(LP_SERIES) $(DRAIN_SER
 drain-source: $(DRAIN_SOURCE)/.applied
 
 .PHONY: drain-source
+
+# ---------------------------------------------------------------------------
+# Synthesis of the patched top
+# ---------------------------------------------------------------------------
+# Sign-off compares the routed netlist of the change with this netlist; the
+# layout does not read it.
+DRAIN_TOP_BUILD := $(LP_BUILD)/top_b_metal
+
+DRAIN_MAKE = $(LP_B_MAKE) TOP_BUILD=$(DRAIN_TOP_BUILD) CHECKS=$(DRAIN_BUILD)/checks \
+    TOP_FILE_LIST=$(DRAIN_SOURCE)/rtl/files_top_drain.f \
+    TOP_SIGNOFF=signoff/dpu_top_lp_b_metal.toml
+
+drain-synth: $(DRAIN_SOURCE)/.applied
+	@$(DRAIN_MAKE) top-synth
+
+.PHONY: drain-synth
