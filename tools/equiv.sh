@@ -6,6 +6,8 @@
 #   EQUIV_TOP, EQUIV_FILE_LIST, EQUIV_NETLIST, EQUIV_LIBS, EQUIV_CLOCKS,
 #   EQUIV_CONSTANTS (name=value ...), EQUIV_REMOVED_PORTS, EQUIV_WORK,
 #   EQUIV_SPARES, EQUIV_THREADS, EQUIV_BUDGET_S
+# and, where a metal-only change has put spare registers to use (optional):
+#   EQUIV_REGISTER_NAMES (spare=register ..., the RTL's register name)
 # and, where a level holds black boxes (both optional):
 #   EQUIV_BLACKBOXES (module names),
 #   EQUIV_REWIRED_PINS (instance.pin=source ..., source a port or instance.pin)
@@ -57,10 +59,13 @@ gatesyn ref "${ref_options[@]}" --findings "$work/in/findings.txt" \
 # only with scan_en held at 0, where no flop reads its scan data pin; a load
 # that did would see a different register there and fail the check. A spare
 # that an ECO has wired in stays.
+# A spare register in EQUIV_REGISTER_NAMES takes the RTL register's name on
+# its output net, by which the checker pairs registers. The spare must drive
+# that net from its Q pin, and the name must be new to the netlist.
 # A black-box pin in EQUIV_REWIRED_PINS gets the connection that the RTL
 # gives it, in place of the netlist's. The caller must show that the box
 # ignores that pin in the compared mode, since the check no longer sees it.
-EQUIV_REWIRED_PINS=${EQUIV_REWIRED_PINS:-} \
+EQUIV_REWIRED_PINS=${EQUIV_REWIRED_PINS:-} EQUIV_REGISTER_NAMES=${EQUIV_REGISTER_NAMES:-} \
 python3 - "$EQUIV_NETLIST" "$work/in/netlist.v" "$EQUIV_TOP" "${EQUIV_SPARES:-}" $EQUIV_REMOVED_PORTS <<'PYTHON'
 import fnmatch
 import os
@@ -163,6 +168,20 @@ for start, end in sorted(instances[name][0] for name in group):
     position = end
 text = "".join(pieces) + text[position:]
 print(f"equiv.sh: {len(group)} unconnected spare cells left out of the netlist copy")
+# Spare registers in use
+for rule in os.environ["EQUIV_REGISTER_NAMES"].split():
+    spare, _, register = rule.partition("=")
+    if spare not in instances or not register:
+        sys.exit(f"equiv.sh: register name {rule!r} is not spare=register of a cell in the netlist")
+    output = {pin: net for pin, net, _, _ in pins(spare)}.get("Q")
+    if not output or not re.fullmatch(r"\w+", output):
+        sys.exit(f"equiv.sh: spare {spare} drives no plain net from Q")
+    escaped = "\\" + register + " "
+    if escaped in text:
+        sys.exit(f"equiv.sh: {register} is already a name in the netlist")
+    text, count = re.subn(r"\b" + re.escape(output) + r"\b(?!\[)", lambda match: escaped, text)
+    instances, users = read_instances(text)
+    print(f"equiv.sh: {spare} holds {register} ({count} references to {output})")
 
 # Rewired box pins
 def declared_width(name):
