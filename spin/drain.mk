@@ -46,7 +46,37 @@ DRAIN_MAKE = $(LP_B_MAKE) TOP_BUILD=$(DRAIN_TOP_BUILD) CHECKS=$(DRAIN_BUILD)/che
     TOP_FILE_LIST=$(DRAIN_SOURCE)/rtl/files_top_drain.f \
     TOP_SIGNOFF=signoff/dpu_top_lp_b_metal.toml
 
-drain-synth: $(DRAIN_SOURCE)/.applied
+drain-synth: $(DRAIN_SOURCE)/.applied FORCE
 	@$(DRAIN_MAKE) top-synth
 
 .PHONY: drain-synth
+
+# ---------------------------------------------------------------------------
+# The change on release 2.1's routed top
+# ---------------------------------------------------------------------------
+# Two stages in build/lp/top_b_metal: the spare rewiring and route of the
+# changed nets on release 2.1's final database, and the final database.
+# Release 1's top rules then give its parasitics, GDS, views and checks
+# there: drain-top-final, drain-top-gds, drain-flat-timing, drain-budgets
+# and so on.
+DRAIN_MAKE += TOP_STAGES='metal_patch final' TOP_NETLIST=$(LP_B_BUILD)/final.odb \
+    TOP_metal_patch_SCRIPT=flow/spin/drain_patch.tcl \
+    TOP_REGISTER_FILE=$(DRAIN_TOP_BUILD)/reports/drain_registers.txt
+
+drain-%: $(DRAIN_SOURCE)/.applied FORCE
+	@test -f $(LP_B_BUILD)/final.odb || $(MAKE) --no-print-directory lp-b-top-final
+	@$(MAKE) --no-print-directory drain-nets > /dev/null
+	@$(DRAIN_MAKE) $*
+
+# Nets of release 2.1's top that carry a function the change needs; the
+# patch takes only nets listed here.
+DRAIN_NETS := $(DRAIN_TOP_BUILD)/reports/drain_nets.txt
+
+drain-nets:
+	@mkdir -p $(dir $(DRAIN_NETS))
+	@python3 flow/spin/equivalent_nets.py $(LP_B_BUILD)/final.v $(KIT_SLOW_LIB) flow/spin/drain_nets.txt > $(DRAIN_NETS).new \
+	 || { cat $(DRAIN_NETS).new; exit 1; }
+	@if cmp -s $(DRAIN_NETS).new $(DRAIN_NETS); then rm $(DRAIN_NETS).new; else mv $(DRAIN_NETS).new $(DRAIN_NETS); fi
+	@cat $(DRAIN_NETS)
+
+.PHONY: drain-nets
