@@ -1,0 +1,126 @@
+# SEXTANS-DPU top, release 2.2 (drain status, a metal-only change of release 2.1's top): sign-off configuration
+include = ["signoff/dpu_top_lp.limits.toml", "signoff/dpu_top_lp_sources.toml"]
+name    = "dpu_top-lp-b-metal"
+design  = "designs/dpu_top_lp_b_metal.json"
+
+# The spin's partition views come from its own flow.
+[vars]
+part_views = "build/lp/part/views"
+
+# The layout is release 2.1's with spares rewired on the metal layers. The
+# netlist is the patched RTL's synthesis, which the layout does not read.
+[files]
+synth = "build/lp/top_b_metal/synth/dpu_top.v"
+def   = "build/lp/top_b_metal/final.def"
+gds   = "build/lp/top_b_metal/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/lp/dpu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lp/dpu_top_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# The SRAM's LEF is a run-time copy with antenna gate area on its inputs
+# (flow/top/sram_views.tcl).
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/lp/top_b_metal/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "dpu_part"
+lef  = "$part_views/dpu_part.lef"
+gds  = "$part_views/dpu_part.gds"
+lib  = { slow = "$part_views/dpu_part_slow.lib", typical = "$part_views/dpu_part_typical.lib", fast = "$part_views/dpu_part_fast.lib" }
+report = "build/signoff/dpu_part-lp/report.json"
+
+# ---------------------------------------------------------------------------
+# Timing cases
+# ---------------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["u_rcu*u_bank_a*u_macro/addr0*", "u_rcu*u_bank_a*u_macro/wmask0*", "u_rcu*u_bank_b*u_macro/addr0*", "u_rcu*u_bank_b*u_macro/wmask0*"]
+reason = "the SRAM's typical view limits these pins to 0.04 ns, which no cell meets at the slow corner; their drivers stand at the pins and are held to the SDC's transition limit"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous resets, asserted at once in both domains and released through two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode takes each reset past its synchronizers straight to the registers, and the tester holds it steady while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req_q"]
+reason = "APB request, a four-phase handshake level into the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack_q"]
+reason = "APB acknowledge, a four-phase handshake level into the pclk domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.write_q", "u_apb.addr_q", "u_apb.wdata_q"]
+reason = "request words, held from before the request rises until after the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.err_q", "u_regs.rdata_q"]
+reason = "response words, held from before the acknowledge rises until the request falls"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["depth_data[42]", "depth_data[43]", "depth_data[44]", "depth_data[45]", "depth_data[46]", "depth_data[47]"]
+reason = "reserved bits of the depth record, 0 by the functional specification, section 6.2"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "byte offset of the word-aligned APB address, which the registers do not decode"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, "u_part0/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan twins and stitched into chains in layout; each clk chain's top segment ends on u_part0's scan input, which only shift reads"
+
+# ---------------------------------------------------------------------------
+# Metal-only change
+# ---------------------------------------------------------------------------
+# Every cell, fill included, keeps its master, place and orientation, the
+# clock tree keeps its cells and sinks (the used spare registers were sinks
+# already), and no wire below mcon changes.
+[frozen]
+start  = "build/lp/top_b/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["li1"]
+
+# ---------------------------------------------------------------------------
+# Cases of the clock gates
+# ---------------------------------------------------------------------------
+# The release bench and its twelve cases run unchanged above. The spin's
+# own cases run the same bench on tests/cases/spin: a gate width written
+# while rows are loaded, and at the first sample that takes it.
+[[extra_bench]]
+top      = "dpu_top_tb"
+files    = ["build/lp/drain/src/tb/dpu_top_tb.sv"]
+plusargs = ["+test=gate_width +cases=build/lp/drain/src/tests/cases/spin", "+test=gate_exact +cases=build/lp/drain/src/tests/cases/spin"]
