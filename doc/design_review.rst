@@ -289,7 +289,7 @@ row markers, or in the APB fields. The findings are below.
      - medium
      - Kept, and stated in specification 3.2. A lower start would reach the
        guard span, and a visit of one shot would give bin 1 no sums.
-     - listed as a weakness in the README
+     - listed as an open item of release 1.0 in the release notes
    * - DR-24
      - A short first shot leaves part of the guard span in the second shot,
        which a gate on bin 0 then counts against a full background.
