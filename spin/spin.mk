@@ -241,6 +241,47 @@ clock-figures-20:
 .PHONY: clock-figures clock-figures-listing clock-figures-20
 
 # ---------------------------------------------------------------------------
+# Hold at the clk inputs against the flat timing's register
+# ---------------------------------------------------------------------------
+# Any routed top of the spin with its partition views; the defaults are
+# release 2.1's top. The first session loads the flat timing's corners
+# only to name the register that it counts the clk ports from. Each corner
+# is then read alone, the top before both levels.
+PORT_HOLD_TOP        ?= $(LP_B_BUILD)
+PORT_HOLD_PART_VIEWS ?= $(LP_BUILD)/part/views
+PORT_HOLD_CORNERS    ?= fast slow
+PORT_HOLD_OUTPUT     ?= $(BUILD)/port_hold
+PORT_HOLD_SETTINGS   ?= flow/spin/top_b_settings.tcl
+
+PORT_HOLD_ENV = FLOW_SETTINGS=$(PORT_HOLD_SETTINGS) FLOW_THREADS=$(THREADS) \
+    FLOW_REPORTS=$(PORT_HOLD_OUTPUT)/reports PORT_HOLD_OUTPUT=$(PORT_HOLD_OUTPUT) \
+    FLAT_MODE=func FLAT_SDC=constraints/lp/dpu_top_func.sdc \
+    FLAT_TOP_NETLIST=$(PORT_HOLD_TOP)/final.v FLAT_PART_NETLIST=$(PORT_HOLD_PART_VIEWS)/dpu_part.v \
+    FLAT_TOP_SPEF_ROOT=$(PORT_HOLD_TOP)/spef/dpu_top FLAT_PART_SPEF_ROOT=$(PORT_HOLD_PART_VIEWS)/dpu_part \
+    FLAT_MACRO_LIBS='$(PORT_HOLD_TOP)/views/$(SRAM_VIEW_LIB)' \
+    FLAT_MACRO_LEFS='$(PORT_HOLD_TOP)/views/$(notdir $(SRAM_LEF))' \
+    PORT_HOLD_TOP_DB=$(PORT_HOLD_TOP)/final.odb
+
+port-hold-margin:
+	@mkdir -p $(PORT_HOLD_OUTPUT)
+	@$(PORT_HOLD_ENV) PORT_HOLD_VIEW=flat $(LAYOUT) flow/spin/port_hold.tcl > $(PORT_HOLD_OUTPUT)/reference.log 2>&1 \
+	 || { tail -20 $(PORT_HOLD_OUTPUT)/reference.log; exit 1; }
+	@grep '^port_hold' $(PORT_HOLD_OUTPUT)/reference.log
+	@for corner in $(PORT_HOLD_CORNERS); do \
+	   $(PORT_HOLD_ENV) FLAT_CORNERS=$$corner PORT_HOLD_VIEW=top \
+	   PORT_HOLD_MACRO_LIBS="$(PORT_HOLD_TOP)/views/$(SRAM_VIEW_LIB) $(PORT_HOLD_PART_VIEWS)/dpu_part_$$corner.lib" \
+	   $(LAYOUT) flow/spin/port_hold.tcl > $(PORT_HOLD_OUTPUT)/top_$$corner.log 2>&1 \
+	   || { tail -20 $(PORT_HOLD_OUTPUT)/top_$$corner.log; exit 1; }; \
+	   grep '^port_hold' $(PORT_HOLD_OUTPUT)/top_$$corner.log; \
+	   $(PORT_HOLD_ENV) FLAT_CORNERS=$$corner PORT_HOLD_VIEW=flat \
+	   $(LAYOUT) flow/spin/port_hold.tcl > $(PORT_HOLD_OUTPUT)/flat_$$corner.log 2>&1; \
+	   status=$$?; grep -E '^(port_hold|FAIL)' $(PORT_HOLD_OUTPUT)/flat_$$corner.log; \
+	   test $$status -eq 0 || exit 1; \
+	 done
+
+.PHONY: port-hold-margin
+
+# ---------------------------------------------------------------------------
 # Hand-off views and pictures of the spin
 # ---------------------------------------------------------------------------
 # The top's SDCs derate the SRAM by more than 2 at the slow corner, on
