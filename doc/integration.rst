@@ -405,3 +405,100 @@ reached at 1.791 to 1.815 ns through five trunk stages, and their
 registers at 3.86 to 3.89 ns; the top's registers at 3.77 to 4.34 ns
 (``make clock-figures``, R30).
 
+8.1 Hold margin at the clk inputs
+---------------------------------
+
+The min delays of the ``clk`` inputs (0 ns) count from one register, which
+the SDC takes from the sign-off helper's ``at_mean_arrival``. The helper
+names the rising-edge register of ``clk``, macros and clock gates left
+out, whose clock arrival, midway between early and late, stands least far
+from the mean at the worst of the loaded corners. A hold check at an input
+therefore launches at that register's early clock arrival. In the timing
+of the top alone the partitions are macros, so the register is one of the
+top's. The flat timing of both levels reads the partitions' netlists, so
+their registers join the mean and draw it earlier. It reads the SDC with
+the slow and fast corners loaded and before the parasitics, and counts the
+ports from ``u_part3/g_pixel[4].u_tracker.g_bin[13].bin_q[5]``. A session
+with one corner loaded can name another register. The budget check's
+session at the fast corner names
+``u_part3/g_pixel[0].u_tracker.g_bin[0].bin_q[0]``, 7 ps earlier.
+
+The tree stage repairs hold with the front-end, depth stream and waveform
+inputs' min delays lowered by ``cts_port_hold_margin`` (0.30 ns), counted
+from the top's register (``flow/spin/top_b_clock_tree.tcl``). The flat
+timing needs these inputs to hold from its register instead, which is
+reached earlier. The registers and their early clock arrival on release
+2.1's routed top (run R31's layout, the flow's extraction) are listed
+below, as ``make port-hold-margin`` reads them in one session a corner.
+
+===================  ===================================================  ========  ========
+register             name                                                 fast      slow
+===================  ===================================================  ========  ========
+flat timing's        ``u_part3/g_pixel[4].u_tracker.g_bin[13].bin_q[5]``  1.338 ns  3.621 ns
+top alone, fast      ``u_wave.west_stage_q[43]``                          1.392 ns
+top alone, slow      ``u_depth_fifo.gen_entry[26].entry_q[28]``                     3.786 ns
+difference                                                                0.055 ns  0.165 ns
+===================  ===================================================  ========  ========
+
+Each register lies at the mean of its view (1.466 ns for the top alone
+and 1.409 ns for both levels at the fast corner, 3.986 ns and 3.824 ns at
+the slow), so the difference follows the partitions' pull on the mean.
+
+The hold check at each input's first register is listed below at the fast
+corner, where hold is closest, for the worst port of each group. The
+requirement is the first register's late clock with 0.05 ns of
+uncertainty and the library hold time. No pessimism credit enters, since
+the timer gives none to a launch at a reference register, in either view.
+Less the flat timing's register's early clock, the requirement is the
+delay that the input must have. The offset is the input's hold slack at
+the top alone less its slack in both levels, taken at every port of the
+group. The figures are ``make port-hold-margin``'s at the fast corner.
+
+===============  =====  =====================================  ========  ===========  ========  ========  ========  ========
+inputs           ports  first register                         clock     requirement  delay     slack,    slack,    offset
+                                                                                      needed    top       flat
+===============  =====  =====================================  ========  ===========  ========  ========  ========  ========
+front end        544    ``u_part3/u_shot.sample_q[57]``        1.468 ns  1.460 ns     0.122 ns  0.436 ns  0.382 ns  0.055 ns
+``depth_ready``  1      ``u_depth_fifo.valid_q``               1.596 ns  1.594 ns     0.257 ns  0.395 ns  0.340 ns  0.055 ns
+``wf_in_data``   144    ``u_wave.west_stage_q[74]``            1.539 ns  1.549 ns     0.211 ns  0.361 ns  0.306 ns  0.055 ns
+``scan_in``      8      ``u_regs.req_wdata_q[6]`` (``SCD``)    1.527 ns  1.508 ns     0.170 ns  0.249 ns  0.195 ns  0.055 ns
+===============  =====  =====================================  ========  ===========  ========  ========  ========  ========
+
+All 697 inputs lose the clock arrival difference, to under 1 ps. The first registers keep their clock in both views, and the
+partition's fast view gives its input hold checks as its netlist does.
+The front-end inputs' first registers are in the partitions, and the top
+alone sees them through the view's check at the partition's pin.
+
+The derivation at the fast corner follows.
+
+=======================================  ========
+figure                                   fast
+=======================================  ========
+offset at the clk inputs                 0.055 ns
+margin kept (``cts_port_hold_margin``)   0.300 ns
+margin left                              0.245 ns
+=======================================  ========
+
+The margin is therefore far more than the flat timing needs, about five
+times the offset. The fast corner decides the repair, since hold at these
+inputs stands above 1 ns at the slow corner, where the offset is 0.165 ns
+and 0.135 ns of the margin is left. The 0.2 to 0.3 ns that run record R30
+gives for the difference is not what the routed layout shows. The surplus
+fails no check, and the setup slack from these inputs at the slow corner
+is 0.729 ns or more (``depth_ready`` the least). The layout is left as
+signed off. The scan inputs are not in the margin's list. They reach the
+scan data pins in the functional mode too, lose the same 0.055 ns and keep
+0.195 ns in both levels.
+
+``make port-hold-margin`` (``flow/spin/port_hold.tcl``) names the flat
+timing's register in a session with the flat timing's two corners and
+keeps that session's worst slacks. It then reads each corner in separate
+sessions, the routed top alone first (parasitics read before the SDC,
+as sign-off reads them) and both levels next, with the inputs timed from
+the flat timing's register. It fails where a one-corner session does not
+reproduce the flat timing's worst slack of a group, or where the margin
+left is negative. With ``cts_port_hold_margin`` set to 0.05 ns in a copy
+of the settings it fails at the fast corner, as it must (0.055 ns over
+0.050 ns). Not measured: the tree stage's register, which the stage
+named on placement parasitics before its repair, the shift mode and the
+typical corner.
