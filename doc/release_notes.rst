@@ -64,7 +64,8 @@ The changes against release 2.0 are:
   tied low through its own tie cell (integration notes, section 7.1).
 * The tree stage's hold repair also times the partitions' outputs at
   their min budgets and keeps 0.30 ns in hand at the ``clk`` inputs, for
-  the flat timing of both levels (R30).
+  the flat timing of both levels (R30). The flat timing takes 0.055 ns of
+  it at the fast corner (integration notes, section 8.1).
 * The layout tool's own options and commands stand in hooks in
   ``tools/layout_hooks.tcl``, which every stage script calls, and ``make
   layout-options`` checks every script against OpenROAD's help (in CI).
@@ -180,6 +181,10 @@ command                       result
                               ``clock-figures-20`` shows it failing on
                               release 2.0's top, ``clock-figures-listing``
                               the sign-off clock figures of every top
+``make port-hold-margin``     hold at the ``clk`` inputs counted from the
+                              flat timing's register against the top's own,
+                              and the tree stage's margin left (release
+                              2.1's top by default)
 ``make handoff-lp-b-check``   release 2.1's views loaded and timed
 ``make lp-b-gate-check``      the clock gate check on release 2.1's top;
                               ``sram-timing-lp-b``, ``lp-b-spares`` and
