@@ -8,9 +8,11 @@ design  = "designs/dpu_top_lp_b_metal.json"
 part_views = "build/lp/part/views"
 
 # The layout is release 2.1's with spares rewired on the metal layers. The
-# netlist is the patched RTL's synthesis, which the layout does not read.
+# netlist is the patched RTL's synthesis, which the layout does not read,
+# with each new register named after the spare register that holds it
+# (make drain-synth-spares), by which equivalence pairs them.
 [files]
-synth = "build/lp/top_b_metal/synth/dpu_top.v"
+synth = "build/lp/top_b_metal/synth/dpu_top_spares.v"
 def   = "build/lp/top_b_metal/final.def"
 gds   = "build/lp/top_b_metal/final.gds"
 

@@ -73,6 +73,11 @@ scan_top_b_netlists := $(SCAN_DIR)/dpu_part.v $(SCAN_DIR)/dpu_top_b.v
 scan_top_b_trace    := $(scan_top_trace)
 scan_top_b_defines  := $(scan_top_defines)
 
+# Release 2.2's top, release 2.1's changed in metal
+scan_top_b_metal_netlists := $(SCAN_DIR)/dpu_part.v $(SCAN_DIR)/dpu_top_b_metal.v
+scan_top_b_metal_trace    := $(scan_top_trace)
+scan_top_b_metal_defines  := $(scan_top_defines)
+
 scan-sim: $(BUILD)/$(LEVEL)/$(SCAN_STAGE).odb $(if $(filter top%,$(LEVEL)),$(BUILD)/$(SCAN_PART_LEVEL)/$(SCAN_PART_STAGE).odb)
 	@mkdir -p $(SCAN_DIR)
 	@rm -f $(SCAN_DIR)/*.v $(SCAN_DIR)/chains.f

@@ -53,7 +53,7 @@ function_checks=lock,design,bench,coverage,mutants
   taskset -c $cpus_side signoff run signoff/dpu_part_metal.toml --only $function_checks -j $cpus_side_count \
       --out build/ci/function_part_metal > "$logs/function_part_metal_run.log" 2>&1
   echo $? > "$logs/function_part_metal.status"
-  for level in part_lp top_lp top_lp_b; do
+  for level in part_lp top_lp top_lp_b top_lp_b_metal; do
       taskset -c $cpus_side signoff run signoff/dpu_$level.toml --only lock,design,bench -j $cpus_side_count \
           --out build/ci/function_$level > "$logs/function_${level}_run.log" 2>&1
       echo $? > "$logs/function_$level.status"
@@ -79,9 +79,12 @@ spin_step() {
   spin_step spin_checks make lp-part-check lp-top-check lp-gate-check CPUS="$cpus_main" THREADS=8
   spin_step spin_b_top_flow make lp-b-top-final lp-b-top-spef CPUS="$cpus_main" THREADS=8
   spin_step spin_b_top_early make lp-b-top-early CPUS="$cpus_main" THREADS=8
-  spin_step spin_b_checks make lp-b-top-check lp-b-gate-check CPUS="$cpus_main" THREADS=8 ) &
+  spin_step spin_b_checks make lp-b-top-check lp-b-gate-check CPUS="$cpus_main" THREADS=8
+  spin_step drain_flow make drain-top-final drain-top-spef CPUS="$cpus_main" THREADS=8
+  spin_step drain_early make drain-early CPUS="$cpus_main" THREADS=8
+  spin_step drain_equiv make drain-top-equiv CPUS="$cpus_main" THREADS=8 ) &
 spin_job=$!
-spin_steps="spin_part_flow spin_part_early spin_top_flow spin_top_early spin_checks spin_b_top_flow spin_b_top_early spin_b_checks"
+spin_steps="spin_part_flow spin_part_early spin_top_flow spin_top_early spin_checks spin_b_top_flow spin_b_top_early spin_b_checks drain_flow drain_early drain_equiv"
 
 # ---------------------------------------------------------------------------
 # Partition flow through detailed routing, then its checks
@@ -123,7 +126,7 @@ for name in $spin_steps; do
 done
 
 wait $function_job
-for level in part top part_metal part_lp top_lp top_lp_b; do
+for level in part top part_metal part_lp top_lp top_lp_b top_lp_b_metal; do
     check function_$level bash -c "cat $logs/function_${level}_run.log; test \"\$(cat $logs/function_$level.status)\" = 0 && grep -qE '^SIGNOFF (PARTIAL|PASS)' $logs/function_${level}_run.log"
 done
 

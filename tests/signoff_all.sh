@@ -132,6 +132,26 @@ check lp_b_spares make lp-b-spares CPUS="$cores" THREADS=8
 whole lp_b_top_signoff signoff/dpu_top_lp_b.toml
 check lp_b_clock_figures make clock-figures clock-figures-20 CPUS="$cores" THREADS=8
 
+# ---------------------------------------------------------------------------
+# Release 2.2: drain status, a metal-only change of release 2.1's top
+# ---------------------------------------------------------------------------
+check drain_model make drain-model CPUS="$cores"
+check drain_cases make drain-cases CPUS="$cores"
+check drain_faults make drain-faults CPUS="$cores"
+check drain_top_build make drain-top-final drain-top-spef drain-top-gds drain-top-views CPUS="$cores" THREADS=8
+check drain_netlist_cases make drain-synth drain-netlist-cases drain-routed-cases CPUS="$cores" THREADS=8
+check drain_handoff_check make drain-handoff-check CPUS="$cores" THREADS=8
+check drain_top_equiv make drain-top-equiv CPUS="$cores" THREADS=8
+check drain_top_scan make drain-scan-sim LEVEL=top_b_metal SCAN_STAGE=final CPUS="$cores"
+check drain_flat_timing make drain-flat-timing CPUS="$cores" THREADS=8
+check drain_budgets make drain-derive-budgets CPUS="$cores" THREADS=8
+check drain_sram_timing make sram-timing-drain CPUS="$cores" THREADS=8
+check drain_xcheck make drain-xcheck drain-xcheck-netlist CPUS="$cores"
+check drain_spares make drain-spares CPUS="$cores" THREADS=8
+check drain_masks make drain-masks CPUS="$cores"
+whole drain_top_signoff signoff/dpu_top_lp_b_metal.toml OPEN
+check drain_clock_figures make drain-clock-figures CPUS="$cores" THREADS=8
+
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed: ${failures[*]}"
 fi
