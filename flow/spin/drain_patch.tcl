@@ -88,24 +88,42 @@ proc net {name} {
     return $net
 }
 
-# Terms of each lane's stage: the swap (the enable of the buffer clock gate,
-# step_q not 0), a record queued or in work (the enable of the ranger's work
-# clock gate), the ranger's finished record and the link stage upstream,
-# which stands beside the lane; the last lane takes its own link stage too.
-for {set lane 0} {$lane < 4} {incr lane} {
-    set swap($lane)   [pin_net [cell "u_rcu.u_lane$lane.u_buffer_gate.u_cell"] GATE]
-    set work($lane)   [pin_net [cell "u_rcu.u_lane$lane.u_ranger.u_work_gate.u_cell"] GATE]
-    set record($lane) [pin_net [register "u_rcu.u_lane$lane.u_ranger.record_valid_q"] Q]
-    set link($lane)   [pin_net [register "u_rcu.u_lane$lane.u_link.valid_q"] Q]
+# Wire, in um, over which a driver of each cell meets the slew limit at the
+# slow corner with a few loads (first match counts), from the global
+# route's estimate of attempt 2 (run record R32)
+set drain_reach {
+    sky130_fd_sc_hd__mux2_2    200
+    sky130_fd_sc_hd__inv_2     150
+    sky130_fd_sc_hd__nand2_2   120
+    sky130_fd_sc_hd__fa_2      100
+    sky130_fd_sc_hd__xor2_2    80
+    sky130_fd_sc_hd__nor2_2    60
+    sky130_fd_sc_hd__sdf*_1    90
+    sky130_fd_sc_hd__sdf*_2    140
+    sky130_fd_sc_hd__*_1       50
+    sky130_fd_sc_hd__*_2       100
+    sky130_fd_sc_hd__*_4       180
+    sky130_fd_sc_hd__*         250
 }
-for {set lane 0} {$lane < 4} {incr lane} {
-    set terms($lane) [list $swap($lane) $work($lane) $record($lane)]
-    if {$lane > 0} {
-        lappend terms($lane) $link([expr {$lane - 1}])
+
+# Reach of a driver in um, by its cell
+proc reach {inst} {
+    set master [[$inst getMaster] getName]
+    foreach {pattern microns} $::drain_reach {
+        if {[string match $pattern $master]} {
+            return [ord::microns_to_dbu $microns]
+        }
     }
-    if {$lane == 3} {
-        lappend terms($lane) $link(3)
+    error "drain_patch: no reach for $master"
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
     }
+    return ""
 }
 
 # Nets that synthesis already built carry the FIFO's empty count, the
@@ -136,35 +154,58 @@ foreach {key entry} $drain_nets {
     }
     set drain_net($key) [net $name]
 }
+# Each term of the lanes' stages, the enable and the FIFO's output register
+# is taken from the copy that flow/spin/equivalent_nets.py lists with the
+# strongest driver, leaving out ports. The swap is the enable of a lane's
+# buffer clock gate (step_q not 0), a record queued or in work the enable
+# of its ranger's work clock gate. A lane's stage takes the link stage
+# upstream, which stands beside it, and the last lane its own as well.
+proc strongest {query} {
+    set best ""
+    foreach name $::listed($query,equal) {
+        if {[$::block findBTerm $name] ne "NULL"} continue
+        set net [net $name]
+        set source [driver_of $net]
+        if {$source eq ""} continue
+        if {$best eq "" || [reach $source] > $best_reach} {
+            set best $net
+            set best_reach [reach $source]
+        }
+    }
+    if {$best eq ""} {
+        error "drain_patch: no net listed for $query"
+    }
+    return $best
+}
+
+for {set lane 0} {$lane < 4} {incr lane} {
+    set swap($lane)   [strongest swap_$lane]
+    set work($lane)   [strongest work_$lane]
+    set record($lane) [strongest record_$lane]
+    set link($lane)   [strongest link_$lane]
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+    set terms($lane) [list $swap($lane) $work($lane) $record($lane)]
+    if {$lane > 0} {
+        lappend terms($lane) $link([expr {$lane - 1}])
+    }
+    if {$lane == 3} {
+        lappend terms($lane) $link(3)
+    }
+}
+
 set fifo_low_empty  $drain_net(fifo_count_1_0_zero)
 set fifo_high_empty $drain_net(fifo_count_5_2_zero)
-set fifo_output     [pin_net [register "u_depth_fifo.valid_q"] Q]
+set fifo_output     [strongest fifo_output]
 set status          $drain_net(index_status)
 set not_read        $drain_net(not_execute_read)
 set execute_read    $drain_net(execute_read)
-set enable          [pin_net [register "u_regs.enable_q"] Q]
+set enable          [strongest enable]
 set status_flop     [register "u_regs.rdata_q\[1\]"]
 set status_next     [pin_net $status_flop D]
 
 # Repeaters from spares on long wires (see below)
 set drain_repeat_long_wires 1
-
-# Wire, in um, over which a driver of each cell meets the slew limit at the
-# slow corner with a few loads (first match counts)
-set drain_reach {
-    sky130_fd_sc_hd__mux2_2    350
-    sky130_fd_sc_hd__inv_2     250
-    sky130_fd_sc_hd__xor2_2    220
-    sky130_fd_sc_hd__fa_2      220
-    sky130_fd_sc_hd__nand2_2   180
-    sky130_fd_sc_hd__nor2_2    110
-    sky130_fd_sc_hd__sdf*_1    120
-    sky130_fd_sc_hd__sdf*_2    180
-    sky130_fd_sc_hd__*_1       100
-    sky130_fd_sc_hd__*_2       160
-    sky130_fd_sc_hd__*_4       260
-    sky130_fd_sc_hd__*         320
-}
 
 # ---------------------------------------------------------------------------
 # Spares
@@ -389,26 +430,8 @@ connect $drained_flop RESET_B [domain_reset [centre $drained_flop]]
 set drained [pin_net $drained_flop Q]
 puts "drain_patch: u_regs.drained_q              reset_flop [$drained_flop getName]"
 
-# The window's registers are the three free ones that stand closest
-# together, so that the count's gates stay short, nearest the enable.
-set best ""
-set candidates [dict get $free_spares reset_flop]
-foreach first $candidates {
-    foreach second $candidates {
-        foreach third $candidates {
-            if {$first eq $second || $second eq $third || $first eq $third} continue
-            set span [expr {[distance [centre $first] [centre $second]] + [distance [centre $second] [centre $third]]
-                            + [distance [centre $first] [centre $third]]}]
-            set cost [expr {$span + [distance [centre $first] [anchor [list $enable]]]}]
-            if {$best eq "" || $cost < $best_cost} {
-                set best [list $first $second $third]
-                set best_cost $cost
-            }
-        }
-    }
-}
 for {set bit 0} {$bit < 3} {incr bit} {
-    set window_flop($bit) [take_spare reset_flop [centre [lindex $best $bit]]]
+    set window_flop($bit) [take_spare reset_flop [anchor [list $enable $drained_flop]]]
     lappend register_names [$window_flop($bit) getName] "u_regs.drain_window_q\[$bit\]"
     connect $window_flop($bit) RESET_B [domain_reset [centre $window_flop($bit)]]
     set window($bit) [pin_net $window_flop($bit) Q]
@@ -499,16 +522,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Reach of a driver in um, by its cell
-proc reach {inst} {
-    set master [[$inst getMaster] getName]
-    foreach {pattern microns} $::drain_reach {
-        if {[string match $pattern $master]} {
-            return [ord::microns_to_dbu $microns]
-        }
-    }
-    error "drain_patch: no reach for $master"
-}
 
 # The free repeater nearest a point, of an inverting kind if asked, that
 # stands nearer the target than the last point by a quarter reach at least
