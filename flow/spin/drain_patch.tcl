@@ -88,42 +88,14 @@ proc net {name} {
     return $net
 }
 
-# Wire, in um, over which a driver of each cell meets the slew limit at the
-# slow corner with a few loads (first match counts), from the global
-# route's estimate of attempt 2 (run record R32)
-set drain_reach {
-    sky130_fd_sc_hd__mux2_2    200
-    sky130_fd_sc_hd__inv_2     150
-    sky130_fd_sc_hd__nand2_2   120
-    sky130_fd_sc_hd__fa_2      100
-    sky130_fd_sc_hd__xor2_2    80
-    sky130_fd_sc_hd__nor2_2    60
-    sky130_fd_sc_hd__sdf*_1    90
-    sky130_fd_sc_hd__sdf*_2    140
-    sky130_fd_sc_hd__*_1       50
-    sky130_fd_sc_hd__*_2       100
-    sky130_fd_sc_hd__*_4       180
-    sky130_fd_sc_hd__*         250
-}
-
-# Reach of a driver in um, by its cell
-proc reach {inst} {
-    set master [[$inst getMaster] getName]
-    foreach {pattern microns} $::drain_reach {
-        if {[string match $pattern $master]} {
-            return [ord::microns_to_dbu $microns]
-        }
-    }
-    error "drain_patch: no reach for $master"
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
+# Terms of each lane: the swap (the enable of the buffer clock gate, step_q
+# not 0), a record queued or in work (the enable of the ranger's work clock
+# gate), the ranger's finished record and the link stage.
+for {set lane 0} {$lane < 4} {incr lane} {
+    set swap($lane)   [pin_net [cell "u_rcu.u_lane$lane.u_buffer_gate.u_cell"] GATE]
+    set work($lane)   [pin_net [cell "u_rcu.u_lane$lane.u_ranger.u_work_gate.u_cell"] GATE]
+    set record($lane) [pin_net [register "u_rcu.u_lane$lane.u_ranger.record_valid_q"] Q]
+    set link($lane)   [pin_net [register "u_rcu.u_lane$lane.u_link.valid_q"] Q]
 }
 
 # Nets that synthesis already built carry the FIFO's empty count, the
@@ -154,58 +126,15 @@ foreach {key entry} $drain_nets {
     }
     set drain_net($key) [net $name]
 }
-# Each term of the lanes' stages, the enable and the FIFO's output register
-# is taken from the copy that flow/spin/equivalent_nets.py lists with the
-# strongest driver, leaving out ports. The swap is the enable of a lane's
-# buffer clock gate (step_q not 0), a record queued or in work the enable
-# of its ranger's work clock gate. A lane's stage takes the link stage
-# upstream, which stands beside it, and the last lane its own as well.
-proc strongest {query} {
-    set best ""
-    foreach name $::listed($query,equal) {
-        if {[$::block findBTerm $name] ne "NULL"} continue
-        set net [net $name]
-        set source [driver_of $net]
-        if {$source eq ""} continue
-        if {$best eq "" || [reach $source] > $best_reach} {
-            set best $net
-            set best_reach [reach $source]
-        }
-    }
-    if {$best eq ""} {
-        error "drain_patch: no net listed for $query"
-    }
-    return $best
-}
-
-for {set lane 0} {$lane < 4} {incr lane} {
-    set swap($lane)   [strongest swap_$lane]
-    set work($lane)   [strongest work_$lane]
-    set record($lane) [strongest record_$lane]
-    set link($lane)   [strongest link_$lane]
-}
-for {set lane 0} {$lane < 4} {incr lane} {
-    set terms($lane) [list $swap($lane) $work($lane) $record($lane)]
-    if {$lane > 0} {
-        lappend terms($lane) $link([expr {$lane - 1}])
-    }
-    if {$lane == 3} {
-        lappend terms($lane) $link(3)
-    }
-}
-
 set fifo_low_empty  $drain_net(fifo_count_1_0_zero)
 set fifo_high_empty $drain_net(fifo_count_5_2_zero)
-set fifo_output     [strongest fifo_output]
+set fifo_output     [pin_net [register "u_depth_fifo.valid_q"] Q]
 set status          $drain_net(index_status)
 set not_read        $drain_net(not_execute_read)
 set execute_read    $drain_net(execute_read)
-set enable          [strongest enable]
+set enable          [pin_net [register "u_regs.enable_q"] Q]
 set status_flop     [register "u_regs.rdata_q\[1\]"]
 set status_next     [pin_net $status_flop D]
-
-# Repeaters from spares on long wires (see below)
-set drain_repeat_long_wires 1
 
 # ---------------------------------------------------------------------------
 # Spares
@@ -249,12 +178,6 @@ proc check_free {inst} {
             error "drain_patch: spare [$inst getName] input $pin is on [$net getName]"
         }
     }
-}
-
-proc distance {a b} {
-    lassign $a ax ay
-    lassign $b bx by
-    return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
 proc centre {inst} {
@@ -368,32 +291,20 @@ proc register_from_spare {kind name data_nets reset_net} {
 # the gates between can be placed by both ends.
 set register_names {}
 for {set lane 0} {$lane < 4} {incr lane} {
-    set lane_flop($lane) [register_from_spare flop "u_rcu.u_lane$lane.drain_idle_q" $terms($lane) ""]
+    set lane_flop($lane) [register_from_spare flop "u_rcu.u_lane$lane.drain_idle_q" \
+        [list $swap($lane) $work($lane) $record($lane) $link($lane)] ""]
     set lane_idle($lane) [pin_net $lane_flop($lane) Q]
 }
 set fifo_flop [register_from_spare flop "u_depth_fifo.drain_idle_q" \
     [list $fifo_low_empty $fifo_high_empty $fifo_output] ""]
 set fifo_idle [pin_net $fifo_flop Q]
 
-# NOR of two terms at a time, then AND of those, with a term left over
-# taken in by a mux2 whose A1 is tied low
 for {set lane 0} {$lane < 4} {incr lane} {
     set flop $lane_flop($lane)
-    set pending $terms($lane)
-    set clear {}
-    set index 0
-    while {[llength $pending] >= 2} {
-        set pending [lassign $pending first second]
-        lappend clear [gate nor2 [list A $first B $second] drain_lane${lane}_clear_[incr index] $flop]
-    }
-    set idle [lindex $clear 0]
-    foreach other [lrange $clear 1 end] {
-        set idle [gate mux2 [list S $idle A1 $other] drain_lane${lane}_clear_[incr index] $flop]
-    }
-    foreach term $pending {
-        set idle [gate mux2 [list S $term A0 $idle] drain_lane${lane}_clear_[incr index] $flop]
-    }
-    connect $flop D $idle
+    set quiet   [gate nor2 [list A $swap($lane) B $work($lane)] drain_lane${lane}_no_swap_no_work $flop]
+    set no_link [gate nor2 [list A $record($lane) B $link($lane)] drain_lane${lane}_no_record $flop]
+    set idle    [gate mux2 [list S $quiet A1 $no_link] drain_lane${lane}_idle $flop]
+    connect $lane_flop($lane) D $idle
 }
 
 set counted [gate nand2 [list A $fifo_low_empty B $fifo_high_empty] drain_fifo_counted $fifo_flop]
@@ -494,173 +405,6 @@ set term_n    [gate nand2 [list A $not_shown B [pin_net $status_or B]] drain_sta
 set keep_a2   [gate nand2 [list A $execute_read B $term_n] drain_status_a2 $status_gate]
 connect $status_gate A1 $keep_a1
 connect $status_gate A2 $keep_a2
-
-# ---------------------------------------------------------------------------
-# Repeaters on long wires
-# ---------------------------------------------------------------------------
-# The spares are of size 2, and a nor2 of that size meets the 0.5 ns slew
-# limit at the slow corner over about 100 um of wire only. Each load that the
-# change added further from its driver than the driver's reach is taken
-# through a chain of spares used as repeaters, each the free one nearest a
-# point one reach on towards the load: a mux2 with its select tied low, an
-# xor2 or a full adder with the other inputs tied low, or an inverter or
-# nand2 with every input on the signal. A chain that ends inverted takes one
-# more inverting spare by the load. Loads that a net had before keep their
-# place on it.
-set buffer_kinds {
-    mux2  {sky130_fd_sc_hd__mux2_2 {A0} X 0}
-    xor2  {sky130_fd_sc_hd__xor2_2 {A} X 0}
-    fa2   {sky130_fd_sc_hd__fa_2 {A} SUM 0}
-    inv   {sky130_fd_sc_hd__inv_2 {A} Y 1}
-    nand2 {sky130_fd_sc_hd__nand2_2 {A B} Y 1}
-}
-foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || [$inst getName] in $used_spares} continue
-    switch [[$inst getMaster] getName] {
-        sky130_fd_sc_hd__fa_2  { dict lappend free_spares fa2 $inst }
-        sky130_fd_sc_hd__inv_2 { dict lappend free_spares inv $inst }
-    }
-}
-
-
-# The free repeater nearest a point, of an inverting kind if asked, that
-# stands nearer the target than the last point by a quarter reach at least
-proc take_buffer {point inverting_only from target step} {
-    # the nearest of each polarity; a buffer is taken unless an inverting
-    # spare stands nearer the point by a third of the reach
-    set found {}
-    foreach {kind entry} $::buffer_kinds {
-        set inverting [lindex $entry 3]
-        if {$inverting_only && !$inverting} continue
-        foreach inst [dict get $::free_spares $kind] {
-            set place [centre $inst]
-            if {!$inverting_only && [distance $place $target] > [distance $from $target] - $step / 4} continue
-            set d [distance $place $point]
-            if {![dict exists $found $inverting] || $d < [lindex [dict get $found $inverting] 2]} {
-                dict set found $inverting [list $inst $kind $d]
-            }
-        }
-    }
-    if {[dict size $found] == 0} {
-        return ""
-    }
-    if {[dict exists $found 0] && (![dict exists $found 1]
-        || [lindex [dict get $found 0] 2] <= [lindex [dict get $found 1] 2] + $step / 3)} {
-        lassign [dict get $found 0] best best_kind
-    } else {
-        lassign [dict get $found 1] best best_kind
-    }
-    dict set ::free_spares $best_kind [lsearch -all -inline -not -exact [dict get $::free_spares $best_kind] $best]
-    check_free $best
-    lappend ::used_spares [$best getName]
-    $best setDoNotTouch 0
-    return [list $best {*}[lrange [dict get $::buffer_kinds $best_kind] 1 3]]
-}
-
-set repeaters 0
-set unrepeated 0
-proc repeat_loads {net} {
-    set name [$net getName]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq ""} {
-        return
-    }
-    set origin [centre [$driver getInst]]
-    set tapped [info exists ::start_pins($name)]
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $driver} continue
-        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        if {$tapped && $pin in $::start_pins($name)} continue
-        if {[distance $origin [centre [$iterm getInst]]] > [reach [$driver getInst]]} {
-            lappend far $iterm
-        }
-    }
-    # Places where the signal stands: the driver and each repeater, with
-    # the net there, its polarity and its driver's reach
-    set nodes [list [list $origin $net 0 [reach [$driver getInst]]]]
-    foreach iterm [lsort -command [list nearer $origin] $far] {
-        set target [centre [$iterm getInst]]
-        set best ""
-        foreach node $nodes {
-            set d [distance [lindex $node 0] $target]
-            if {$best eq "" || $d < $best_distance} {
-                set best $node
-                set best_distance $d
-            }
-        }
-        lassign $best from source inverted step
-        set hop 0
-        while {[distance $from $target] > $step || $inverted} {
-            set last [expr {[distance $from $target] <= $step}]
-            if {$last} {
-                set point $target
-            } else {
-                lassign $from fx fy
-                lassign $target tx ty
-                set share [expr {double($step) / [distance $from $target]}]
-                set point [list [expr {round($fx + ($tx - $fx) * $share)}] [expr {round($fy + ($ty - $fy) * $share)}]]
-            }
-            if {$last && $inverted} {
-                set taken [take_buffer $point 1 $from $target $step]
-            } else {
-                set taken [take_buffer $point 0 $from $target $step]
-            }
-            if {$taken eq "" && $inverted} {
-                set taken [take_buffer $target 1 $from $target $step]
-            }
-            if {$taken eq "" && !$inverted} {
-                puts "drain_patch: no free spare left to repeat $name towards [[$iterm getInst] getName]"
-                incr ::unrepeated
-                break
-            } elseif {$taken eq ""} {
-                error "drain_patch: no spare left to end the inverted chain of $name ([lmap {kind list} $::free_spares {list $kind [llength $list]}])"
-            }
-            lassign $taken buffer inputs output inverting
-            foreach input $inputs {
-                connect $buffer $input $source
-            }
-            set source [new_net "${name}_repeat_[incr ::repeaters]"]
-            connect $buffer $output $source
-            set from [centre $buffer]
-            set inverted [expr {$inverted ^ $inverting}]
-            set step [reach $buffer]
-            lappend nodes [list $from $source $inverted $step]
-            puts "drain_patch: repeater [$buffer getName] on $name towards [[$iterm getInst] getName]"
-            if {[incr hop] > 16} {
-                error "drain_patch: no way through repeaters from $name to [[$iterm getInst] getName]"
-            }
-        }
-        if {$source ne $net || !$tapped} {
-            $iterm disconnect
-            $iterm connect $source
-        }
-    }
-}
-
-proc nearer {origin a b} {
-    return [expr {[distance $origin [centre [$a getInst]]] - [distance $origin [centre [$b getInst]]]}]
-}
-
-set touched {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[info exists start_pins($name)] && $start_pins($name) eq [net_pins $net]} continue
-    if {[string match spare_tie_* $name]} continue
-    lappend touched $net
-}
-if {$drain_repeat_long_wires} {
-    foreach net $touched {
-        repeat_loads $net
-    }
-}
-puts "drain_patch: $repeaters repeaters on long wires, $unrepeated loads left without"
 
 foreach name $used_spares {
     set inst [$block findInst $name]
