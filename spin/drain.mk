@@ -52,6 +52,23 @@ drain-synth: $(DRAIN_SOURCE)/.applied FORCE
 .PHONY: drain-synth
 
 # ---------------------------------------------------------------------------
+# DRAINED window and latency
+# ---------------------------------------------------------------------------
+# Measures on the patched RTL the cleared enable's path to the partitions
+# and the last marker's path to the lanes, and the window that they call
+# for. It fails unless the RTL's window is the least safe one plus one
+# spare cycle and DRAINED follows the holders 2 cycles late. The bench
+# stays outside tests/, which every source copy takes.
+drain-latency: $(DRAIN_SOURCE)/.applied
+	@mkdir -p $(DRAIN_BUILD)/checks
+	@$(call simulate,dpu_drain_latency_tb,$(KIT_SIM_MODELS) $(SIM_RTL_DELAY) $(SRAM_SIM_MODEL) \
+	   -f $(DRAIN_SOURCE)/rtl/files_top_drain.f spin/drain/latency_tb.sv,$(DRAIN_BUILD)/checks/latency.log); \
+	 status=$$?; grep -E '^(drain_latency|DRAIN_LATENCY)' $(DRAIN_BUILD)/checks/latency.log; \
+	 test $$status -eq 0 && test "$$(grep -E '^DRAIN_LATENCY (PASS|FAIL)' $(DRAIN_BUILD)/checks/latency.log | tail -1)" = "DRAIN_LATENCY PASS"
+
+.PHONY: drain-latency
+
+# ---------------------------------------------------------------------------
 # The change on release 2.1's routed top
 # ---------------------------------------------------------------------------
 # Two stages in build/lp/top_b_metal: the spare rewiring and route of the
