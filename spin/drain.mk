@@ -69,6 +69,23 @@ drain-latency: $(DRAIN_SOURCE)/.applied
 .PHONY: drain-latency
 
 # ---------------------------------------------------------------------------
+# First APB access after each reset
+# ---------------------------------------------------------------------------
+# Releases rst_n, presetn, both together and presetn a pclk cycle before or
+# after rst_n on a grid of clk and pclk phases, and reads STATUS with its
+# setup phase at each pclk edge from the first the master may use. It fails
+# where a read's outcome, the clk edge that takes it or the edge at which
+# DRAINED rises differs from the interface document.
+drain-first-access: $(DRAIN_SOURCE)/.applied
+	@mkdir -p $(DRAIN_BUILD)/checks
+	@$(call simulate,dpu_first_access_tb,$(KIT_SIM_MODELS) $(SIM_RTL_DELAY) $(SRAM_SIM_MODEL) \
+	   -f $(DRAIN_SOURCE)/rtl/files_top_drain.f spin/drain/first_access_tb.sv,$(DRAIN_BUILD)/checks/first_access.log); \
+	 status=$$?; grep -E '^(first_access|FIRST_ACCESS)' $(DRAIN_BUILD)/checks/first_access.log; \
+	 test $$status -eq 0 && test "$$(grep -E '^FIRST_ACCESS (PASS|FAIL)' $(DRAIN_BUILD)/checks/first_access.log | tail -1)" = "FIRST_ACCESS PASS"
+
+.PHONY: drain-first-access
+
+# ---------------------------------------------------------------------------
 # The change on release 2.1's routed top
 # ---------------------------------------------------------------------------
 # Two stages in build/lp/top_b_metal: the spare rewiring and route of the
