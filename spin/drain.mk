@@ -33,7 +33,10 @@ $(DRAIN_SOURCE)/.applied: $(ECO_SERIES) $(METAL_SERIES) $(LP_SERIES) $(DRAIN_SER
 
 drain-source: $(DRAIN_SOURCE)/.applied
 
-.PHONY: drain-source
+drain-model: $(DRAIN_SOURCE)/.applied
+	cd $(DRAIN_SOURCE) && python3 -m pytest -q model
+
+.PHONY: drain-source drain-model
 
 # ---------------------------------------------------------------------------
 # Synthesis of the patched top
@@ -84,6 +87,28 @@ drain-first-access: $(DRAIN_SOURCE)/.applied
 	 test $$status -eq 0 && test "$$(grep -E '^FIRST_ACCESS (PASS|FAIL)' $(DRAIN_BUILD)/checks/first_access.log | tail -1)" = "FIRST_ACCESS PASS"
 
 .PHONY: drain-first-access
+
+# ---------------------------------------------------------------------------
+# Release cases on the patched copy
+# ---------------------------------------------------------------------------
+# The release cases that the change's sign-off runs, on the patched RTL with
+# the expectations that the copy's model wrote again
+DRAIN_RELEASE_CASES = $(shell python3 -c "import json; \
+    print(*(arg.split()[0].removeprefix('+test=') for arg in json.load(open('designs/dpu_top_lp_b_metal.json'))['bench']['plusargs']))")
+
+drain-release-cases: $(DRAIN_SOURCE)/.applied
+	@mkdir -p $(DRAIN_BUILD)/checks/cases
+	@test -n "$(DRAIN_RELEASE_CASES)" || { echo "drain-release-cases: no cases in designs/dpu_top_lp_b_metal.json"; exit 1; }
+	@status=0; for case in $(DRAIN_RELEASE_CASES); do \
+	   $(call simulate,dpu_top_tb,$(KIT_SIM_MODELS) $(SIM_RTL_DELAY) $(SRAM_SIM_MODEL) \
+	     -f $(DRAIN_SOURCE)/rtl/files_top_drain.f $(DRAIN_SOURCE)/tb/dpu_top_tb.sv \
+	     +test=$$case +cases=$(DRAIN_SOURCE)/tests/cases,$(DRAIN_BUILD)/checks/cases/$$case.log); \
+	   if test $$? -eq 0 && test "$$(grep -E '^BENCH (PASS|FAIL)' $(DRAIN_BUILD)/checks/cases/$$case.log | tail -1)" = "BENCH PASS"; \
+	   then echo "drain-release-cases: $$case BENCH PASS"; \
+	   else echo "drain-release-cases: $$case BENCH FAIL"; status=1; fi; \
+	 done; exit $$status
+
+.PHONY: drain-release-cases
 
 # ---------------------------------------------------------------------------
 # The change on release 2.1's routed top
