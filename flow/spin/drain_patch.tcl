@@ -314,15 +314,18 @@ connect $fifo_flop D $idle
 # ---------------------------------------------------------------------------
 # Window, DRAINED and its read
 # ---------------------------------------------------------------------------
-# Their registers take the clear of the nearest register of the clk domain
-# that the register file and lanes share.
+# Their registers take the clear of the nearest lane register of the clk
+# domain, which the register file shares. The register file's own clear
+# nets were left alone: routed again for a spare register, one took an
+# access via on a reset flop's pin that overlapped the cell's own contact
+# (sign-off drc, rule ct.1_b, R32).
 proc domain_reset {point} {
     lassign $point x y
     set best ""
     set best_distance 0
     foreach inst [$::block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
-        if {![string match u_regs.* $name] && ![string match u_rcu.u_lane* $name]} continue
+        if {![string match u_rcu.u_lane* $name]} continue
         set iterm [$inst findITerm RESET_B]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         lassign [centre $inst] cx cy
