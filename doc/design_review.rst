@@ -758,3 +758,134 @@ there); the others were found in the work.
        their min budgets, with the slow view's insertion, and balancing
        gives no cell to a branch within half a cell of its window.
      - ``make lp-b-derive-budgets`` at both corners (R30)
+
+9. Review of the drain status change
+====================================
+
+Release 2.2's plan (``DRAINED`` at ``STATUS`` bit 1, a metal-only change of
+release 2.1's routed top) was taken up as below. The first four rows are
+the plan's review findings, numbered on from the project's own rows; the
+others were found in the work (run record R32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-65
+     - With a pipeline register on one lane's term only, a record handed
+       from the lane before into that lane's link stage on an edge is seen
+       by neither term for a cycle, and a set-and-hold ``DRAINED`` stays
+       wrong until ``ENABLE`` is set.
+     - high
+     - Every record and swap term passes through exactly one register (a
+       stage at each lane and one at the depth FIFO) before the final AND,
+       and ``DRAINED`` is formed again every cycle.
+     - the drain monitor every cycle on the RTL and both netlists; the
+       fault that leaves one stage register out
+   * - DR-66
+     - A window taken from the interface's bound of 4 cycles has 3 to 4
+       cycles of slack, so a fault that shortens it cannot fail; with
+       ``VISITS_PER_RESULT`` 1 a dropped swap term passes every case.
+     - medium
+     - ``Q`` is derived from the RTL's measured latencies: the least safe
+       window is 5, and the RTL's is 6 (specification, section 15). The
+       window fault is 4. The race case has only macropixel 7 due (``SAT``
+       set, ``VISITS_PER_RESULT`` 8).
+     - ``make drain-latency`` (fails on a window of 4); the drain race
+       case and the monitor
+   * - DR-67
+     - A load on ``ctx_row_start``, a partition output, would use its
+       6.5 ns budget for nothing.
+     - low
+     - The swap term is ``step_q`` not 0, taken from the enable of each
+       lane's buffer clock gate; no new load is on a partition output.
+     - ``make drain-derive-budgets`` (one set holds in all four instances
+       at both corners)
+   * - DR-68
+     - A bench written from a reset value of 0 reads either value of
+       ``DRAINED`` at its first access after reset.
+     - low
+     - The interface document, section 3.4, gives when ``DRAINED`` first
+       reads 1 after each reset and the outcome of the first access.
+     - ``make drain-first-access`` (90 phases of each reset release)
+   * - DR-69
+     - The RTL series' first window of 7 rested on a marker path one edge
+       longer than the RTL's: the last accepted marker makes ``step_q``
+       non-zero at E+4, not E+5.
+     - medium
+     - Window 6, measured least 5; the first-access figures follow it.
+     - ``make drain-latency``; ``make drain-first-access`` fails on 7
+   * - DR-70
+     - Bit 1 of the read data register takes its next state from one
+       o21ai whose B1 input starts its latest path. A mux after that gate
+       missed setup by 1.36 ns; the OR gate on its A2 input also feeds
+       other bits of the read data, where a change would alter them.
+     - high
+     - At the STATUS index the bit reads NOT B1 outside a read and 0 in
+       one, whatever A1 holds. A1 is held low there and A2 is built again
+       beside the gate with NOT DRAINED, the OR gate left as it is; setup
+       +0.242 ns before the detailed route.
+     - equivalence of the routed netlist with the patched RTL; flat
+       timing; sign-off ``equiv`` and ``slack``
+   * - DR-71
+     - A net taken for the read in execute matched ``exec & ~write`` on
+       random patterns by chance; it also leaves out the context data
+       index.
+     - low
+     - The queries state the whole function, the net finder sorts its
+       cells so that its patterns repeat, and the patch takes only listed
+       nets.
+     - ``make drain-nets`` (exit 1 on a query that matches nothing);
+       equivalence
+   * - DR-72
+     - Sign-off's equivalence pairs registers by name, and a spare
+       register keeps its own: four reset registers in a loop stayed
+       unpaired and bit 1 of the read data unproved.
+     - medium
+     - Sign-off's netlist is the patched RTL's synthesis with each new
+       register named after its spare (``make drain-synth-spares``); the
+       project's check gives the spares the RTL's names
+       (``EQUIV_REGISTER_NAMES``).
+     - sign-off ``equiv``; ``make drain-top-equiv``
+   * - DR-73
+     - The frozen check's li1 item counts each new mcon via, whose li1
+       enclosure lies on a cell's own pin, as a change of li1, so no
+       metal-only change that reaches a pin can pass it.
+     - low
+     - Listed in ``signoff/pending`` with a ``tool:`` reason; the mask
+       list stands in and fails on any change below mcon.
+     - ``make drain-masks`` (li1 and every base layer unchanged)
+   * - DR-74
+     - The change's nets break the 0.5 ns slew limit at the slow corner:
+       the size-2 spares stand in groups along each lane with 300 to
+       400 um between groups, the register file between lanes 0 and 1,
+       and many tapped nets are driven by size-1 cells.
+     - high
+     - Open. Three attempts (direct wiring, and two with chains of spares
+       as repeaters) left 168 pins over or ran out of spares and missed
+       setup. A metal change that meets the limit needs spares of larger
+       drive or spares in the gaps.
+     - sign-off ``electrical``; ``signoff/pending``
+   * - DR-75
+     - Release 2.1's 0.30 ns hold margin at the ``clk`` inputs was a
+       setting. The flat timing counts from a register 0.055 ns earlier
+       at the fast corner, so 0.245 ns are kept beyond need; ``scan_in``
+       is left out of the margin and keeps 0.195 ns of hold.
+     - low
+     - Derived in the integration notes, section 8.1; the layout is
+       unchanged.
+     - ``make port-hold-margin``
+   * - DR-76
+     - With ``presetn`` released one pclk cycle before ``rst_n``, an
+       access at pclk edge 2 ends with PSLVERR and is still done (90 of
+       90 ``GATE_WIDTH`` writes took effect). This is the APB slave of
+       every release, found by the first-access check.
+     - medium
+     - Open: the RTL of the metal change leaves the APB slave alone. The
+       specification, section 8.2, states the case.
+     - ``make drain-first-access``
