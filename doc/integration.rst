@@ -502,3 +502,22 @@ of the settings it fails at the fast corner, as it must (0.055 ns over
 0.050 ns). Not measured: the tree stage's register, which the stage
 named on placement parasitics before its repair, the shift mode and the
 typical corner.
+
+9. Release 2.2
+==============
+
+Release 2.2's top (``dpu_top_lp_b_metal``) is release 2.1's top with the
+drain status bit made in metal. Its pins, outline, partition, clock trunk
+and every cell's place are release 2.1's, so the chip's floorplan, supply
+grid and clock balance (section 8) do not change. The views of the changed
+top are written by ``make drain-handoff`` to ``build/lp/top_b_metal/views_out``
+and checked by ``make drain-handoff-check`` (16 sessions, both levels, both
+modes, every corner). The mask list of the change, which names the eight
+masks from mcon to met4 that differ from release 2.1, is written beside
+them (``make drain-masks``).
+
+Software sees one new bit, ``STATUS.DRAINED``, and waits for it with
+``ENABLE`` clear before it writes ``GATE_WIDTH`` (interface document,
+sections 3.3 and 3.4). The top is not signed off: its new wires miss the
+0.5 ns slew limit at the slow corner (run record R32), which the chip team
+must weigh before taking these masks.

@@ -18,6 +18,8 @@ commit.
 =======  =======  ====  ====================================  ==============================
 release  commit   run   design                                verdict
 =======  =======  ====  ====================================  ==============================
+2.2      none     none  drain status, a metal-only change     not signed off (R32): OPEN on
+                        of release 2.1's top                  ``electrical`` and ``frozen``
 2.1      f8ac343  R31   release 2.0's top laid out again,     SIGNOFF PASS on the new top,
                         with a designed clock trunk and       on release 2.0's partition
                         spare registers
@@ -29,7 +31,70 @@ release  commit   run   design                                verdict
                                                               before and after the ECO
 =======  =======  ====  ====================================  ==============================
 
-1. Release 2.1
+1. Release 2.2 (in work, not released)
+======================================
+
+Release 2.2 adds ``STATUS`` bit 1, ``DRAINED``, as a metal-only change of
+release 2.1's routed top, in a level of its own,
+``dpu_top_lp_b_metal`` (``signoff/dpu_top_lp_b_metal.toml``, build folder
+``build/lp/top_b_metal``). Its sources are a fourth patch series in
+``spin/drain/`` (RTL, specification and interface document, model, tests).
+The ECO record (SEXTANS-DPU top ECO: drain status) describes the change,
+the design review's section 9 its findings, and run record R32 its
+attempts and sign-off. No release commit exists yet, and no release run
+has been made.
+
+The changes against release 2.1 are:
+
+* ``DRAINED`` reads 1 once ``ENABLE`` has been clear for ``Q`` = 6 cycles
+  and no lane is in a swap and no record is held, and rises ``L`` = 2
+  cycles after the last condition holds (specification, section 15). The
+  window comes from the RTL's measured latencies (``make drain-latency``).
+* The interface document gives the register map row, the rule that
+  ``GATE_WIDTH`` is written only once ``DRAINED`` reads 1, and the first
+  access after each reset (sections 3.3 and 3.4, ``make
+  drain-first-access``).
+* The change uses 41 of the top's 158 spares (9 registers and 32 gates),
+  0.13% of its cells. No cell is added, moved or resized; 116 nets and
+  eight masks from mcon to met4 change, and no layer below mcon.
+* The drain cases and a monitor of ``DRAINED`` run on the RTL and on the
+  synthesized and routed netlists; each of the plan's faults is seen
+  failing.
+* The README is short, and this document holds the release history.
+  Release 2.1's 0.30 ns hold margin at the ``clk`` inputs is derived in
+  the integration notes, section 8.1 (``make port-hold-margin``).
+
+The changed top is not signed off. Sign-off gives SIGNOFF OPEN at best:
+
+* ``electrical`` misses the SDC's 0.5 ns slew limit at the slow corner on
+  168 pins and the capacitance limit on 9 drivers. The size-2 spares stand
+  in groups along each lane with 300 to 400 um between them, and most
+  tapped signals are driven by size-1 cells 50 to 200 um from the nearest
+  spare. Three attempts are recorded in R32; the miss stands in
+  ``signoff/pending``.
+* ``frozen`` counts each new mcon via as a change of li1; the mask list
+  shows li1 and every base layer unchanged. The item stands in
+  ``signoff/pending`` with a ``tool:`` reason.
+
+Every other check of sign-off and of the project passes on the changed
+top: equivalence with the patched RTL, flat timing in both modes, the
+partition budgets in all four instances at both corners, scan shift
+through every chain, the four-state reset check, SRAM timing, the hand-off
+views and the mask list.
+
+=============================  =======================================
+target                         release 2.2
+=============================  =======================================
+make targets                   ``drain-source``, ``drain-synth``,
+                               ``drain-top-final``, ``drain-top-equiv``,
+                               ``drain-flat-timing``,
+                               ``drain-derive-budgets``, ``drain-masks``,
+                               ``picture-drain``, ``drain-cases``,
+                               ``drain-latency``,
+                               ``drain-first-access``
+=============================  =======================================
+
+2. Release 2.1
 ==============
 
 Release 2.1 is the spin's top laid out again as a level of its own,
@@ -203,7 +268,7 @@ partition and top, then release 2.1's top, 462 s of it) ran beside release
 1's flow on 11 cores and the function checks on the other 4. The commit
 after it, the release commit, changes documents and records only.
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
 Release 2.0 is commit fecaea1, the block's second spin, with new masks for
@@ -369,7 +434,7 @@ of both spin configurations. At commit 62a5126 it passed its 29 checks in
 R28 used the other 11. The spin's top flow took 807 s of it, beside release
 1's flow.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is commit 3e1e6ef. It lets a saturated count window enter
@@ -499,7 +564,7 @@ cores, with an empty HOME, while another build ran on the other 11 (run
 R23). The two commits from it to the release commit change the whole run
 and the picture rule, and no step of CI.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is commit 4d70c9c. Run R20 cloned it into a fresh folder and
