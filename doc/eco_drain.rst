@@ -139,11 +139,11 @@ compares release 2.1's GDS with the change's layer by layer.
 layers                 changed      XOR polygons
 =====================  ===========  ======================
 base layers, li1       no           0
-mcon                   yes          187
-met1, via              yes          652, 980
-met2, via2             yes          894, 581
-met3, via3             yes          395, 212
-met4                   yes          105
+mcon                   yes          186
+met1, via              yes          645, 970
+met2, via2             yes          876, 581
+met3, via3             yes          390, 201
+met4                   yes          99
 via4, met5             no           0
 =====================  ===========  ======================
 
