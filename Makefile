@@ -215,6 +215,7 @@ include eco/metal.mk
 include eco/top_metal.mk
 include spin/spin.mk
 include spin/drain.mk
+include spin/drain_tests.mk
 include tests/checks.mk
 
 # ---------------------------------------------------------------------------
