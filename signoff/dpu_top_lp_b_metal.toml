@@ -126,3 +126,68 @@ layers = ["li1"]
 top      = "dpu_top_tb"
 files    = ["build/lp/drain/src/tb/dpu_top_tb.sv"]
 plusargs = ["+test=gate_width +cases=build/lp/drain/src/tests/cases/spin", "+test=gate_exact +cases=build/lp/drain/src/tests/cases/spin"]
+
+# ---------------------------------------------------------------------------
+# Cases of the drain status
+# ---------------------------------------------------------------------------
+# The release bench reads DRAINED over APB in the drain series' own cases:
+# records held and then released, ENABLE cleared against a row marker,
+# DRAINED read in each cycle of a record's departure, and each reset alone
+# and both together in mid-drain. The monitor that checks DRAINED in every
+# cycle runs beside them in make drain-cases and make drain-netlist-cases.
+[[extra_bench]]
+top      = "dpu_top_tb"
+files    = ["build/lp/drain/src/tb/dpu_top_tb.sv"]
+plusargs = ["+test=drain_hold +cases=build/lp/drain/src/tests/cases/drain",
+            "+test=drain_race +cases=build/lp/drain/src/tests/cases/drain",
+            "+test=drain_resets +cases=build/lp/drain/src/tests/cases/drain"]
+
+# ---------------------------------------------------------------------------
+# Faults of the drain status
+# ---------------------------------------------------------------------------
+# Each patch drops one term, leaves one term's stage register out or
+# shortens the enable window in the patched RTL copy, and names the case
+# that reads the fault over APB. The monitor fails on every one as well.
+# A record's one cycle in a link stage, and a stage left out, show in the
+# departure reads of drain_race, which are taken at each cycle of a
+# record's way out. A short window shows in the first access after both
+# resets released together, which is taken an edge before DRAINED rises.
+[[fault]]
+patch   = "tests/drain/faults/lane_swap_term_dropped.patch"     # lane 2's swap not seen
+command = "make drain-cases"
+says    = "drain_race BENCH FAIL"
+
+[[fault]]
+patch   = "tests/drain/faults/ranger_work_term_dropped.patch"   # ranger 1's record in work not seen
+command = "make drain-cases"
+says    = "drain_race BENCH FAIL"
+
+[[fault]]
+patch   = "tests/drain/faults/fifo_term_dropped.patch"          # records in the depth FIFO not seen
+command = "make drain-cases"
+says    = "drain_hold BENCH FAIL"
+
+[[fault]]
+patch   = "tests/drain/faults/fifo_stage_left_out.patch"        # FIFO term a cycle ahead, so DRAINED rises an edge early
+command = "make drain-cases"
+says    = "drain_hold BENCH FAIL"
+
+[[fault]]
+patch   = "tests/drain/faults/link_term_dropped.patch"          # lane 1's link stage not seen
+command = "make drain-cases"
+says    = "drain_race BENCH FAIL"
+
+[[fault]]
+patch   = "tests/drain/faults/lane_stage_left_out.patch"        # lane 3's term a cycle ahead of the others
+command = "make drain-cases"
+says    = "drain_race BENCH FAIL"
+
+[[fault]]
+patch   = "tests/drain/faults/window_5.patch"                   # enable window of 5, one under the specified 6
+command = "make drain-cases"
+says    = "drain_resets BENCH FAIL"
+
+[[fault]]
+patch   = "tests/drain/faults/window_4.patch"                   # enable window of 4, one under the latency it must cover
+command = "make drain-cases"
+says    = "drain_resets BENCH FAIL"
