@@ -136,9 +136,10 @@ check lp_b_clock_figures make clock-figures clock-figures-20 CPUS="$cores" THREA
 # Release 2.2: drain status, a metal-only change of release 2.1's top
 # ---------------------------------------------------------------------------
 check drain_model make drain-model CPUS="$cores"
+check drain_latency make drain-latency drain-first-access drain-release-cases CPUS="$cores"
 check drain_cases make drain-cases CPUS="$cores"
 check drain_faults make drain-faults CPUS="$cores"
-check drain_top_build make drain-top-final drain-top-spef drain-top-gds drain-top-views CPUS="$cores" THREADS=8
+check drain_top_build make drain-top-final drain-top-spef drain-top-gds drain-top-views drain-synth-spares CPUS="$cores" THREADS=8
 check drain_netlist_cases make drain-synth drain-netlist-cases drain-routed-cases CPUS="$cores" THREADS=8
 check drain_handoff_check make drain-handoff-check CPUS="$cores" THREADS=8
 check drain_top_equiv make drain-top-equiv CPUS="$cores" THREADS=8
