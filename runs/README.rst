@@ -318,6 +318,15 @@ cause and fix of each run that decided something.
      - n/a
      - 0
      - 66 passed, 0 failed in 3 h 2 min; SIGNOFF PASS at eight configurations, OPEN at the top of 1.1 (``frozen``, ``tool:``)
+   * - R32
+     - top_b_metal
+     - release 2.2: drain status as a metal-only change of release 2.1's top, three attempts, sign-off of the kept one
+     - +0.284 top, +0.120 flat
+     - 0
+     - +0.084 top, +0.091 flat (fast)
+     - n/a
+     - 0
+     - 41 spares used, 116 nets, 8 masks; SIGNOFF OPEN (``electrical`` miss, ``frozen`` ``tool:``)
 
 2. RTL freeze
 =============

@@ -131,6 +131,23 @@ dpu_top-lp-b,setup_slack_ns,0.286885
 dpu_top-lp-b,synth_cells,16834
 dpu_top-lp-b,timed_endpoints,35512
 dpu_top-lp-b,wire_length_um,2.47213e+06
+dpu_top-lp-b-metal,bench_cycles,20224
+dpu_top-lp-b-metal,bench_subbins_per_cycle,128
+dpu_top-lp-b-metal,bench_workload_end_ns,178020
+dpu_top-lp-b-metal,bench_workload_start_ns,7340
+dpu_top-lp-b-metal,cell_area_um2,396049
+dpu_top-lp-b-metal,core_area_um2,5.66297e+06
+dpu_top-lp-b-metal,die_area_um2,5.74372e+06
+dpu_top-lp-b-metal,excepted_endpoints,1742
+dpu_top-lp-b-metal,exceptions,16
+dpu_top-lp-b-metal,hold_slack_ns,0.084353
+dpu_top-lp-b-metal,max_delays_ns,9.259
+dpu_top-lp-b-metal,period_ns,9.259
+dpu_top-lp-b-metal,power_mw,140.304
+dpu_top-lp-b-metal,setup_slack_ns,0.283602
+dpu_top-lp-b-metal,synth_cells,16997
+dpu_top-lp-b-metal,timed_endpoints,35538
+dpu_top-lp-b-metal,wire_length_um,2.48953e+06
 dpu_top-metal,bench_cycles,20224
 dpu_top-metal,bench_subbins_per_cycle,128
 dpu_top-metal,bench_workload_end_ns,178020
