@@ -36,6 +36,7 @@ check() {
 check model python3 -m pytest -q model
 check cases bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out build/ci/cases > /dev/null && diff -r -q -x spin -x drain tests/cases build/ci/cases'
 check spin_cases make lp-source
+check drain_source make drain-source
 check lock signoff lock
 check metal_model make metal-model
 check layout_options make layout-options
