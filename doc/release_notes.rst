@@ -60,6 +60,13 @@ The changes against release 2.1 are:
 * The drain cases and a monitor of ``DRAINED`` run on the RTL and on the
   synthesized and routed netlists; each of the plan's faults is seen
   failing.
+* CI adds the change's stage and route, its early sign-off, its
+  equivalence and the lock, design and bench of its configuration. Run
+  alone through ``.ci/run`` on the machine's 15 cores with an empty HOME,
+  at commit 2a9f810, it passed 39 of 39 checks in 32 min 25 s, over the
+  aim of 30 minutes by 2 min 25 s. A first run at 80719ce failed the new
+  configuration's function checks, which started before the patched copy
+  existed (37 of 38 in 32 min 56 s).
 * The README is short, and this document holds the release history.
   Release 2.1's 0.30 ns hold margin at the ``clk`` inputs is derived in
   the integration notes, section 8.1 (``make port-hold-margin``).
