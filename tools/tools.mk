@@ -78,6 +78,11 @@ STREAM = $(PINNED) klayout -zz
 EQUIVALENCE        = EQUIV_THREADS=$(THREADS) $(PINNED) tools/equiv.sh
 EQUIVALENCE_BUDGET = 3600
 
+# mutant_equiv.sh compares a mutant's module with the design's from reset,
+# registers free; its exit code is the checker's (0 equivalent, 1 not, 2 no
+# answer).
+MUTANT_EQUIVALENCE = MUTANT_THREADS=$(THREADS) $(PINNED) tools/mutant_equiv.sh
+
 # ---------------------------------------------------------------------------
 # Simulation (poppy)
 # ---------------------------------------------------------------------------
