@@ -117,4 +117,118 @@ drain-faults: drain-cases
 	   else echo "drain-faults: FAIL $$name passed every case"; status=1; fi; \
 	 done; exit $$status
 
-.PHONY: drain-source-check drain-cases-check drain-cases drain-netlist-cases drain-routed-cases drain-faults
+# ---------------------------------------------------------------------------
+# Hand-made mutants
+# ---------------------------------------------------------------------------
+# Each patch of tests/drain/mutants is planted as a fault is, and the cases
+# run on it with the monitor. A mutant fails over APB (the bench), in the
+# monitor alone, or survives. A survivor passes only where
+# tests/drain/proofs/proofs.txt lists it as equivalent, with the proof that
+# make drain-mutant-proofs runs; a listed mutant that fails, or an unlisted
+# one that survives, fails the run.
+DRAIN_MUTANTS    := $(sort $(wildcard tests/drain/mutants/*.patch))
+DRAIN_PROOFS     := tests/drain/proofs/proofs.txt
+DRAIN_EQUIVALENT  = $(shell awk '!/^\#/ && NF == 5 && $$5 == "equivalent" {print $$1}' $(DRAIN_PROOFS))
+
+# $(call drain_plant,PATCH,ROOT): a copy of the patched sources under ROOT,
+# with its file list pointing into the copy, and the patch applied
+define drain_plant
+rm -rf $(2); mkdir -p $(2)/$(dir $(DRAIN_SOURCE)); \
+cp -r $(DRAIN_SOURCE) $(2)/$(DRAIN_SOURCE); \
+sed -i 's@^$(DRAIN_SOURCE)/@'$(2)/$(DRAIN_SOURCE)/'@' $(2)/$(DRAIN_SOURCE)/rtl/files_top_drain.f; \
+patch -d $(2) -p1 --quiet --no-backup-if-mismatch < $(1)
+endef
+
+drain-mutants: drain-cases
+	@rm -f $(DRAIN_CHECKS)/mutants/summary.txt; mkdir -p $(DRAIN_CHECKS)/mutants
+	@test -f $(DRAIN_PROOFS) || { echo "drain-mutants: FAIL no $(DRAIN_PROOFS)"; exit 1; }
+	@status=0; for mutant in $(DRAIN_MUTANTS); do \
+	   name=$$(basename $$mutant .patch); root=$(DRAIN_CHECKS)/mutants/$$name; \
+	   $(call drain_plant,$$mutant,$$root) || { echo "drain-mutants: FAIL $$name does not apply"; status=1; continue; }; \
+	   $(MAKE) --no-print-directory drain-cases DRAIN_RUN=$$root/$(DRAIN_SOURCE) DRAIN_CHECKS=$$root/checks \
+	     > $$root/cases.log 2>&1; \
+	   listed=$$(echo " $(DRAIN_EQUIVALENT) " | grep -c " $$name "); \
+	   bench=$$(grep -E '^drain-cases: drain_[a-z]+ BENCH FAIL' $$root/cases.log | sed -e 's/^drain-cases: //' -e 's/ BENCH.*//' | paste -sd ' '); \
+	   monitor=$$(grep -E '^drain-cases: drain_[a-z]+ .*DRAIN MONITOR FAIL' $$root/cases.log | sed -e 's/^drain-cases: //' -e 's/ BENCH.*//' | paste -sd ' '); \
+	   if grep -q 'NOT RUN' $$root/cases.log || ! grep -q '^drain-cases: tests/cases/drain is what' $$root/cases.log \
+	      || test $$(grep -cE '^drain-cases: drain_[a-z]+ BENCH ' $$root/cases.log) -ne $(words $(DRAIN_CASES)); then \
+	     outcome="FAIL a case did not run (see $$root/cases.log)"; status=1; \
+	   elif test -n "$$bench"; then outcome="fails over APB: $$bench"; \
+	   elif test -n "$$monitor"; then outcome="fails in the monitor alone: $$monitor"; \
+	   elif test $$listed -eq 1; then outcome="survives, listed as equivalent in $(DRAIN_PROOFS)"; \
+	   else outcome="FAIL survives and is not listed as equivalent"; status=1; fi; \
+	   if test $$listed -eq 1 && { test -n "$$bench" || test -n "$$monitor"; }; then \
+	     outcome="FAIL listed as equivalent but $$outcome"; status=1; fi; \
+	   echo "drain-mutants: $$name $$outcome" | tee -a $(DRAIN_CHECKS)/mutants/summary.txt; \
+	 done; \
+	 for name in $(DRAIN_EQUIVALENT); do \
+	   test -f tests/drain/mutants/$$name.patch || { echo "drain-mutants: FAIL $(DRAIN_PROOFS) lists $$name, which has no patch"; status=1; }; \
+	 done; \
+	 echo "drain-mutants: $$(grep -c 'fails over APB' $(DRAIN_CHECKS)/mutants/summary.txt) fail over APB," \
+	   "$$(grep -c 'fails in the monitor alone' $(DRAIN_CHECKS)/mutants/summary.txt) in the monitor alone," \
+	   "$$(grep -c 'survives, listed' $(DRAIN_CHECKS)/mutants/summary.txt) survive as listed equivalents, of $(words $(DRAIN_MUTANTS))" \
+	   | tee -a $(DRAIN_CHECKS)/mutants/summary.txt; \
+	 exit $$status
+
+# ---------------------------------------------------------------------------
+# Proofs of the surviving mutants
+# ---------------------------------------------------------------------------
+# Each line of tests/drain/proofs/proofs.txt runs in a folder of its own and
+# must give the outcome that it names; a proof that ends in no answer, an
+# error or a time-out fails. Method reset runs the equivalence checker from
+# reset on one module. Method miter renames every module of the mutant's
+# copy NAME_mutant, proves the harness's assertion with SymbiYosys, and,
+# where the outcome is 'equivalent', shows with Yosys that the mutated net
+# of the mutant's lane reaches no output of that lane but drain_idle.
+DRAIN_PROOF_RUN    = $(DRAIN_CHECKS)/proofs
+DRAIN_PROOF_BUDGET = 1800
+DRAIN_DESIGN_LIST  = $(DRAIN_PROOF_RUN)/design.f
+
+drain-mutant-proofs: drain-source-check
+	@rm -rf $(DRAIN_PROOF_RUN); mkdir -p $(DRAIN_PROOF_RUN)
+	@sed -e 's@//.*$$@@' -e '/^[[:space:]]*$$/d' $(DRAIN_SOURCE)/rtl/files_top_drain.f > $(DRAIN_DESIGN_LIST)
+	@status=0; awk '!/^#/ && NF' $(DRAIN_PROOFS) > $(DRAIN_PROOF_RUN)/lines.txt; \
+	 test -s $(DRAIN_PROOF_RUN)/lines.txt || { echo "drain-mutant-proofs: FAIL $(DRAIN_PROOFS) holds no proof"; exit 1; }; \
+	 while read -r name method target net expected; do \
+	   root=$(DRAIN_PROOF_RUN)/$$name; \
+	   if test -z "$$expected" || ! test -f tests/drain/mutants/$$name.patch; then \
+	     echo "drain-mutant-proofs: FAIL unreadable line or no patch: $$name $$method $$target $$net $$expected"; status=1; continue; fi; \
+	   $(call drain_plant,tests/drain/mutants/$$name.patch,$$root/copy) || { echo "drain-mutant-proofs: FAIL $$name does not apply"; status=1; continue; }; \
+	   sed -e 's@//.*$$@@' -e '/^[[:space:]]*$$/d' $$root/copy/$(DRAIN_SOURCE)/rtl/files_top_drain.f > $$root/mutant.f; \
+	   outcome="no answer"; \
+	   case $$method in \
+	   reset) \
+	     MUTANT_TOP=$$target MUTANT_DESIGN_LIST=$(DRAIN_DESIGN_LIST) MUTANT_LIST=$$root/mutant.f \
+	     MUTANT_LIBS='$(KIT_SLOW_LIB)' MUTANT_CLOCKS=clk MUTANT_RESETS=rst_n=0 MUTANT_CONSTANTS=scan_en=0 \
+	     MUTANT_WORK=$$root/check MUTANT_BUDGET_S=$(DRAIN_PROOF_BUDGET) $(MUTANT_EQUIVALENCE) > $$root/check.log 2>&1; \
+	     result=$$?; \
+	     if test $$result -eq 0; then outcome=equivalent; elif test $$result -eq 1; then outcome=different; fi ;; \
+	   miter) \
+	     modules=$$(cat $$(cat $$root/mutant.f) | sed -n -E 's/^[[:space:]]*module[[:space:]]+([A-Za-z_][A-Za-z0-9_]*).*/\1/p' | sort -u | paste -sd '|'); \
+	     mkdir -p $$root/mutant_rtl; \
+	     for file in $$(cat $$root/mutant.f); do \
+	       sed -E "s/\b($$modules)\b/\1_mutant/g" $$file > $$root/mutant_rtl/$$(basename $$file); \
+	     done; \
+	     files="$$(sed 's@^@$(CURDIR)/@' $(DRAIN_DESIGN_LIST) | paste -sd ' ') $$(ls $(CURDIR)/$$root/mutant_rtl/*.sv | paste -sd ' ')"; \
+	     harness=$(CURDIR)/tests/drain/proofs/$$target; top=drain_proof_$$(basename $$target .sv); \
+	     printf '[options]\nmode prove\nmulticlock on\n\n[engines]\nabc pdr\n\n[script]\nread_slang --top %s %s %s %s\nprep -top %s\n' \
+	       $$top "$$files" $(CURDIR)/tests/drain/proofs/cells.sv $$harness $$top > $$root/proof.sby; \
+	     (cd $$root && timeout $(DRAIN_PROOF_BUDGET) $(PINNED) sby -f proof.sby > proof.log 2>&1); \
+	     result=$$?; \
+	     if test $$result -eq 0 && grep -q 'DONE (PASS' $$root/proof.log; then outcome=equivalent; \
+	     elif test $$result -eq 2 && grep -q 'DONE (FAIL' $$root/proof.log; then outcome=different; fi; \
+	     if test "$$outcome" = equivalent && test "$$expected" = equivalent; then \
+	       $(PINNED) yosys -q -p "read_slang --top $$top $$files $(CURDIR)/tests/drain/proofs/cells.sv $$harness; \
+	         hierarchy -top $$top; proc; flatten; \
+	         select -set cone w:mutant_lane.$$net %co*; \
+	         select -assert-any @cone w:mutant_drain_idle %i; \
+	         select -assert-none @cone w:mutant_* %i w:mutant_lane.* %d w:mutant_drain_idle %d" > $$root/cone.log 2>&1 \
+	       || { outcome="equivalent at drain_idle, but the cone check failed or found another output (see $$root/cone.log)"; }; \
+	     fi ;; \
+	   *) outcome="unknown method $$method" ;; \
+	   esac; \
+	   if test "$$outcome" = "$$expected"; then echo "drain-mutant-proofs: $$name $$method $$target: $$outcome, as expected"; \
+	   else echo "drain-mutant-proofs: FAIL $$name $$method $$target: $$outcome, expected $$expected (see $$root)"; status=1; fi; \
+	 done < $(DRAIN_PROOF_RUN)/lines.txt; exit $$status
+
+.PHONY: drain-source-check drain-cases-check drain-cases drain-netlist-cases drain-routed-cases drain-faults drain-mutants drain-mutant-proofs

@@ -139,6 +139,8 @@ check drain_model make drain-model CPUS="$cores"
 check drain_latency make drain-latency drain-first-access drain-release-cases CPUS="$cores"
 check drain_cases make drain-cases CPUS="$cores"
 check drain_faults make drain-faults CPUS="$cores"
+check drain_mutants make drain-mutants CPUS="$cores"
+check drain_mutant_proofs make drain-mutant-proofs CPUS="$cores" THREADS=8
 check drain_top_build make drain-top-final drain-top-spef drain-top-gds drain-top-views drain-synth-spares CPUS="$cores" THREADS=8
 check drain_netlist_cases make drain-synth drain-netlist-cases drain-routed-cases CPUS="$cores" THREADS=8
 check drain_handoff_check make drain-handoff-check CPUS="$cores" THREADS=8
