@@ -765,7 +765,7 @@ there); the others were found in the work.
 Release 2.2's plan (``DRAINED`` at ``STATUS`` bit 1, a metal-only change of
 release 2.1's routed top) was taken up as below. The first four rows are
 the plan's review findings, numbered on from the project's own rows; the
-others were found in the work (run record R32).
+others were found in the work (run records R32 and R33).
 
 .. list-table::
    :header-rows: 1
@@ -889,3 +889,18 @@ others were found in the work (run record R32).
      - Open: the RTL of the metal change leaves the APB slave alone. The
        specification, section 8.2, states the case.
      - ``make drain-first-access``
+   * - DR-77
+     - Of 25 hand-made mutants of the drain logic, three pass every drain
+       case and the monitor: the FIFO stage on the count's low five bits,
+       the lane stage ignoring bit 0 of ``step_q``, and the ranger's busy
+       term without the cycle of its queue's pop. Each differs from the
+       design only in states that it never reaches (a count of 32 with the
+       output register empty, step 1, a pop with no finished record while
+       ``step_q`` is 0 and the link is empty).
+     - low
+     - Closed: each is proved equal to the design, the first from reset
+       by the equivalence checker on the FIFO, the others by a miter of
+       design and mutant lane (the third behind the partition's swap
+       sequencer) with every other input free; each method's control
+       mutant is found to differ. The RTL is unchanged.
+     - ``make drain-mutants``, ``make drain-mutant-proofs``
