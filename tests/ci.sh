@@ -35,8 +35,10 @@ check() {
 # ---------------------------------------------------------------------------
 check model python3 -m pytest -q model
 check cases bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out build/ci/cases > /dev/null && diff -r -q -x spin -x drain tests/cases build/ci/cases'
-check spin_cases make lp-source
-check drain_source make drain-source
+# The patched copies of the spin, the drain series and the metal ECO are
+# made from the committed tree alone, independently, so they are made at
+# once; the spin's flow and the function checks read them
+check sources make -j3 lp-source drain-source metal-source
 check lock signoff lock
 check metal_model make metal-model
 check layout_options make layout-options
