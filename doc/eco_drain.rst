@@ -179,6 +179,14 @@ check                           what it shows
 ``make drain-first-access``     the first access after each reset at 90 phases
 ``make drain-model``            the patched model's tests
 ``make drain-release-cases``    the twelve release cases on the patched RTL
+``make drain-cases``            the drain cases over APB with the monitor on the RTL;
+                                ``drain-netlist-cases`` and ``drain-routed-cases`` on
+                                the synthesized and routed netlists
+``make drain-faults``           the eight faults of the plan, each failing a case
+``make drain-mutants``          25 hand-made mutants: 21 fail over APB, one in the
+                                monitor alone, three survive
+``make drain-mutant-proofs``    the three survivors proved equal to the design; each
+                                method's control mutant found to differ
 ``make drain-top-equiv``        the routed netlist equals the patched RTL, the spare
                                 registers under the RTL's names
 ``make drain-flat-timing``      both levels flat, both modes, slow and fast
