@@ -183,6 +183,9 @@ check                           what it shows
                                 ``drain-netlist-cases`` and ``drain-routed-cases`` on
                                 the synthesized and routed netlists
 ``make drain-faults``           the eight faults of the plan, each failing a case
+``make drain-netlist-faults``   three faults planted in the routed netlist (a lane
+                                stage, the FIFO stage and a window bit held), each
+                                failing a case
 ``make drain-mutants``          25 hand-made mutants: 21 fail over APB, one in the
                                 monitor alone, three survive
 ``make drain-mutant-proofs``    the three survivors proved equal to the design; each

@@ -92,6 +92,34 @@ drain-routed-cases:
 	@$(MAKE) --no-print-directory drain-netlist-cases NETLIST=$(DRAIN_TOP_BUILD)/final.v \
 	 DRAIN_REGISTERS=$(DRAIN_TOP_BUILD)/reports/drain_registers.txt DRAIN_PART_NETLIST=$(LP_BUILD)/part/final.v
 
+# Faults planted in the routed netlist, each a drain register's D pin held
+# at a constant (tests/drain/netlist_faults.txt), show that the cases and
+# the monitor catch them on the netlist as well. Each copy runs as
+# drain-routed-cases does, and must fail a case.
+DRAIN_NETLIST_FAULTS := tests/drain/netlist_faults.txt
+
+drain-netlist-faults: drain-source-check
+	@test -f $(DRAIN_TOP_BUILD)/final.v && test -f $(DRAIN_TOP_BUILD)/reports/drain_registers.txt \
+	 || { echo "drain-netlist-faults: FAIL no routed netlist or register map in $(DRAIN_TOP_BUILD)"; exit 1; }
+	@mkdir -p $(DRAIN_CHECKS); status=0; count=0; awk '!/^#/ && NF' $(DRAIN_NETLIST_FAULTS) > $(DRAIN_CHECKS)/netlist_faults.txt; \
+	 while read -r name register value; do \
+	   count=$$((count + 1)); root=$(DRAIN_CHECKS)/netlist_faults/$$name; rm -rf $$root; mkdir -p $$root; \
+	   python3 tests/drain/plant_netlist_fault.py --netlist $(DRAIN_TOP_BUILD)/final.v \
+	     --registers $(DRAIN_TOP_BUILD)/reports/drain_registers.txt --register "$$register" --value $$value \
+	     --output $$root/final.v > $$root/plant.log 2>&1 || { cat $$root/plant.log; status=1; continue; }; \
+	   $(MAKE) --no-print-directory drain-netlist-cases NETLIST=$$root/final.v \
+	     DRAIN_REGISTERS=$(DRAIN_TOP_BUILD)/reports/drain_registers.txt DRAIN_PART_NETLIST=$(LP_BUILD)/part/final.v \
+	     > $$root/cases.log 2>&1 < /dev/null; \
+	   result=$$?; \
+	   caught=$$(grep -E '^drain-netlist-cases: drain_[a-z]+ ' $$root/cases.log | grep FAIL | sed -e 's/^drain-netlist-cases: //' | paste -sd ';' | sed 's/;/; /g'); \
+	   if grep -q 'NOT RUN' $$root/cases.log || test $$(grep -cE '^drain-netlist-cases: drain_[a-z]+ BENCH ' $$root/cases.log) -ne $(words $(DRAIN_CASES)); then \
+	     echo "drain-netlist-faults: FAIL $$name: a case did not run (see $$root/cases.log)"; status=1; \
+	   elif test $$result -ne 0 && test -n "$$caught"; then echo "drain-netlist-faults: $$name caught: $$caught"; \
+	   else echo "drain-netlist-faults: FAIL $$name passed every case"; status=1; fi; \
+	 done < $(DRAIN_CHECKS)/netlist_faults.txt; \
+	 test $$count -gt 0 || { echo "drain-netlist-faults: FAIL $(DRAIN_NETLIST_FAULTS) lists no fault"; status=1; }; \
+	 exit $$status
+
 # ---------------------------------------------------------------------------
 # Faults
 # ---------------------------------------------------------------------------
@@ -231,4 +259,4 @@ drain-mutant-proofs: drain-source-check
 	   else echo "drain-mutant-proofs: FAIL $$name $$method $$target: $$outcome, expected $$expected (see $$root)"; status=1; fi; \
 	 done < $(DRAIN_PROOF_RUN)/lines.txt; exit $$status
 
-.PHONY: drain-source-check drain-cases-check drain-cases drain-netlist-cases drain-routed-cases drain-faults drain-mutants drain-mutant-proofs
+.PHONY: drain-source-check drain-cases-check drain-cases drain-netlist-cases drain-routed-cases drain-faults drain-mutants drain-mutant-proofs drain-netlist-faults

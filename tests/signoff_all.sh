@@ -143,6 +143,7 @@ check drain_mutants make drain-mutants CPUS="$cores"
 check drain_mutant_proofs make drain-mutant-proofs CPUS="$cores" THREADS=8
 check drain_top_build make drain-top-final drain-top-spef drain-top-gds drain-top-views drain-synth-spares CPUS="$cores" THREADS=8
 check drain_netlist_cases make drain-synth drain-netlist-cases drain-routed-cases CPUS="$cores" THREADS=8
+check drain_netlist_faults make drain-netlist-faults CPUS="$cores"
 check drain_handoff_check make drain-handoff-check CPUS="$cores" THREADS=8
 check drain_top_equiv make drain-top-equiv CPUS="$cores" THREADS=8
 check drain_top_scan make drain-scan-sim LEVEL=top_b_metal SCAN_STAGE=final CPUS="$cores"
