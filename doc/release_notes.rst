@@ -18,8 +18,9 @@ commit.
 =======  =======  ====  ====================================  ==============================
 release  commit   run   design                                verdict
 =======  =======  ====  ====================================  ==============================
-2.2      none     none  drain status, a metal-only change     not signed off (R32): OPEN on
-                        of release 2.1's top                  ``electrical`` and ``frozen``
+2.2      fa634d8  R33   drain status, a metal-only change     changed top not signed off:
+                        of release 2.1's top                  OPEN on ``electrical`` and
+                                                              ``frozen``
 2.1      f8ac343  R31   release 2.0's top laid out again,     SIGNOFF PASS on the new top,
                         with a designed clock trunk and       on release 2.0's partition
                         spare registers
@@ -31,8 +32,8 @@ release  commit   run   design                                verdict
                                                               before and after the ECO
 =======  =======  ====  ====================================  ==============================
 
-1. Release 2.2 (in work, not released)
-======================================
+1. Release 2.2
+==============
 
 Release 2.2 adds ``STATUS`` bit 1, ``DRAINED``, as a metal-only change of
 release 2.1's routed top, in a level of its own,
@@ -40,9 +41,13 @@ release 2.1's routed top, in a level of its own,
 ``build/lp/top_b_metal``). Its sources are a fourth patch series in
 ``spin/drain/`` (RTL, specification and interface document, model, tests).
 The ECO record (SEXTANS-DPU top ECO: drain status) describes the change,
-the design review's section 9 its findings, and run record R32 its
-attempts and sign-off. No release commit exists yet, and no release run
-has been made.
+the design review's section 9 its findings, and run records R32 and R33
+its attempts, sign-off and release run. The release commit is fa634d8.
+Run R33 cloned it into a fresh folder and ran ``make signoff`` once from an
+empty build folder, on the machine's 15 cores, in 4 hours 9 minutes: every
+configuration of the four releases, 86 steps, all passed with their
+expected verdicts, and the layouts of release 1.1, 2.0 and 2.1 and release
+2.2's top rebuilt byte for byte. The commits after fa634d8 change documents and records only.
 
 The changes against release 2.1 are:
 
@@ -58,27 +63,34 @@ The changes against release 2.1 are:
   0.13% of its cells. No cell is added, moved or resized; 116 nets and
   eight masks from mcon to met4 change, and no layer below mcon.
 * The drain cases and a monitor of ``DRAINED`` run on the RTL and on the
-  synthesized and routed netlists; each of the plan's faults is seen
-  failing.
+  synthesized and routed netlists. Each of the plan's eight faults is seen
+  failing on the RTL, and three faults planted in the routed netlist are
+  seen failing there. Of 25 hand-made mutants of the drain logic, 21 fail
+  over APB and one in the monitor alone; the three that survive are proved
+  equal to the design (``make drain-mutants``, ``make
+  drain-mutant-proofs``, design review DR-77).
 * CI adds the change's stage and route, its early sign-off, its
-  equivalence and the lock, design and bench of its configuration. Run
-  alone through ``.ci/run`` on the machine's 15 cores with an empty HOME,
-  at commit 2a9f810, it passed 39 of 39 checks in 32 min 25 s, over the
-  aim of 30 minutes by 2 min 25 s. A first run at 80719ce failed the new
-  configuration's function checks, which started before the patched copy
-  existed (37 of 38 in 32 min 56 s).
+  equivalence and the lock, design and bench of its configuration, and
+  makes the three patched copies at once. Run alone through ``.ci/run``
+  on the machine's 15 cores with an empty HOME, at the release commit
+  fa634d8, it passed 38 of 38 checks in 29 min 11 s. At commit 2a9f810,
+  before the copies were made at once, it had passed 39 of 39 in 32 min
+  25 s, and a first run at 80719ce had failed the new configuration's
+  function checks, which started before the patched copy existed.
 * The README is short, and this document holds the release history.
   Release 2.1's 0.30 ns hold margin at the ``clk`` inputs is derived in
   the integration notes, section 8.1 (``make port-hold-margin``).
 
-The changed top is not signed off. Sign-off gives SIGNOFF OPEN at best:
+The changed top is **not signed off**. Sign-off gives SIGNOFF OPEN:
 
 * ``electrical`` misses the SDC's 0.5 ns slew limit at the slow corner on
-  168 pins and the capacitance limit on 9 drivers. The size-2 spares stand
-  in groups along each lane with 300 to 400 um between them, and most
-  tapped signals are driven by size-1 cells 50 to 200 um from the nearest
-  spare. Three attempts are recorded in R32; the miss stands in
-  ``signoff/pending``.
+  168 pins (worst 2.90 ns) and the capacitance limit on 9 drivers. The
+  size-2 spares stand in groups along each lane with 300 to 400 um between
+  them, and most tapped signals are driven by size-1 cells 50 to 200 um
+  from the nearest spare. Three attempts are recorded in R32; the miss
+  stands in ``signoff/pending``. A metal change that meets the limit needs
+  spares of larger drive, or spares in the gaps between the groups and
+  beside the register file.
 * ``frozen`` counts each new mcon via as a change of li1; the mask list
   shows li1 and every base layer unchanged. The item stands in
   ``signoff/pending`` with a ``tool:`` reason.
@@ -87,7 +99,10 @@ Every other check of sign-off and of the project passes on the changed
 top: equivalence with the patched RTL, flat timing in both modes, the
 partition budgets in all four instances at both corners, scan shift
 through every chain, the four-state reset check, SRAM timing, the hand-off
-views and the mask list.
+views, the clock figures and the mask list. The open items of release 2.1
+stay as its section gives them, and the design review's DR-76 (an APB
+access that ends in an error but takes effect when ``presetn`` is released
+one cycle before ``rst_n``) stays open in the APB slave of every release.
 
 =============================  =======================================
 target                         release 2.2
@@ -97,6 +112,11 @@ make targets                   ``drain-source``, ``drain-synth``,
                                ``drain-flat-timing``,
                                ``drain-derive-budgets``, ``drain-masks``,
                                ``picture-drain``, ``drain-cases``,
+                               ``drain-netlist-cases``,
+                               ``drain-routed-cases``, ``drain-faults``,
+                               ``drain-netlist-faults``,
+                               ``drain-mutants``,
+                               ``drain-mutant-proofs``,
                                ``drain-latency``,
                                ``drain-first-access``
 =============================  =======================================

@@ -327,6 +327,16 @@ cause and fix of each run that decided something.
      - n/a
      - 0
      - 41 spares used, 116 nets, 8 masks; SIGNOFF OPEN (``electrical`` miss, ``frozen`` ``tool:``)
+   * - R33
+     - four releases
+     - release 2.2: ``make signoff`` from a clean clone and an empty build
+       folder
+     - +0.284 top, +0.120 flat (2.2)
+     - 0
+     - +0.084 top, +0.091 flat (2.2, fast)
+     - n/a
+     - 0
+     - 86 passed, 0 failed in 4 h 9 min; SIGNOFF PASS at eight configurations, OPEN at the tops of 1.1 (``frozen``, ``tool:``) and 2.2 (``electrical`` miss, ``frozen`` ``tool:``)
 
 2. RTL freeze
 =============
@@ -360,3 +370,7 @@ stays as it is.
 Release 2.1 changes no RTL. It lays release 2.0's top out again as a
 level of its own (R29, R30); the spin's specification patch gains section
 14.6 and its own cases a third write.
+
+Release 2.2 changes the top's RTL by a fourth series in ``spin/drain/``,
+applied to a copy of the spin's sources, and its layout on the metal layers
+alone (R32, R33). Every earlier source and series stays as it is.
